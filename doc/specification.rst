@@ -1,0 +1,576 @@
+Bauxite-LTM specification
+=========================
+
+Bauxite-LTM is a Retinex local tone-mapping engine for one 1080p30 camera
+stream. It estimates the scene illumination on a grid of 16 x 16 pixel cells
+(120 x 68 cells at 1920 x 1080), smooths that grid with a recursive rational
+filter in four passes during vertical blanking, and scales every pixel of the
+next frame by the product of an illumination gain and a detail gain. The block
+is one flat level, ``bauxite_ltm``, in IHP SG13G2 at 118 MHz, with ten SRAM
+macros and about 31,000 standard cells. The ports and registers are specified
+in the Bauxite-LTM interface specification.
+
+The arithmetic follows the two reference papers: "Cost-effective VLSI design of
+non-linear image processing filters" (section on the recursive rational filter)
+and "ASIP design for image and video filtering" (section on the Retinex
+algorithm).
+
+Data flow
+---------
+
+Pixels enter on the west edge at up to one per cycle. The input stage
+registers them, checks the markers, counts the position and computes luma.
+Luma feeds two consumers in the same cycle. The grid builder accumulates it
+into cell sums and, as each cell row is finished, writes the cell means and
+edge weights into the grid banks. The pixel path interpolates the
+illumination from the grid, divides luma by it to get reflectance, forms the
+two gains and scales R, G and B. Pixels leave on the east edge.
+
+Frame N is scaled with the grid made from frame N-1. When frame N ends, the
+pixel path finishes its grid reads (its last pixel leaves the interpolation
+stage), the grid builder writes its last finished rows, and the filter engine
+runs the four passes over the grid in place. The rest of the pixel path drains
+at the rate that ``px_out_ready`` allows, and a stalled output never delays
+the refresh. ``px_in_ready`` is low from the end of the frame until the
+refresh ends.
+
+Frame control
+-------------
+
+The frame controller in the input stage has the states below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``px_in_ready``
+     - Leaves when
+   * - CLEAR
+     - low
+     - the grid clear has written every grid word (1,020 cycles)
+   * - BIST
+     - low
+     - ``bist_en`` falls (then CLEAR)
+   * - WAIT_SOF
+     - high while the pipeline advances and no COMMIT waits
+     - a pixel with ``px_in_sof`` is accepted (then STREAM)
+   * - STREAM
+     - high while the pipeline advances
+     - the frame ends (then DRAIN)
+   * - DRAIN
+     - low
+     - the refresh has ended and any pending COMMIT is applied
+
+After a core reset the controller enters CLEAR, and after ``bist_en`` falls it
+enters CLEAR again, because BIST leaves test patterns in the banks. While
+``bist_en`` is high the controller stays in BIST, no pixel is accepted or
+presented, and the grid is marked invalid.
+
+In WAIT_SOF a pixel without ``px_in_sof`` is accepted and discarded, and the
+error bit NO_SOF is set. This holds after a core reset, after BIST and after a
+frame's last pixel, so a source that was cut off in mid-frame, or that sends
+more lines than the programmed height, resynchronizes on the next
+``px_in_sof``.
+
+A frame ends in one of three ways:
+
+* Normally, when the pixel at x = FRAME_WIDTH - 1, y = FRAME_HEIGHT - 1 is
+  accepted. The frame is complete.
+* Early, when a pixel with ``px_in_sof`` is accepted in STREAM. Because
+  ``px_in_ready`` is registered, this pixel is accepted in the cycle that ends
+  the frame. It is held in the input register and passed to neither the grid
+  builder nor the pixel path until the refresh ends, and ``px_in_ready`` is
+  low from the next cycle. The error bit EARLY_END is set. After the refresh
+  the held pixel enters the pipeline as pixel (0, 0) of the next frame and the
+  controller goes to STREAM.
+* By time-out, when FRAME_TIMEOUT (non-zero) consecutive cycles pass in STREAM
+  in which ``px_in_ready`` is high and ``px_in_valid`` is low. The error bit
+  FRAME_TIMEOUT is set, and the controller returns to WAIT_SOF after the
+  refresh. This closes a frame that lost lines during its own blanking, so its
+  refresh does not move into the next frame's active video. The reset value,
+  8,192 cycles (69 us), is longer than the line blanking of 1080p30 video at
+  118 MHz (about 1,580 cycles) and shorter than its vertical blanking.
+
+In DRAIN the controller forces the pipeline to advance until the frame's last
+pixel has left the interpolation stage, whatever the output does. It then asks
+the grid builder to write its finished rows, starts the refresh, and waits for
+its end. If the frame was complete, the grid becomes valid. An early or
+timed-out frame leaves the grid's validity as it was, so only a complete frame
+turns an invalid grid valid. Then, if a COMMIT is pending, the controller
+waits until the pixel path is empty (no valid pixel from the input register
+to the output register) and copies the shadow tables. Only then does
+``px_in_ready`` rise.
+
+Within a frame the position counters follow the programmed size and ignore the
+line markers. A pixel with ``px_in_eol`` at x < FRAME_WIDTH - 1 sets
+SHORT_LINE, and a pixel without it at x = FRAME_WIDTH - 1 sets LONG_LINE. The
+output markers are generated from the position: ``px_out_sof`` on pixel
+(0, 0), ``px_out_eol`` on every pixel at x = FRAME_WIDTH - 1.
+
+Grid validity and unity gain
+----------------------------
+
+The grid is invalid after a core reset, after BIST, and after a COMMIT that
+changes FRAME_WIDTH or FRAME_HEIGHT. A frame that starts while the grid is
+invalid is passed with unity gain (the total gain is forced to 64, so every
+output pixel equals its input pixel) and builds a new grid. Validity is
+sampled when the frame's first pixel enters the pixel path and holds for the
+whole frame.
+
+Arithmetic
+----------
+
+Luma, cell means, illumination and reflectance are 14-bit unsigned numbers
+with 6 fractional bits, so 64 stands for 1.0 of a 12-bit input count divided
+by 16. Gains are 14-bit unsigned with 6 fractional bits (64 is a gain of 1).
+Weights are 6-bit fractions of 64. Every division by a power of two below
+rounds half up unless it says floor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+   * - luma Y
+     - (77 R + 150 G + 29 B + 32) >> 6, at most 16,380
+   * - cell size
+     - cw = 16, or 8 for the last cell column when FRAME_WIDTH mod 16 = 8; ch alike
+   * - grid size
+     - GW = ceil(FRAME_WIDTH / 16) cells, GH = ceil(FRAME_HEIGHT / 16) cells
+   * - cell sum S
+     - sum of Y over the cell's cw x ch pixels, 22 bits
+   * - cell mean m
+     - (S + n / 2) >> log2(n), n = cw x ch (64, 128 or 256)
+   * - log L(v)
+     - v' = max(v, 1), p = position of the leading one of v' (0 to 13), f = floor(v' x 16 / 2^p) - 16, L = 16 p + f (8 bits)
+   * - log ratio d
+     - abs(L(a) - L(b)) >> 2 (floor), 6 bits, in quarter steps of log2
+   * - weight W(d)
+     - weight_k of the largest k in 0 to 23 with edge_k <= d, else weight_0
+   * - horizontal weight wh(i, j)
+     - W(d(m(i, j), m(i-1, j))) for i >= 1, 0 for i = 0
+   * - vertical weight wv(i, j)
+     - W(d(m(i, j), m(i, j-1))) for j >= 1, 0 for j = 0
+   * - recurrence
+     - y(n) = (w y(n-1) + (64 - w) x(n) + 32) >> 6 (floor), y of the walk's first cell = its x
+   * - interpolation position
+     - u = x - 8; u < 0 gives i0 = 0, a = 0; else i0 = u >> 4, a = u mod 16; i0 >= GW - 1 gives i0 = GW - 1, a = 0; i1 = min(i0 + 1, GW - 1). j0, j1 and b alike from y and GH
+   * - illumination I
+     - ((16-a)(16-b) G(i0,j0) + a(16-b) G(i1,j0) + (16-a) b G(i0,j1) + a b G(i1,j1) + 128) >> 8
+   * - reflectance R
+     - min(16383, floor(64 Y / max(I, 1)))
+   * - piecewise-linear gain P(v)
+     - k = largest segment with edge_k <= v, else 0; dv = max(v - edge_k, 0); P = clamp(offset_k + floor(slope_k dv / 1024), 0, 16383), slope_k signed
+   * - gamma gain Gg
+     - P(I) with the 16 gamma segments
+   * - detail gain Gd
+     - P(R) with the 8 detail segments
+   * - total gain G
+     - min(16383, (Gg Gd + 32) >> 6), or 64 while the grid is invalid
+   * - output component
+     - min(4095, (c G + 32) >> 6) for c in R, G, B
+
+The maximum luma, 16,380, and the largest sum, 256 x 16,380 = 4,193,280, fit
+14 and 22 bits. The recurrence never exceeds the larger of its two inputs, so
+the smoothed grid keeps 14 bits. The reset tables make both gains 64, so the
+block is transparent until software loads a tone curve.
+
+Grid and line memories
+----------------------
+
+Eight RM_IHPSG13_1P_512x64_c2_bm_bist macros (GRID0 to GRID7) hold the grid,
+two horizontally adjacent cells a word. A cell is 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 13:0
+     - value (cell mean after the build, illumination after the refresh)
+   * - 19:14
+     - wh
+   * - 25:20
+     - wv
+   * - 31:26
+     - zero
+
+The even cell column is in bits 31:0 and the odd one in bits 63:32. The grid
+has up to 68 rows of 60 word columns. The word at row r and word column c
+lives in bank (r mod 4) + 4 (c mod 2) at address 30 (r div 4) + (c div 2), for
+every frame size, so each bank uses 510 of its 512 words. With an odd GW the
+high half of the last word column is padding, written as zero by the builder
+and never changed by the refresh.
+
+Two RM_IHPSG13_1P_256x64_c2_bm_bist macros serve the grid builder. LINE0 holds
+one running sum a cell column (address i, bits 21:0) for the cell row being
+built. LINE1 holds two row buffers of 60 words in the grid word format, at
+addresses 0 to 59 and 64 to 123, used in turn by even and odd cell rows. A
+finished row waits there until the pixel path has read the old row in its
+place, and it stays there while the next row is built, because the next row's
+vertical weights need its means.
+
+Every macro sits behind a wrapper that ties A_DLY high, expands a two-bit cell
+mask to A_BM, registers the read data in flops placed at the macro's pins, and
+contains the macro's BIST collar. A read requested in cycle t is latched at
+the end of t and its word is in the wrapper's register from cycle t + 2 until
+the next read. The macro's clock-to-output is 6.42 ns at the slow corner, so
+the read data goes to that register with no logic in between.
+
+A core reset and the end of BIST are followed by the grid clear, which writes
+zero into words 0 to 509 of GRID0 to GRID3 and then of GRID4 to GRID7, one
+word a bank a cycle (1,020 cycles), before any pixel is accepted. No macro
+content is then undefined, and no more than four macros are accessed in a
+cycle.
+
+Grid builder
+------------
+
+The grid builder sees every pixel that passes the luma stage, with its
+position. It adds luma into a running sum for the current cell and line, and
+when the pixel at the cell's last column passes, it adds that partial sum into
+LINE0 (a read-modify-write, once every 16 pixels; the first line of a cell row
+writes without reading). On the last line of a cell row (y mod 16 = 15, or
+y = FRAME_HEIGHT - 1), the completed sum gives the cell's mean, its log, wh
+from the previous cell of the row and wv from the same cell of the previous
+row, read from the other LINE1 buffer. The finished cell is written into the
+current LINE1 buffer, and a cell pair makes one word.
+
+A finished row j may be written into the grid banks once the pixel path no
+longer reads the old row j, which is when the pixel path's window stage has
+reached line 16 j + 24 (its lowest row index j0 is then above j) or the frame's
+reads are finished. The row write reads LINE1 and writes 60 words to the two
+banks of row j. Pixel path reads have priority at the bank ports, and a row
+write waits a cycle when it meets one.
+
+At most two finished rows wait at once, and only at the end of a frame whose
+last cell row is 8 lines tall. At a frame end the builder writes every
+finished row that waits. A cell row that an early end or a time-out cuts short
+is discarded, so the cells of that row and of every row not reached keep
+their previous content.
+
+Refresh
+-------
+
+The filter engine runs four passes in this order: rows left to right, rows
+right to left, columns top to bottom, columns bottom to top. Each lane walks
+one row or column and applies the recurrence to the value field. The weight of
+the link between two neighbouring cells is the one stored in the right or
+lower cell, so a left-to-right walk uses wh of the cell being computed, and a
+right-to-left walk uses wh of the cell visited before it (columns alike with
+wv). The term (64 - w) x(n) is computed a stage early, so the loop holds one
+14 x 6 multiply and one add and closes in one cycle. A cell beyond GW - 1 in
+the last word is written back unchanged and does not enter the recurrence.
+
+The engine has LANES lanes (3 to 6, a parameter of the top). Every access goes
+through the bank crossbar, which registers the request, so a request presented
+in cycle t reaches the bank port in cycle t + 1, and read data is back at the
+requester in cycle t + 4.
+
+Row passes. Lanes take LANES consecutive rows in lockstep, a group, and the
+pass has ceil(GH / LANES) groups. A lane reads a word on an even cycle of its
+sweep, computes its two cells on consecutive cycles, and writes the word back
+on an odd cycle, so one lane makes one bank access a cycle and a word takes two
+cycles. With up to four lanes the rows of a group differ mod 4 and use
+different banks. Lanes 4 and 5 run one word column (two cycles) behind lanes 0
+to 3, so their word column has the other parity. A group sweep lasts 2 GWp
+cycles, where GWp is the number of word columns rounded up to even, and the
+next group starts right after it. The rounding keeps lanes 4 and 5, which
+finish two cycles late, off the banks of the next group's first reads. Lanes
+whose row lies beyond GH - 1 stay idle.
+
+Column passes. Lanes pair up on the two cell columns of a word column and
+share its read and its full-word write. A pair (or the unpaired lane of an odd
+LANES) is a unit, and the pass has S = ceil(GW / LANES) sweeps. In sweep s,
+pair p takes word column s P + p, where P = floor(LANES / 2) is the number of
+pairs, and the unpaired lane takes cell column 2 P S + s, writing its half of
+the word with the cell mask. Units whose column lies beyond the grid stay
+idle. A unit reads the n-th cell of its walk in cycle T + n + o and writes it
+in cycle T + n + o + d, where T is the sweep's start, d = 6 is the
+read-to-write distance and o is the unit's offset: 0 for pairs 0 and 1, and 1
+for the third unit (pair 2, or the unpaired lane). Each sweep lasts SL = 4 ceil(GH / 4)
+cycles, so the padding is at most three idle cycles.
+
+Why the column schedule never meets itself in a bank: take a cycle and a word
+column parity. An access's bank is fixed by its row mod 4 and that parity.
+Because SL is a multiple of 4, the walk step that a unit reads is congruent
+to (cycle - o) mod 4 and the step that it writes to (cycle - o - d) mod 4 in
+every sweep, and the row follows from the step in the same way for every unit
+of a pass. With d = 6 and o in {0, 1} the four residues 0, 1, 2 and 3 belong to
+four different roles (read and write of an offset-0 unit, read and write of an
+offset-1 unit). Two offset-0 units of one sweep have word columns of opposite
+parity. Reads of different sweeps never share a cycle, and neither do writes,
+because a sweep's writes end before the next sweep's writes begin. So no two
+accesses of one cycle use one bank. The rule is o mod 4 not in {0, d, -d}
+mod 4 for the third unit, and the padding keeps the residues fixed across
+sweeps; without it a grid whose height is congruent to d mod 4 would meet a
+read and a write in one bank at every change of word column.
+
+A pass starts only after the previous pass's last write, because a small grid
+would otherwise read words that are still being written. The crossbar asserts
+that no grid bank is asked for twice in one cycle, in every run.
+
+Refresh cycle count
+~~~~~~~~~~~~~~~~~~~
+
+For the full grid (GW = 120, GH = 68, 60 word columns, SL = 68):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Row passes
+     - Column passes
+     - Total without overheads
+   * - 3
+     - 2 x 23 x 120
+     - 2 x 40 x 68
+     - 10,960
+   * - 4
+     - 2 x 17 x 120
+     - 2 x 30 x 68
+     - 8,160
+   * - 5
+     - 2 x 14 x 120
+     - 2 x 24 x 68
+     - 6,624
+   * - 6
+     - 2 x 12 x 120
+     - 2 x 20 x 68
+     - 5,600
+
+The overheads come on top: the pixel path's last pixel leaving interpolation
+(about 10 cycles after it was accepted), the last finished rows (at most two
+rows of 60 words, about 130 cycles), and for each pass the drain of its last
+writes before the barrier (at most 9 cycles, and 2 more for lanes 4 and 5).
+That is about 180 cycles, so the refresh of the full grid takes about 8,340
+cycles with four lanes and about 11,140 with three, against the limit of
+14,000. The workload run measures it.
+
+Pixel path
+----------
+
+The pixel path is a pipeline with one clock-gated advance for all its stages.
+The stages, west to east, are the input register, luma (two stages), the grid
+window and bilinear interpolation (three), the divider (seven, two quotient
+bits a stage), the gamma gain from illumination and the detail gain from
+reflectance, their product, the RGB scaling with saturation to 12 bits, and
+the output FIFO with the output register. The gamma gain is computed while the
+divider runs.
+
+Flow control. The pipeline never stalls on a combinational ready.
+``px_out_ready`` is sampled by flops at the east edge, the output stage turns
+the FIFO's fill level into a registered advance signal, and registered copies
+of equal depth carry it to every stage's clock gate, so all stages stop in the
+same cycle. ``px_in_ready`` is one of those copies, ANDed with the frame
+controller's state, so a pixel is accepted only in a cycle in which the input
+register advances. The FIFO is deep enough for every pixel in flight during
+that round trip, plus one entry for each stage up to the end of
+interpolation, because in DRAIN the controller forces the pipeline to advance
+until the frame's last pixel has left interpolation. A long output stall at
+the end of a frame therefore never delays the refresh.
+
+Grid reads. The window stage holds the four cells of the current pixel. The
+word of the next cell column is read sixteen pixels ahead, two rows at once
+through two read ports, and the first word of the next line is read during the
+current line, so at full rate the input never waits for the grid. Before the
+first pixel of a frame is accepted, the first word of line 0 is read. A pixel
+path read has priority over a row write at a bank port.
+
+Register bus and tables
+-----------------------
+
+The APB3 slave runs on ``apb_pclk``. Identification, status, error, interrupt
+enable and BIST result registers live in the register bus domain and answer
+without wait states. Every other register lives in the core domain and is
+reached by a request and acknowledge handshake (four-phase, levels), with the
+address, the write flag and the data held in registers that the register bus
+reset does not clear. ``apb_pready`` stays low until the core answers.
+
+Tables are written into shadow registers in the core domain. Setting COMMIT
+copies all shadows into the active tables at once. The copy happens when the
+block is between frames (WAIT_SOF, or the end of DRAIN) and the pixel path is
+empty. A COMMIT seen in WAIT_SOF drops ``px_in_ready`` until the copy is done,
+and a COMMIT seen during a frame waits until the end of that frame's refresh,
+so a frame always runs with one set of tables from its first pixel to its
+last. A status bit shows a COMMIT that is still pending. A COMMIT that changes
+FRAME_WIDTH or FRAME_HEIGHT marks the grid invalid.
+
+A reset of one side must not leave a stale request or acknowledge in the
+handshake. The core takes a request only after it has seen the request low
+once since its own reset ended. ``rst_n`` sets a core-in-reset flag in the
+register bus domain asynchronously; the flag is released through a two-flop
+synchronizer on ``apb_pclk`` and then passes through two more ``apb_pclk``
+flops that ``rst_n`` does not reset, and the handshake uses only their output,
+so that no flop behind ``apb_pready`` or ``apb_pslverr`` samples a signal that
+changes asynchronously. While that output is high, a pending core access ends
+with ``apb_pslverr`` and no effect, its request is dropped, and the next
+request waits until the acknowledge has been seen low. For register accesses
+the core reset ends when that output falls, and an access in the first
+``apb_pclk`` cycle after it completes normally.
+
+Status, error and BIST results reach ``apb_pclk`` through synchronizers. Error
+events are toggles in the core domain, so a one-cycle event is never lost, and
+the register bus domain turns each toggle into a sticky bit. ``irq`` is a
+registered output in the register bus domain.
+
+Memory BIST
+-----------
+
+March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0) runs
+through the macros' BIST ports in three groups, GRID0 to GRID3, GRID4 to
+GRID7, and LINE0 with LINE1, so that no more than four macros are enabled in a
+cycle, as in the refresh. A rising ``bist_start`` while ``bist_en`` is high
+starts a run and clears the fail bits. Each collar registers the address and a
+two-bit pattern code at its macro, compares the registered read data there and
+keeps a sticky fail bit. ``bist_done`` rises at the end of the run,
+``bist_fail`` is the OR of the ten fail bits, and the fail bits are readable
+in BIST_RESULT. The macros use A_BIST_CLK on their own clock.
+
+Scan and clock gating
+---------------------
+
+Every flop is scannable. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
+``apb_pclk`` flops, so no chain crosses a clock. The macros are not in the
+chains. Scan flops are swapped in after the floorplan and stitched by location
+after the first global placement. Each reset synchronizer passes the reset pin
+straight through while ``scan_mode`` is high, so every asynchronous reset is
+controlled from the pin. Every clock gate is an sg13g2_slgcp_1 behind
+ltm_clock_gate, with its test enable on ``scan_en``.
+
+Unit interfaces
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals and timing
+   * - ltm_pixel_in
+     - ltm_grid_builder, ltm_pixel_path
+     - the pixel at the luma stage's output (RGB, Y, x, y, first) with a valid bit, taken in cycles where the pipeline advances
+   * - ltm_pixel_in
+     - ltm_grid_builder, ltm_filter_engine, ltm_bank_xbar
+     - frame end (complete or cut short), flush request, refresh start, clear start
+   * - ltm_pixel_path
+     - ltm_pixel_in, ltm_grid_builder
+     - interpolation busy, path empty, lowest grid row still to be read
+   * - ltm_pixel_out
+     - every pipeline stage
+     - registered advance, in copies of equal depth
+   * - ltm_grid_builder
+     - ltm_bank_xbar
+     - row write request (row, word column, word) with a grant in the same cycle
+   * - ltm_pixel_path
+     - ltm_bank_xbar
+     - two read requests (row, word column), data in cycle t + 4
+   * - ltm_filter_engine
+     - ltm_bank_xbar
+     - LANES request ports (read or write, row, word column, word, cell mask), data in cycle t + 4
+   * - ltm_bank_xbar
+     - u_grid_bank[0..7]
+     - registered request, address, data and mask
+   * - ltm_grid_builder
+     - u_line_sram[0..1]
+     - registered request, address, data and mask
+   * - ltm_regs
+     - ltm_grid_builder, ltm_pixel_path, ltm_pixel_in
+     - active frame size, time-out, weight, gamma and detail tables
+   * - ltm_pixel_in
+     - ltm_regs
+     - COMMIT apply, error events, grid valid, refresh busy
+
+Floorplan and clocking
+----------------------
+
+The block sits between the statistics engine to the north and the DRAM
+controller to the south, so the core is a rectangle of about 4:1 with its long
+axis east-west. Until RTL freeze fixes it at 54% utilization, the core is
+3,900 x 975 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+   * - north and south macro rows
+     - four 784.48 x 191.34 um macros each, 3,137.9 um, flush with the core's long edges
+   * - north channel
+     - 3,900 - 3,137.9 = 762 um wide, 191 um tall, between GRID1 and GRID2
+   * - middle band
+     - 975 - 2 x 191.34 = 592 um tall
+   * - line SRAMs
+     - 2 x 118.78 = 237.6 um back to back at the west end, leaving (592 - 237.6) / 2 = 177 um channels to the grid macros above and below
+   * - utilization
+     - (macro area 1,387,180 um2 + standard cell area) / core area; 54% of 3,802,500 um2 leaves 666,000 um2 of standard cells
+   * - SRAM read budget
+     - 8.474 ns - 6.42 ns x 1.05 (late derate) - 0.25 ns uncertainty = 1.48 ns for wire, clock skew and the register's setup
+
+The macros block Metal1 to Metal4, and Metal5 is the only signal layer left
+above them. The north row is placed R0 with its pins facing south and the
+south row MX with its pins facing north, so every macro's pins face the middle
+band. LINE0 (MX, pins north) and LINE1 (R0, pins south) sit back to back at
+the west end, each facing one grid macro across a channel, with the input
+stage and the grid builder in those channels. The pixel path runs west to east
+through the middle band, with the filter engine and the crossbar at its centre
+and the bank ports along the macro pin edges. The north channel holds every
+north-edge pin, ltm_apb_if, the synchronizers and the clock roots. The table
+registers (about 2,700 flops) do not fit there and are placed beside their
+readers: the weight table with the grid builder at the west end, the gamma
+and detail tables beside the gain stages. The pixel input pins are on Metal3
+on the west edge within the north-west channel, the pixel output pins on
+Metal3 at mid-height on the east edge, and the north pins on Metal4 within the
+north channel.
+
+``clk`` enters at the centre of the north channel. A root buffer at the pin
+drives a trunk with double width and spacing down the channel and east and
+west along the middle band to the first buffer level, and the tree builder
+makes the rest. Each macro's clock pin and its read-data registers hang on one
+local branch. ``apb_pclk`` has a small tree of its own in the north channel.
+
+Power grid
+----------
+
+The block's grid uses Metal5 and TopMetal1, and its signals stop at Metal5.
+TopMetal2 belongs to the chip, which reaches each rail at six taps, three
+along each long edge at 1/6, 1/2 and 5/6 of the width. The taps are TopMetal1
+pins at the die edge and the sources of the IR analysis. TopMetal1 straps run
+north-south over the whole core and join the Metal1 rails through via stacks.
+Metal5 straps run east-west over the macros and the cell rows and cross the
+macros' Metal4 supply pins.
+
+The static drop limit is 2% at 1.25 times the power of the worse of two
+windows, the full-rate high-detail stream and the refresh. At 1.0 times that
+power this is 1.6% of the supply at the IR analysis corner, the figure that
+sign-off checks. The refresh window is expected to be the worse one, because
+each lane makes one macro access a cycle at 69 pJ a read and 80 pJ a write
+(typical Liberty): about 35 mW from the macros with four lanes. BIST and the
+grid clear are limited to four macro accesses a cycle, so neither exceeds the
+refresh.
+
+Every supply wire and via must stay under 60% of the technology LEF's DC
+limit at 1.25 times that power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - LEF limit
+     - Derated limit
+   * - Metal5
+     - 2 mA/um
+     - 1.2 mA/um
+   * - Via4
+     - 0.4 mA a cut
+     - 0.24 mA a cut
+   * - TopMetal1
+     - 15 mA/um
+     - 9 mA/um
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.84 mA a cut
+
+The clock trunk's average current is 1.25 x C x V x f, with C the trunk's
+extracted capacitance, V the supply of the power corner and f = 118 MHz, and
+it must stay under 60% of the LEF's limit for the trunk's width.
