@@ -420,12 +420,20 @@ Memory BIST
 March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0) runs
 through the macros' BIST ports in three groups, GRID0 to GRID3, GRID4 to
 GRID7, and LINE0 with LINE1, so that no more than four macros are enabled in a
-cycle, as in the refresh. A rising ``bist_start`` while ``bist_en`` is high
+cycle, as in the refresh. Each group runs it twice, on a solid background and
+then on a checkerboard background (0xAAAA_AAAA_AAAA_AAAA), which catches
+coupling between neighbouring bits of a word. A run makes ten accesses a word
+on each background, 2 x 10 x (512 + 512 + 256) = 25,600 cycles, plus two
+cycles to see ``bist_start`` and five to drain the last compare: 25,607
+cycles (217 us). A rising ``bist_start`` while ``bist_en`` is high
 starts a run and clears the fail bits. Each collar registers the address and a
 two-bit pattern code at its macro, compares the registered read data there and
 keeps a sticky fail bit. ``bist_done`` rises at the end of the run,
 ``bist_fail`` is the OR of the ten fail bits, and the fail bits are readable
-in BIST_RESULT. The macros use A_BIST_CLK on their own clock.
+in BIST_RESULT. The macros use A_BIST_CLK on their own clock. A_BIST_EN
+comes from ``bist_en``, and the macros need an idle cycle on each side of its
+change, so ``bist_en`` changes only while no access runs, and the grid clear
+starts no earlier than the second cycle after ``bist_en`` falls.
 
 Scan and clock gating
 ---------------------
