@@ -200,7 +200,10 @@ from the previous accepted frame, or unity gain while the grid is invalid.
 
 The time from the pixel that ends a frame to the cycle in which
 ``px_in_ready`` rises again is the refresh time. For the full 1920 x 1080 grid
-it is at most 14,000 cycles, whatever ``px_out_ready`` does. At full rate with
+the refresh ends within 14,000 cycles of that pixel whatever ``px_out_ready``
+does. ``px_in_ready`` rises at the later of the refresh's end and the first
+cycle in which the pipeline can advance again, so only an output stall that
+outlasts the refresh shows in the refresh time. At full rate with
 ``px_out_ready`` high, ``px_in_ready`` stays high from a frame's first pixel
 to its last.
 

@@ -80,9 +80,10 @@ A frame ends in one of three ways:
   ``px_in_ready`` is registered, this pixel is accepted in the cycle that ends
   the frame. It is held in the input register and passed to neither the grid
   builder nor the pixel path until the refresh ends, and ``px_in_ready`` is
-  low from the next cycle. The error bit EARLY_END is set. After the refresh
-  the held pixel enters the pipeline as pixel (0, 0) of the next frame and the
-  controller goes to STREAM.
+  low from the next cycle. The error bit EARLY_END is set. This holds at every
+  position, the last one included. When DRAIN ends the held pixel enters the
+  pipeline as pixel (0, 0) of the next frame, so it uses the tables of a
+  COMMIT applied in that DRAIN, and the controller goes to STREAM.
 * By time-out, when FRAME_TIMEOUT (non-zero) consecutive cycles pass in STREAM
   in which ``px_in_ready`` is high and ``px_in_valid`` is low. The error bit
   FRAME_TIMEOUT is set, and the controller returns to WAIT_SOF after the
@@ -102,7 +103,8 @@ to the output register) and copies the shadow tables. Only then does
 ``px_in_ready`` rise.
 
 Within a frame the position counters follow the programmed size and ignore the
-line markers. A pixel with ``px_in_eol`` at x < FRAME_WIDTH - 1 sets
+line markers, which are checked only on pixels that belong to a frame (the
+held px_in_sof pixel is checked as pixel (0, 0)). A pixel with ``px_in_eol`` at x < FRAME_WIDTH - 1 sets
 SHORT_LINE, and a pixel without it at x = FRAME_WIDTH - 1 sets LONG_LINE. The
 output markers are generated from the position: ``px_out_sof`` on pixel
 (0, 0), ``px_out_eol`` on every pixel at x = FRAME_WIDTH - 1.
@@ -111,7 +113,9 @@ Grid validity and unity gain
 ----------------------------
 
 The grid is invalid after a core reset, after BIST, and after a COMMIT that
-changes FRAME_WIDTH or FRAME_HEIGHT. A frame that starts while the grid is
+changes FRAME_WIDTH or FRAME_HEIGHT (a COMMIT of the active size leaves it
+as it is). BIST and a core reset leave the register bus domain's registers
+alone, and BIST leaves the tables alone. A frame that starts while the grid is
 invalid is passed with unity gain (the total gain is forced to 64, so every
 output pixel equals its input pixel) and builds a new grid. Validity is
 sampled when the frame's first pixel enters the pixel path and holds for the
