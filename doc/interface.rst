@@ -261,7 +261,7 @@ marked core are reached through the handshake and take wait states.
      - FRAME_TIMEOUT
      - RW (shadow)
      - core
-     - 8,192
+     - 2,048
    * - 0x020
      - BIST_RESULT
      - RO

@@ -89,8 +89,10 @@ A frame ends in one of three ways:
   FRAME_TIMEOUT is set, and the controller returns to WAIT_SOF after the
   refresh. This closes a frame that lost lines during its own blanking, so its
   refresh does not move into the next frame's active video. The reset value,
-  8,192 cycles (69 us), is longer than the line blanking of 1080p30 video at
-  118 MHz (about 1,580 cycles) and shorter than its vertical blanking.
+  2,048 cycles (17 us), is 30% longer than the line blanking of 1080p30 video
+  at 118 MHz (about 1,580 cycles), and a time-out followed by the refresh of
+  the full grid (about 11,140 cycles with three lanes) still ends within the
+  14,000 cycles left free for it.
 
 In DRAIN the controller forces the pipeline to advance until the frame's last
 pixel has left the interpolation stage, whatever the output does. It then asks
@@ -405,18 +407,29 @@ handshake. The core takes a request only after it has seen the request low
 once since its own reset ended. ``rst_n`` sets a core-in-reset flag in the
 register bus domain asynchronously; the flag is released through a two-flop
 synchronizer on ``apb_pclk`` and then passes through two more ``apb_pclk``
-flops that ``rst_n`` does not reset, and the handshake uses only their output,
-so that no flop behind ``apb_pready`` or ``apb_pslverr`` samples a signal that
-changes asynchronously. While that output is high, a pending core access ends
-with ``apb_pslverr`` and no effect, its request is dropped, and the next
-request waits until the acknowledge has been seen low. For register accesses
+flops that ``rst_n`` does not reset. ``apb_pready`` and ``apb_pslverr``
+depend only on the last of these flops, so that none of the flops behind them
+samples a signal that changes asynchronously. While that output is high, a
+pending core access ends with ``apb_pslverr`` and no effect, its request is
+dropped, and the next request waits until the acknowledge has been seen low.
+A request is also held back while the flop before the last is high, and the
+core looks at the request line only from the fifth ``clk`` cycle after its
+reset ends. Without both, a request raised in the two or three cycles before
+the flag reaches the last flop could be taken by a core that has already left
+a short reset, and a write would take effect although the bus reports an
+error. For register accesses
 the core reset ends when that output falls, and an access in the first
 ``apb_pclk`` cycle after it completes normally.
 
 Status, error and BIST results reach ``apb_pclk`` through synchronizers. Error
 events are toggles in the core domain, so a one-cycle event is never lost, and
-the register bus domain turns each toggle into a sticky bit. ``irq`` is a
-registered output in the register bus domain.
+the register bus domain turns each toggle into a sticky bit. A toggle moves
+at most once every six ``clk`` cycles (51 ns) and events in between merge into
+one, because two flips within two ``apb_pclk`` periods could cancel before the
+synchronizer has settled on the first. For four
+``apb_pclk`` cycles after either reset the bus side ignores the toggles, which
+start from their reset values on both sides. ``irq`` is a registered output
+in the register bus domain.
 
 Memory BIST
 -----------

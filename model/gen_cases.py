@@ -468,6 +468,9 @@ def case_commit():
     width, height = 56, 40
     pixels = width * height
     case.size(width, height)
+
+    # table writes in mid-frame leave the input idle for longer than the reset time-out
+    case.write(model.REG_FRAME_TIMEOUT, 0)
     case.program(TONE)
     case.commit()
     case.send(image_words(width, height, 401))
