@@ -34,7 +34,6 @@ module ltm_regs (
   input  logic             event_refresh_done,
   input  logic             bist_done,
   input  logic             bist_fail,
-  input  logic [9:0]       fail_bits,
   output logic [6:0]       status_core,
   output logic [5:0]       event_toggle
 );
