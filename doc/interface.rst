@@ -175,8 +175,10 @@ Pixel streams
 Frames are FRAME_WIDTH x FRAME_HEIGHT pixels in raster order. An output frame
 has exactly as many pixels as the input frame that was accepted, in the same
 order, with markers generated from the position. The output pixel values are
-given by the arithmetic of the Bauxite-LTM specification, with the grid made
-from the previous accepted frame, or unity gain while the grid is invalid.
+given by the arithmetic of the Bauxite-LTM specification, with the grid that
+its section Frame control defines (after a frame that was cut short, the
+rows that it did not complete keep their previous, refreshed content), or
+unity gain while the grid is invalid.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +436,7 @@ Where requests meet
    * - a frame size change
      - takes effect at the COMMIT copy, marks the grid invalid, and the next frame is taken at the new size with unity gain
    * - any access while the core is in reset
-     - core registers end with apb_pslverr and no effect; bus registers work
+     - core registers end with apb_pslverr and no effect; bus registers work; an access that the core has already acknowledged when its reset begins completes normally
    * - rst_n alone
      - the core enters reset at once: pixels in flight are lost, px_in_ready and px_out_valid go low, the tables return to their reset values, a pending COMMIT is dropped and the grid is invalid; after release the grid clear runs (1,020 cycles) before px_in_ready rises; the register bus keeps working, and a core access in progress ends with apb_pslverr and no effect
    * - apb_presetn alone

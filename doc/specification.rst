@@ -101,8 +101,18 @@ its end. If the frame was complete, the grid becomes valid. An early or
 timed-out frame leaves the grid's validity as it was, so only a complete frame
 turns an invalid grid valid. Then, if a COMMIT is pending, the controller
 waits until the pixel path is empty (no valid pixel from the input register
-to the output register) and copies the shadow tables. Only then does
-``px_in_ready`` rise.
+to the output register, not counting a held px_in_sof pixel) and copies the
+shadow tables. Only then does ``px_in_ready`` rise and the held pixel enter,
+so the next frame's size, tables and grid validity are those after the copy.
+The held pixel stays in the input register while the rest of the pipeline is
+forced to advance, and the first grid word of line 0 is read after the
+refresh's last write and before the held pixel or the next frame's first
+pixel reaches the window stage.
+
+A COMMIT seen in the cycle in which a px_in_sof pixel is accepted in WAIT_SOF
+waits for the end of the frame that this pixel starts. Mode pins change only
+while the pixel path is empty, and a core reset released while ``bist_en`` is
+high enters BIST.
 
 Within a frame the position counters follow the programmed size and ignore the
 line markers, which are checked only on pixels that belong to a frame (the
@@ -530,7 +540,7 @@ axis east-west. Until RTL freeze fixes it at 54% utilization, the core is
    * - utilization
      - (macro area 1,387,180 um2 + standard cell area) / core area; 54% of 3,802,500 um2 leaves 666,000 um2 of standard cells
    * - SRAM read budget
-     - 8.474 ns - 6.42 ns x 1.05 (late derate) - 0.25 ns uncertainty = 1.48 ns for wire, clock skew and the register's setup
+     - 8.474 ns - 6.47 ns x 1.05 (late derate) - 0.25 ns uncertainty = 1.43 ns for wire, clock skew and the register's setup, with 6.47 ns the clock-to-output at a realistic clock slew and load (6.42 ns is the table's best entry)
 
 The macros block Metal1 to Metal4, and Metal5 is the only signal layer left
 above them. The north row is placed R0 with its pins facing south and the
@@ -571,8 +581,12 @@ power this is 1.6% of the supply at the IR analysis corner, the figure that
 sign-off checks. The refresh window is expected to be the worse one, because
 each lane makes one macro access a cycle at 69 pJ a read and 80 pJ a write
 (typical Liberty): about 35 mW from the macros with four lanes. BIST and the
-grid clear are limited to four macro accesses a cycle, so neither exceeds the
-refresh.
+grid clear are limited to four macro accesses a cycle. The clear writes four
+words a cycle (37.8 mW from the macros, 7% above the four-lane refresh's
+reads and writes) for only 1,020 cycles, while the lanes and the pixel path
+are idle. With five or six lanes the column passes make up to six accesses a
+cycle, because the unpaired lane and each pair read one row and write another
+in every cycle.
 
 Every supply wire and via must stay under 60% of the technology LEF's DC
 limit at 1.25 times that power.

@@ -514,6 +514,18 @@ def case_commit():
     case.settle()
     case.read_tables(BOOST)
     case.expect_irq(model.REFRESH_DONE)
+
+    # COMMIT pending when px_in_sof ends a frame early: the held pixel's frame takes the new tables
+    eighth = image_words(width, height, 408)
+    case.send(eighth[:pixels // 2])
+    case.program(SOFT)
+    case.commit()
+    case.wait(model.SETTLE_CYCLES)
+    case.send(eighth[pixels // 2:pixels // 2 + 30])
+    case.send(image_words(width, height, 409))
+    case.settle()
+    case.read_tables(SOFT)
+    case.expect_irq(model.EARLY_END | model.REFRESH_DONE)
     case.finish()
     return case
 
