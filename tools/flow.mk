@@ -1,0 +1,81 @@
+# Every command of synthesis, layout and equivalence that the Makefile runs; the rest of the project names none of them.
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+export OPENROAD_EXE ?= $(shell command -v laypnr)
+export YOSYS_EXE ?= $(shell command -v yosys)
+
+FLOW_THREADS ?= 8
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/orfs FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS)
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/bauxite_ltm/base
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SLOW_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth/bauxite_ltm.v constraints/flow.sdc flow/config.mk flow/tracks.tcl \
+	flow/fastroute.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/taps.tcl
+PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+
+# synthesis, with the cells of each unit counted
+$(FLOW_BUILD)/synth/bauxite_ltm.v: tools/synth.tcl constraints/flow.sdc $(RTL_FILES)
+	rm -rf $(@D).new
+	mkdir -p $(@D).new
+	$(GATESYN) tools/synth.tcl $(@D).new constraints/flow.sdc $(LANES) $(RTL_FILES) > $(@D).new/synth.log 2>&1 \
+		|| (tail -20 $(@D).new/synth.log; false)
+	rm -rf $(@D)
+	mv $(@D).new $(@D)
+	grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
+	cat $(@D)/unit_cells.txt
+
+# floorplan, macros, supply grid and scan flops; each stage starts again only when its inputs change
+$(ORFS_RESULTS)/2_floorplan.odb: $(FLOORPLAN_INPUTS)
+	$(ORFS) clean_synth clean_floorplan clean_place
+	$(ORFS) synth
+	$(ORFS) do-floorplan
+
+# placement: rough placement and scan stitching, placement, repair, detailed placement, repair with the real clock
+$(ORFS_RESULTS)/3_6_place_repair_timing.odb: $(PLACE_INPUTS)
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	$(ORFS) do-3_6_place_repair_timing
+	$(ORFS) all_defs
+
+$(PLACED_DEF): $(ORFS_RESULTS)/3_6_place_repair_timing.odb
+	mkdir -p $(@D)
+	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb.def $@
+
+# the placed design against the flow's faults, and timed in each sign-off mode
+flow-checks: $(ORFS_RESULTS)/3_6_place_repair_timing.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl STAGE=3_6_place_repair_timing RUN_LOG_NAME_STEM=ci_checks
+
+timing: $(ORFS_RESULTS)/3_6_place_repair_timing.odb
+	mkdir -p $(FLOW_BUILD)/timing
+	for mode in func bist shift; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_modes.tcl MODE=$$mode STAGE=3_6_place_repair_timing \
+			REPORT_DIR=$(FLOW_BUILD)/timing RUN_LOG_NAME_STEM=timing_$$mode | grep " wns " || exit 1; \
+	done
+
+# the placed netlist against the RTL; the checker refuses paths through links, so it works in the real folder
+EQCHECK_DIR = $(realpath build)/flow/eqcheck
+eqcheck: $(ORFS_RESULTS)/3_6_place_repair_timing.odb
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	rm -f $(ORFS_RESULTS)/3_6_place_repair_timing.odb.v
+	$(ORFS) 3_6_place_repair_timing.odb.v
+	python3 scripts/drop_ports.py $(ORFS_RESULTS)/3_6_place_repair_timing.odb.v $(EQCHECK_DIR)/in/net.v scan_out
+	$(GATESYN) ref --top bauxite_ltm $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) --remove-port scan_out \
+		--findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
+	cp -r $(FLOW_BUILD)/synth/stages $(EQCHECK_DIR)/in/stages
+	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'"'"'$(lib)'"'"',)|; s|,\]|]|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml
+
+# the flow's own checks must fail on the spoiled constraints of tests/cases/flow_checks_bad
+flow-checks-bad: $(ORFS_RESULTS)/3_6_place_repair_timing.odb
+	sed -f tests/cases/flow_checks_bad/sdc.sed constraints/flow.sdc > $(FLOW_BUILD)/flow_checks_bad.sdc
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl STAGE=3_6_place_repair_timing \
+		FLOW_SDC=$(FLOW_BUILD)/flow_checks_bad.sdc RUN_LOG_NAME_STEM=ci_checks_bad > $(FLOW_BUILD)/flow_checks_bad.log 2>&1
+	grep -q "constraints that match nothing" $(FLOW_BUILD)/flow_checks_bad.log
+	grep -q "unconstrained endpoints" $(FLOW_BUILD)/flow_checks_bad.log
+	@echo "the spoiled constraints fail as expected"
