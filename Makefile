@@ -1,0 +1,19 @@
+FLOW_BUILD := $(CURDIR)/build/flow
+PLACED_DEF := $(FLOW_BUILD)/place/bauxite_ltm.def
+LANES ?= 4
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: all synth place early eqcheck check-floorplan flow-checks flow-checks-bad timing
+all: place
+
+include tools/flow.mk
+
+synth: $(FLOW_BUILD)/synth/bauxite_ltm.v
+place: $(PLACED_DEF)
+
+early: $(PLACED_DEF)
+	signoff run signoff/bauxite_ltm.toml --early $(PLACED_DEF)
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+	scripts/test_check_floorplan.sh $(PLACED_DEF)

@@ -1,0 +1,204 @@
+Bauxite-LTM physical design
+===========================
+
+``bauxite_ltm`` is laid out as one flat block in IHP SG13G2. The core is a
+rectangle of 3,900.00 x 975.24 um (8,125 sites by 258 rows), 10 um inside the
+die on every side, with the long axis east to west. The ten SRAM macros lie in
+two rows along the long edges, and the logic fills the band between them. The
+scripts in ``flow/`` place and connect everything by query and use only
+OpenROAD commands. The outline stays provisional until RTL freeze.
+
+Floorplan
+---------
+
+The sizes follow from the macros. A 512x64 macro is 784.48 x 191.34 um and a
+256x64 macro 784.48 x 118.78 um, 1,387,180 um2 for all ten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - North row, flush with the core's north edge, R0
+     - 4 x 784.48 by 191.34
+     - GRID0 and GRID1 from the west corner, GRID2 and GRID3 from the east corner
+   * - South row, flush with the south edge, MX
+     - 4 x 784.48 by 191.34
+     - GRID4 and GRID5 from the west corner, GRID6 and GRID7 from the east corner
+   * - North channel
+     - 762.08 by 191.34
+     - every north pin, the register bus interface and the synchronizers
+   * - South channel
+     - 762.08 by 191.34
+     - logic of the band, chosen by the placer
+   * - Middle band
+     - 3,900.00 by 592.56
+     - LINE0 (MX) and LINE1 (R0) back to back at the west end, centred, and
+       all other logic
+   * - Line SRAM channels
+     - 784.48 by 177.5, twice
+     - input stage, grid builder and weight table, each facing a grid macro
+
+Every grid macro has its pins on the edge that faces the band, so the two rows
+face each other across 592.56 um, and each line SRAM faces a grid macro across
+177.5 um. The band height is the core height less two grid rows
+(975.24 - 2 x 191.34), and each line SRAM channel is half of what the two line
+SRAMs leave of it ((592.56 - 2 x 118.78) / 2).
+
+Utilization is (macro area + standard cell area) / core area. The core is
+3,803,436 um2, so the 54% of the specification leaves 666,700 um2 for
+standard cells, scan flops, clock tree and repair included.
+
+Keep-outs
+---------
+
+No cell is placed within 4 um of a macro edge that faces the core, so that the
+router reaches the pins. Soft keep-outs of 30 um lie across the mouths of the
+north channel and of the two line SRAM channels, where their wires turn into
+the band; repair buffers may still use them.
+
+Placement regions
+-----------------
+
+The shadow and active tables hold 2 x 1,344 flops, more than the north
+channel holds, so each table is placed beside its reader.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box
+     - Members
+   * - WEST
+     - west end of the band, 984 um wide
+     - weight table registers, input stage, grid builder
+   * - GAIN
+     - east part of the band, 1,100 um wide, ending at GRID3's column
+     - gamma and detail table registers, gamma and detail gain stages
+   * - BUS (exclusive)
+     - the north channel
+     - register bus interface and synchronizer flops only
+   * - READ slices
+     - 98 um slices of a 20 um row beside each macro's pin edge
+     - the cells between each macro output and its read-data register, by the
+       pin's position
+   * - WRAP strips
+     - a 30 um strip behind the slices
+     - the rest of each wrapper (BIST collar, controls)
+
+The read-data slices are needed because the macro's clock-to-output leaves
+little of the cycle. The placer otherwise pulls a read-data register towards
+its readers in the centre of the band, and the macro then drives a long wire:
+0.19 pF on one output raised its clock-to-output from 6.8 to 7.0 ns and added
+1 ns of repair buffers, so the path failed by 0.25 ns. In its slice the same
+register meets with 1.09 ns to spare (run record "Placement trial").
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge and layer
+     - Place
+   * - px_in_*
+     - west, Metal3
+     - centred in the channel between LINE0 and GRID0, 2.52 um apart
+   * - px_out_*
+     - east, Metal3
+     - centred on the band, 2.52 um apart
+   * - all others (108)
+     - north, Metal4
+     - in the north channel, 4.8 um apart, clk at the centre of the channel
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 straps east to west and TopMetal1 straps
+north to south. Signals stop at Metal5, and TopMetal2 belongs to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch a rail (um)
+     - Derated limit a strap
+     - Connection
+   * - Metal1 rails
+     - 0.44
+     - 3.78 (each row)
+     -
+     - via stacks to every TopMetal1 strap
+   * - Metal5 straps
+     - 4.0
+     - 60.48 (16 rows)
+     - 4.8 mA
+     - TopVia1 to every TopMetal1 strap; Via4 to the macros' Metal4 supply pins
+   * - TopMetal1 straps
+     - 4.0
+     - 120
+     - 36 mA
+     - out to the die edge
+
+Each Metal5 strap lies over a Metal1 rail of its own net, which the pitch of
+16 rows allows, so that the other net's via stacks pass beside it. The Metal5
+straps are a grid of their own, because the channel repair of one grid takes
+Metal1 rails under parallel Metal5 straps for unconnected. About 13% of the
+Metal5 tracks in the band go to the straps, and 22.46 um of free Metal5 lie
+between a VDD and a VSS strap.
+
+The chip reaches each rail at six taps, TopMetal1 strap ends on the north and
+south edges nearest 1/6, 1/2 and 5/6 of the die width. With straps every
+120 um they lie 13 to 47 um from those points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tap columns (x, um)
+   * - VDD
+     - 700.08, 2020.08, 3220.08
+   * - VSS
+     - 640.08, 1960.08, 3280.08
+
+The limits are 60% of the technology LEF's DC figures: 1.2 mA/um on Metal5,
+9 mA/um on TopMetal1, 0.24 mA per Via4 cut and 0.84 mA per TopVia1 cut. A
+tap column feeds a third of a rail and spreads half of that each way over the
+Metal5 straps. For a rail current I at 1.25 times the worse window's power,
+a Metal5 strap next to a tap column carries about I / 96 and the tap strap
+about I / 6, so the straps reach their limits only at I = 0.2 A (tap strap)
+and 0.46 A (Metal5). The drop along the Metal5 straps from a tap column to the midpoint between
+columns, 653 um away, is about (I / 6) x 0.103 / (16 x 4.0) x 653 / 2, or
+0.09 V per ampere of rail current, against the 1.6% of the supply (19 mV at
+1.2 V) that ``ir_drop_pct`` allows at 1.0 times that power. These are
+estimates from the sheet resistances, before any power figure exists; the
+sign-off IR and current files decide.
+
+Scan
+----
+
+The flops are mapped only to cells with a scan twin (``sg13g2_dfrbpq_1``,
+``_2`` and ``sg13g2_dfrbp_1``), and each is swapped for its twin after the
+floorplan, with SCE on ``scan_en``. After a first global placement the flops
+are stitched by location into eight chains from ``scan_in[k]`` to
+``scan_out[k]``. Chains 0 to 6 hold the clk flops, cut west to east into
+seven chains of equal length, and chain 7 the apb_pclk flops. Within a chain
+the flops are walked down and up columns 40 um wide, so that each chain starts
+and ends on the north side. A synchronizer's first stage is always followed by
+its second stage, so that it feeds that flop alone and no chain ends on it.
+
+Constraints
+-----------
+
+``constraints/func.sdc``, ``shift.sdc`` and ``bist.sdc`` are the sign-off
+modes. Each holds ``scan_mode``, ``scan_en`` and ``bist_en`` by case analysis,
+sets the port budgets against the mean clock arrival, bounds the crossings
+between clk and apb_pclk and both reset inputs at 8.0 ns, and drops hold
+there. Outside shift the scan ports carry nothing, so they are bounded the
+same way and not given a budget. ``constraints/flow.sdc`` is the layout's
+constraint: the functional clocks with the scan and BIST controls left free,
+so that shift paths get hold repair, and the scan ports at 40% of the period,
+the share they have in shift.

@@ -1,0 +1,43 @@
+# six taps a rail: TopMetal1 strap ends at 1/6, 1/2 and 5/6 of the width, on the north and south edges
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set targets [lmap share {0.16667 0.5 0.83333} {expr {[$die xMin] + $share * [$die dx]}}]
+set top_metal [[ord::get_db_tech] findLayer TopMetal1]
+
+foreach net_name {VDD VSS} {
+  set term [$block findBTerm $net_name]
+  set ends {}
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box getTechLayer] ne $top_metal} continue
+      if {[$box yMin] == [$die yMin] && [$box yMax] < [$die yMax]} { lappend ends [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+      if {[$box yMax] == [$die yMax] && [$box yMin] > [$die yMin]} { lappend ends [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+  }
+  set taps {}
+  foreach target $targets {
+    foreach edge [list [$die yMin] [$die yMax]] {
+      set best ""
+      foreach end $ends {
+        lassign $end x0 y0 x1 y1
+        if {$y0 != $edge && $y1 != $edge} continue
+        set distance [expr {abs(($x0 + $x1) / 2.0 - $target)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $end
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} { utl::error FLW 930 "No TopMetal1 strap of $net_name reaches the die edge near x = $target." }
+      lappend taps $best
+    }
+  }
+
+  # the grid's own pin covers every strap; it is replaced by the taps alone
+  foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+  foreach tap $taps {
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin $top_metal {*}$tap
+    $pin setPlacementStatus FIRM
+  }
+  utl::info FLW 931 "$net_name has [llength $taps] taps: [lmap tap $taps {format %.2f [expr {([lindex $tap 0] + [lindex $tap 2]) / 2000.0}]}]"
+}

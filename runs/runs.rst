@@ -1,0 +1,55 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial 1
+     - placement repair
+     - -0.093
+     - -0.365
+     - 0.026
+     - gpl 0.096
+     - not routed
+     - 2,274,462
+     - Placement trial
+   * - trial 2
+     - placement repair
+     - -0.248
+     - -4.100
+     - 0.019
+     - gpl 0.090
+     - not routed
+     - 2,273,146
+     - Placement trial
+   * - trial 3
+     - placement repair
+     - 0.673
+     - 0
+     - 0.001
+     - gpl 0.100, grt 187,495
+     - not routed
+     - 2,281,404
+     - Placement trial
+   * - trial 4
+     - placement repair
+     - 0.386
+     - 0
+     - 0.005
+     - gpl 0.098, grt 55,207
+     - not routed
+     - 2,265,577
+     - Placement trial
+
+Trial runs are of the development top described in the record, not of the
+design. Slack is with ideal clocks; area is the design area that the layout
+tool reports, macros included.
