@@ -83,6 +83,7 @@ module ltm_apb_if (
   logic        read_load;
   logic        read_clk;
   logic [30:0] read_data;
+  logic        read_gate_test;
 
   // bus reset
   ltm_reset_sync u_bus_reset_sync (
@@ -319,10 +320,13 @@ module ltm_apb_if (
   // read data
   assign read_load = respond && !respond_error && !apb_pwrite;
 
+  // open in reset, so that the read data takes its reset value at the first edge
+  assign read_gate_test = scan_en | ~bus_rst_n;
+
   ltm_clock_gate u_read_gate (
     .clk         (apb_pclk),
     .enable      (read_load),
-    .test_enable (scan_en),
+    .test_enable (read_gate_test),
     .gated_clk   (read_clk)
   );
 

@@ -26,6 +26,11 @@ module ltm_grid_builder (
   input  logic [2*64-1:0] line_rdata
 );
 
+  // clock gates open while in reset, so that gated registers take their reset values at the first edge
+  logic gate_test;
+
+  assign gate_test = scan_en | ~rst_n;
+
   logic [10:0] last_x;
   logic [10:0] last_y;
   logic [5:0]  last_word;
@@ -136,49 +141,49 @@ module ltm_grid_builder (
   ltm_clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (pix_valid),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (sum_clk)
   );
 
   ltm_clock_gate u_cell_gate (
     .clk         (clk),
     .enable      (cell_end),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (cell_clk)
   );
 
   ltm_clock_gate u_total_gate (
     .clk         (clk),
     .enable      (stage_valid[1]),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (total_clk)
   );
 
   ltm_clock_gate u_mean_gate (
     .clk         (clk),
     .enable      (stage_valid[2] & cell_last_line),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (mean_clk)
   );
 
   ltm_clock_gate u_log_gate (
     .clk         (clk),
     .enable      (stage_valid[3] & cell_last_line),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (log_clk)
   );
 
   ltm_clock_gate u_ratio_gate (
     .clk         (clk),
     .enable      ((stage_valid[4] | stage_valid[5]) & cell_last_line),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (ratio_clk)
   );
 
   ltm_clock_gate u_word_gate (
     .clk         (clk),
     .enable      (word_load),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (word_clk)
   );
 

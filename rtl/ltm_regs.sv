@@ -38,6 +38,11 @@ module ltm_regs (
   output logic [5:0]       event_toggle
 );
 
+  // clock gates open while in reset, so that gated registers take their reset values at the first edge
+  logic gate_test;
+
+  assign gate_test = scan_en | ~rst_n;
+
   localparam logic [10:0] WIDTH_RESET = 11'd1920;
   localparam logic [10:0] HEIGHT_RESET = 11'd1080;
   localparam logic [15:0] TIMEOUT_RESET = 16'd2048;
@@ -167,28 +172,28 @@ module ltm_regs (
   ltm_clock_gate u_size_active_gate (
     .clk         (clk),
     .enable      (commit_apply),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (size_active_clk)
   );
 
   ltm_clock_gate u_weight_active_gate (
     .clk         (clk),
     .enable      (commit_apply),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (weight_active_clk)
   );
 
   ltm_clock_gate u_gamma_active_gate (
     .clk         (clk),
     .enable      (commit_apply),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (gamma_active_clk)
   );
 
   ltm_clock_gate u_detail_active_gate (
     .clk         (clk),
     .enable      (commit_apply),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (detail_active_clk)
   );
 
@@ -196,14 +201,14 @@ module ltm_regs (
   ltm_clock_gate u_frame_size_gate (
     .clk         (clk),
     .enable      (write_strobe && select_frame_size),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (frame_size_clk)
   );
 
   ltm_clock_gate u_timeout_gate (
     .clk         (clk),
     .enable      (write_strobe && select_timeout),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (timeout_clk)
   );
 
@@ -253,7 +258,7 @@ module ltm_regs (
     ltm_clock_gate u_shadow_gate (
       .clk         (clk),
       .enable      (write_strobe && select_weight[k]),
-      .test_enable (scan_en),
+      .test_enable (gate_test),
       .gated_clk   (shadow_clk)
     );
 
@@ -298,14 +303,14 @@ module ltm_regs (
     ltm_clock_gate u_shadow_a_gate (
       .clk         (clk),
       .enable      (write_strobe && select_gamma_a[k]),
-      .test_enable (scan_en),
+      .test_enable (gate_test),
       .gated_clk   (shadow_a_clk)
     );
 
     ltm_clock_gate u_shadow_b_gate (
       .clk         (clk),
       .enable      (write_strobe && select_gamma_b[k]),
-      .test_enable (scan_en),
+      .test_enable (gate_test),
       .gated_clk   (shadow_b_clk)
     );
 
@@ -363,14 +368,14 @@ module ltm_regs (
     ltm_clock_gate u_shadow_a_gate (
       .clk         (clk),
       .enable      (write_strobe && select_detail_a[k]),
-      .test_enable (scan_en),
+      .test_enable (gate_test),
       .gated_clk   (shadow_a_clk)
     );
 
     ltm_clock_gate u_shadow_b_gate (
       .clk         (clk),
       .enable      (write_strobe && select_detail_b[k]),
-      .test_enable (scan_en),
+      .test_enable (gate_test),
       .gated_clk   (shadow_b_clk)
     );
 

@@ -33,6 +33,7 @@ module ltm_sram_256x64 (
   logic        macro_read;
   logic        read_pending;
   logic        read_clk;
+  logic        gate_test;
 
   assign write_enable = req & we;
   assign read_enable = req & ~we;
@@ -93,11 +94,14 @@ module ltm_sram_256x64 (
     end
   end
 
-  // a clock gate rather than a load mux, so that nothing sits between A_DOUT and the register
+  // a clock gate rather than a load mux, so that nothing sits between A_DOUT and the register; it is
+  // open in reset, so that the register takes its reset value at the first edge
+  assign gate_test = test_enable | ~rst_n;
+
   ltm_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_pending),
-    .test_enable (test_enable),
+    .test_enable (gate_test),
     .gated_clk   (read_clk)
   );
 
