@@ -50,7 +50,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "bauxite_ltm_tb",
+    "files": [
+      "tb/bauxite_ltm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=stream",
+      "+test=backpressure",
+      "+test=regs",
+      "+test=frames",
+      "+test=heights",
+      "+test=commit",
+      "+test=stall",
+      "+test=resets",
+      "+test=bist",
+      "+test=bist_fault +macro_fault=u_grid_bank[2]",
+      "+test=bist_fault +macro_fault=u_line_sram[1]",
+      "+test=workload"
+    ],
+    "defines": [],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": "model/ltm_model.py",
   "macros": [

@@ -532,28 +532,33 @@ def case_commit():
 
 def case_stall():
     case = Case("stall")
-    width, height = 64, 48
-    pixels = width * height
-    case.size(width, height)
-    case.program(TONE)
+    width, lines = 1920, 2
+    image = test_image(width, 3 * lines + 1, 501)
+    first = frame_words(image[:width * lines], width)
+    second = frame_words(image[width * lines:2 * width * lines], width)
+    third = frame_words(image[2 * width * lines:], width)
+
+    # the waits for px_in_ready below are idle input that the time-out must not count
+    case.write(model.REG_FRAME_TIMEOUT, 0)
     case.commit()
-    frame = image_words(width, height, 501)
-    case.send(frame)
     case.settle()
 
-    case.send(frame)
-    case.settle()
+    # each frame ends early on the next px_in_sof, so each refresh covers the full 120 x 68 grid
+    case.send(first)
+    case.send(second[:1])
+    case.op(model.OP_WAIT_READY, 20000)
     case.op(model.OP_MARK, 0)
 
-    # the stall starts three pixels before the frame's last pixel and is shorter than any refresh
-    case.send(frame[:pixels - 3])
+    # the stall starts three pixels before the frame's last pixel and is shorter than the refresh
+    case.send(second[1:-3])
     case.stall(4000)
-    case.send(frame[pixels - 3:])
-    case.settle()
-    case.wait_out()
+    case.send(second[-3:])
+    case.send(third[:1])
+    case.op(model.OP_WAIT_READY, 20000)
     case.op(model.OP_MARK, 1)
     case.op(model.OP_SAME, 0, 1)
-    case.expect_irq(model.REFRESH_DONE)
+
+    case.send(third[1:width])
     case.finish()
     return case
 

@@ -729,7 +729,9 @@ class Bench:
         self.stall = 0
 
     def op_wait_ready(self, code, a, b, c):
+        # px_in_ready is low for the whole refresh, so once it is high the refresh has ended
         self.idle(0, a)
+        self.refresh_open = False
 
     def op_stall(self, code, a, b, c):
         # cycles with px_in_ready low do not count towards the time-out

@@ -25,11 +25,14 @@ role = "typical"
 name = "fast_1p32V_m40C"
 role = "fast"
 
+# the testbench's macro models take a stuck bit through a plusarg and otherwise act as the kit's
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 
 # the chip reaches each rail at the TopMetal1 strap ends that flow/taps.tcl makes pins
 [power]
