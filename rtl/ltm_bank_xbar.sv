@@ -1,16 +1,17 @@
 module ltm_bank_xbar #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int PORTS = LANES + LANES % 2
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
-  input  logic [LANES-1:0]    lane_req,
-  input  logic [LANES-1:0]    lane_we,
-  input  logic [LANES*7-1:0]  lane_row,
-  input  logic [LANES*6-1:0]  lane_col,
-  input  logic [LANES*64-1:0] lane_wdata,
-  input  logic [LANES*2-1:0]  lane_wmask,
-  output logic [LANES*64-1:0] lane_rdata,
+  input  logic [PORTS-1:0]    lane_req,
+  input  logic [PORTS-1:0]    lane_we,
+  input  logic [PORTS*7-1:0]  lane_row,
+  input  logic [PORTS*6-1:0]  lane_col,
+  input  logic [PORTS*64-1:0] lane_wdata,
+  input  logic [PORTS*2-1:0]  lane_wmask,
+  output logic [PORTS*64-1:0] lane_rdata,
   input  logic [1:0]          pp_rd_req,
   input  logic [2*7-1:0]      pp_rd_row,
   input  logic [2*6-1:0]      pp_rd_col,
@@ -30,9 +31,15 @@ module ltm_bank_xbar #(
   input  logic [8*64-1:0]     bank_rdata
 );
 
-  // requesters: the lanes, the two pixel path ports, then the row write
-  localparam int PORTS = LANES + 2;
-  localparam int SOURCES = LANES + 3;
+  // clock gates open while in reset, so that gated registers take their reset values at the first edge
+  logic gate_test;
+
+  assign gate_test = scan_en | ~rst_n;
+
+  // requesters: the lanes, the two pixel path ports, the row write, then the write port of an
+  // unpaired lane, which never reads and so has no read return
+  localparam int READ_PORTS = LANES + 2;
+  localparam int SOURCES = PORTS + 3;
   localparam int ROW_WRITE = LANES + 2;
   localparam logic [8:0] CLEAR_LAST = 9'd509;
 
@@ -57,13 +64,13 @@ module ltm_bank_xbar #(
   logic                          clear_high;
   logic [8:0]                    clear_addr;
   logic                          clear_end;
-  logic [PORTS-1:0]              read_stage1;
-  logic [PORTS-1:0]              read_stage2;
-  logic [PORTS-1:0]              read_stage3;
-  logic [PORTS-1:0][2:0]         bank_stage1;
-  logic [PORTS-1:0][2:0]         bank_stage2;
-  logic [PORTS-1:0][2:0]         bank_stage3;
-  logic [PORTS-1:0][63:0]        return_data;
+  logic [READ_PORTS-1:0]         read_stage1;
+  logic [READ_PORTS-1:0]         read_stage2;
+  logic [READ_PORTS-1:0]         read_stage3;
+  logic [READ_PORTS-1:0][2:0]    bank_stage1;
+  logic [READ_PORTS-1:0][2:0]    bank_stage2;
+  logic [READ_PORTS-1:0][2:0]    bank_stage3;
+  logic [READ_PORTS-1:0][63:0]   return_data;
 
   // requests
   always_comb begin
@@ -89,6 +96,14 @@ module ltm_bank_xbar #(
     source_col[ROW_WRITE] = row_wr_col;
     source_wdata[ROW_WRITE] = row_wr_data;
     source_wmask[ROW_WRITE] = 2'b11;
+    for (int q = LANES; q < PORTS; q++) begin
+      source_req[q+3] = lane_req[q];
+      source_we[q+3] = lane_we[q];
+      source_row[q+3] = lane_row[q*7 +: 7];
+      source_col[q+3] = lane_col[q*6 +: 6];
+      source_wdata[q+3] = lane_wdata[q*64 +: 64];
+      source_wmask[q+3] = lane_wmask[q*2 +: 2];
+    end
   end
 
   // bank (r mod 4) + 4 (c mod 2), address 30 (r div 4) + (c div 2)
@@ -143,14 +158,14 @@ module ltm_bank_xbar #(
     ltm_clock_gate u_address_gate (
       .clk         (clk),
       .enable      (request_next[b]),
-      .test_enable (scan_en),
+      .test_enable (gate_test),
       .gated_clk   (address_clk)
     );
 
     ltm_clock_gate u_data_gate (
       .clk         (clk),
       .enable      (write_next[b]),
-      .test_enable (scan_en),
+      .test_enable (gate_test),
       .gated_clk   (data_clk)
     );
 
@@ -199,7 +214,7 @@ module ltm_bank_xbar #(
       bank_stage2 <= '0;
       bank_stage3 <= '0;
     end else begin
-      for (int q = 0; q < PORTS; q++) begin
+      for (int q = 0; q < READ_PORTS; q++) begin
         read_stage1[q] <= source_req[q] & ~source_we[q];
         bank_stage1[q] <= source_bank[q];
       end
@@ -210,14 +225,14 @@ module ltm_bank_xbar #(
     end
   end
 
-  for (genvar q = 0; q < PORTS; q++) begin : g_return
+  for (genvar q = 0; q < READ_PORTS; q++) begin : g_return
     logic        return_clk;
     logic [63:0] return_q;
 
     ltm_clock_gate u_return_gate (
       .clk         (clk),
       .enable      (read_stage3[q]),
-      .test_enable (scan_en),
+      .test_enable (gate_test),
       .gated_clk   (return_clk)
     );
 
@@ -234,6 +249,10 @@ module ltm_bank_xbar #(
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane_data
     assign lane_rdata[k*64 +: 64] = return_data[k];
+  end
+
+  for (genvar q = LANES; q < PORTS; q++) begin : g_write_port
+    assign lane_rdata[q*64 +: 64] = '0;
   end
 
   assign pp_rd_data = {return_data[LANES+1], return_data[LANES]};
@@ -270,6 +289,11 @@ module ltm_bank_xbar #(
   for (genvar b = 0; b < 8; b++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) $onehot0({hit[b], clear_hit[b]}))
       else $error("ltm_bank_xbar: grid bank %0d asked for twice in one cycle", b);
+  end
+
+  for (genvar q = LANES; q < PORTS; q++) begin : g_write_check
+    assert property (@(posedge clk) disable iff (!rst_n) !lane_req[q] || lane_we[q])
+      else $error("ltm_bank_xbar: read on the write port %0d of the unpaired lane", q);
   end
 
 endmodule

@@ -1,5 +1,6 @@
 module ltm_filter_engine #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int PORTS = LANES + LANES % 2
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -8,14 +9,22 @@ module ltm_filter_engine #(
   input  logic [10:0]         cfg_height,
   input  logic                refresh_start,
   output logic                refresh_done,
-  output logic [LANES-1:0]    lane_req,
-  output logic [LANES-1:0]    lane_we,
-  output logic [LANES*7-1:0]  lane_row,
-  output logic [LANES*6-1:0]  lane_col,
-  output logic [LANES*64-1:0] lane_wdata,
-  output logic [LANES*2-1:0]  lane_wmask,
-  input  logic [LANES*64-1:0] lane_rdata
+  output logic [PORTS-1:0]    lane_req,
+  output logic [PORTS-1:0]    lane_we,
+  output logic [PORTS*7-1:0]  lane_row,
+  output logic [PORTS*6-1:0]  lane_col,
+  output logic [PORTS*64-1:0] lane_wdata,
+  output logic [PORTS*2-1:0]  lane_wmask,
+  // the write port of an unpaired lane returns no data
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [PORTS*64-1:0] lane_rdata
+  /* verilator lint_on UNUSEDSIGNAL */
 );
+
+  // clock gates open while in reset, so that gated registers take their reset values at the first edge
+  logic gate_test;
+
+  assign gate_test = scan_en | ~rst_n;
 
   localparam int PAIRS = LANES / 2;
   localparam int STAGES = (LANES > 4) ? 9 : 7;
@@ -39,12 +48,22 @@ module ltm_filter_engine #(
     return (lane >= 4) ? ROW_WRITE_LATE : ROW_WRITE_EARLY;
   endfunction
 
-  // only the odd lane of a pair writes in a column pass
+  // pair 2 and the unpaired lane run one cycle behind the other units of a column pass
+  function automatic bit column_late(input int lane);
+    return (lane / 2 == 2) || (lane / 2 >= PAIRS);
+  endfunction
+
+  // in a column pass the odd lane of a pair and the unpaired lane write
   function automatic int column_write_tap(input int lane);
-    if ((lane % 2 == 0) || (lane / 2 >= PAIRS)) begin
+    if ((lane % 2 == 0) && (lane / 2 < PAIRS)) begin
       return -1;
     end
-    return (lane / 2 == 2) ? COLUMN_WRITE_LATE : COLUMN_WRITE_EARLY;
+    return column_late(lane) ? COLUMN_WRITE_LATE : COLUMN_WRITE_EARLY;
+  endfunction
+
+  // cell column 2 P S + s of the unpaired lane in sweep s, from the pairs' word column s P
+  function automatic logic [6:0] single_cell(input logic [5:0] base_last, input logic [5:0] column);
+    return {base_last + 6'(PAIRS), 1'b0} + 7'(column / 6'(PAIRS));
   endfunction
 
   logic                  engine_clk;
@@ -56,6 +75,8 @@ module ltm_filter_engine #(
   logic                  width_odd;
   logic [6:0]            width_last;
   logic [6:0]            height_last;
+  logic [5:0]            sweeps_last;
+  logic [5:0]            column_base_last;
   logic [1:0]            pass;
   logic                  column_pass;
   logic                  backward;
@@ -65,6 +86,7 @@ module ltm_filter_engine #(
   logic [5:0]            word_step;
   logic [6:0]            sweep_last;
   logic                  sweep_end;
+  logic                  last_sweep;
   logic [6:0]            limit;
   logic [6:0]            remain;
   logic [6:0]            step;
@@ -90,6 +112,7 @@ module ltm_filter_engine #(
   logic [LANES-1:0]      lane_next_first;
   logic [LANES-1:0]      lane_next_pad;
   logic [LANES-1:0]      lane_odd;
+  logic [LANES-1:0]      lane_next_high;
   logic [LANES*32-1:0]   lane_partner_high;
   logic [LANES*64-1:0]   lane_write_word;
 
@@ -99,23 +122,26 @@ module ltm_filter_engine #(
   ltm_clock_gate u_engine_gate (
     .clk         (clk),
     .enable      (engine_enable),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (engine_clk)
   );
 
   // grid size
   assign width_last = cfg_width[10:4] - 7'(cfg_width[3:0] == 4'd0);
   assign height_last = cfg_height[10:4] - 7'(cfg_height[3:0] == 4'd0);
+  assign sweeps_last = 6'(width_last / 7'(LANES));
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       gh_last <= '0;
       gwc_last <= '0;
       width_odd <= 1'b0;
+      column_base_last <= '0;
     end else if (start) begin
       gh_last <= height_last;
       gwc_last <= width_last[6:1];
       width_odd <= ~width_last[0];
+      column_base_last <= 6'(PAIRS) * sweeps_last;
     end
   end
 
@@ -128,6 +154,7 @@ module ltm_filter_engine #(
   assign limit = column_pass ? {1'b0, gwc_last} : gh_last;
   assign remain = limit - base;
   assign step = column_pass ? 7'(PAIRS) : 7'(LANES);
+  assign last_sweep = column_pass ? (base == {1'b0, column_base_last}) : (remain < step);
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,7 +170,7 @@ module ltm_filter_engine #(
     end else if (issuing) begin
       if (sweep_end) begin
         tau <= '0;
-        if (remain < step) begin
+        if (last_sweep) begin
           issuing <= 1'b0;
         end else begin
           base <= base + step;
@@ -173,10 +200,12 @@ module ltm_filter_engine #(
       schedule_col = backward ? (gwc_last - word_step) : word_step;
     end
     for (int k = 0; k < LANES; k++) begin
-      if (column_pass) begin
-        schedule_valid[k] = schedule_read & (k / 2 < PAIRS) & (remain >= 7'(k / 2));
-      end else begin
+      if (!column_pass) begin
         schedule_valid[k] = schedule_read & (remain >= 7'(k));
+      end else if (k / 2 < PAIRS) begin
+        schedule_valid[k] = schedule_read & (remain >= 7'(k / 2));
+      end else begin
+        schedule_valid[k] = schedule_read & (single_cell(column_base_last, schedule_col) <= {gwc_last, ~width_odd});
       end
     end
   end
@@ -271,9 +300,9 @@ module ltm_filter_engine #(
     localparam int ROW_READ = (k >= 4) ? ROW_READ_LATE : ROW_READ_EARLY;
     localparam int ROW_ANNOUNCE = (k >= 4) ? ROW_ANNOUNCE_LATE : ROW_ANNOUNCE_EARLY;
     localparam int ROW_WRITE = (k >= 4) ? ROW_WRITE_LATE : ROW_WRITE_EARLY;
-    localparam int COLUMN_READ = (PAIR == 2) ? COLUMN_READ_LATE : COLUMN_READ_EARLY;
-    localparam int COLUMN_ANNOUNCE = (PAIR == 2) ? COLUMN_ANNOUNCE_LATE : COLUMN_ANNOUNCE_EARLY;
-    localparam int COLUMN_WRITE = (PAIR == 2) ? COLUMN_WRITE_LATE : COLUMN_WRITE_EARLY;
+    localparam int COLUMN_READ = column_late(k) ? COLUMN_READ_LATE : COLUMN_READ_EARLY;
+    localparam int COLUMN_ANNOUNCE = column_late(k) ? COLUMN_ANNOUNCE_LATE : COLUMN_ANNOUNCE_EARLY;
+    localparam int COLUMN_WRITE = column_late(k) ? COLUMN_WRITE_LATE : COLUMN_WRITE_EARLY;
 
     logic        read_valid;
     logic [6:0]  read_row;
@@ -292,18 +321,61 @@ module ltm_filter_engine #(
     logic [5:0]  port_col;
     logic [63:0] port_wdata;
     logic        port_mask_high;
+    logic [5:0]  column_read_col;
+    logic        column_write;
+    logic        column_high;
+
+    // the unpaired lane reads through its own port and writes its cell through the extra port
+    if (PAIRED) begin : g_pair_column
+      assign column_read_col = tap_col[COLUMN_READ] + 6'(PAIR);
+      assign column_write = ODD;
+      assign column_high = ODD;
+    end else begin : g_single_column
+      logic [6:0] write_cell;
+      logic       extra_req;
+      logic [6:0] extra_row;
+      logic [5:0] extra_col;
+      logic       extra_high;
+
+      assign write_cell = single_cell(column_base_last, tap_col[COLUMN_WRITE]);
+      assign column_read_col = 6'(single_cell(column_base_last, tap_col[COLUMN_READ]) >> 1);
+      assign column_write = 1'b0;
+      assign column_high = 1'(single_cell(column_base_last, tap_col[COLUMN_ANNOUNCE]));
+
+      always_ff @(posedge engine_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          extra_req <= 1'b0;
+          extra_row <= '0;
+          extra_col <= '0;
+          extra_high <= 1'b0;
+        end else begin
+          extra_req <= column_pass & tap_valid[COLUMN_WRITE][k];
+          extra_row <= tap_row[COLUMN_WRITE];
+          extra_col <= write_cell[6:1];
+          extra_high <= write_cell[0];
+        end
+      end
+
+      // the lane writes through one of its ports at a time, so both ports share its data register
+      assign lane_req[LANES] = extra_req;
+      assign lane_we[LANES] = extra_req;
+      assign lane_row[LANES*7 +: 7] = extra_row;
+      assign lane_col[LANES*6 +: 6] = extra_col;
+      assign lane_wdata[LANES*64 +: 64] = port_wdata;
+      assign lane_wmask[LANES*2 +: 2] = {extra_high, ~extra_high};
+    end
 
     // in a row pass each lane takes one row and reads on even and writes on odd cycles
     // in a column pass the even lane of a pair reads and the odd lane writes the whole word
     always_comb begin
       if (column_pass) begin
-        read_valid = PAIRED & ~ODD & tap_valid[COLUMN_READ][k];
+        read_valid = ~column_write & tap_valid[COLUMN_READ][k];
         read_row = tap_row[COLUMN_READ];
-        read_col = tap_col[COLUMN_READ] + 6'(PAIR);
-        write_valid = PAIRED & ODD & tap_valid[COLUMN_WRITE][k];
+        read_col = column_read_col;
+        write_valid = column_write & tap_valid[COLUMN_WRITE][k];
         write_row = tap_row[COLUMN_WRITE];
         write_col = tap_col[COLUMN_WRITE] + 6'(PAIR);
-        announce = PAIRED & tap_valid[COLUMN_ANNOUNCE][k];
+        announce = tap_valid[COLUMN_ANNOUNCE][k];
         announce_first = tap_first[COLUMN_ANNOUNCE];
         announce_pad = 1'b0;
       end else begin
@@ -359,6 +431,7 @@ module ltm_filter_engine #(
     assign lane_next_first[k] = announce_first;
     assign lane_next_pad[k] = announce_pad;
     assign lane_odd[k] = ODD;
+    assign lane_next_high[k] = column_high;
   end
 
   ltm_filter_lane u_lane [LANES-1:0] (
@@ -372,7 +445,8 @@ module ltm_filter_engine #(
     .next_arrive  (lane_next_arrive),
     .next_first   (lane_next_first),
     .next_pad     (lane_next_pad),
-    .read_word    (lane_rdata),
+    .next_high    (lane_next_high),
+    .read_word    (lane_rdata[LANES*64-1:0]),
     .partner_high (lane_partner_high),
     .write_word   (lane_write_word)
   );

@@ -9,10 +9,16 @@ module ltm_filter_lane (
   input  logic        next_arrive,
   input  logic        next_first,
   input  logic        next_pad,
+  input  logic        next_high,
   input  logic [63:0] read_word,
   input  logic [31:0] partner_high,
   output logic [63:0] write_word
 );
+
+  // clock gates open while in reset, so that gated registers take their reset values at the first edge
+  logic gate_test;
+
+  assign gate_test = scan_en | ~rst_n;
 
   logic        datapath_clk;
   logic        hold_clk;
@@ -39,14 +45,14 @@ module ltm_filter_lane (
   ltm_clock_gate u_datapath_gate (
     .clk         (clk),
     .enable      (enable),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (datapath_clk)
   );
 
   ltm_clock_gate u_hold_gate (
     .clk         (clk),
     .enable      (arrive),
-    .test_enable (scan_en),
+    .test_enable (gate_test),
     .gated_clk   (hold_clk)
   );
 
@@ -63,7 +69,7 @@ module ltm_filter_lane (
     end else begin
       arrive <= next_arrive;
       late_first <= next_first & next_pad;
-      select_high <= column_pass ? odd_column : (backward ^ ~next_arrive);
+      select_high <= column_pass ? next_high : (backward ^ ~next_arrive);
       zero_weight <= (column_pass | next_arrive) ? next_first : (arrive & backward & late_first);
     end
   end
