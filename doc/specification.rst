@@ -502,7 +502,7 @@ Unit interfaces
      - two read requests (row, word column), data in cycle t + 4
    * - ltm_filter_engine
      - ltm_bank_xbar
-     - LANES request ports (read or write, row, word column, word, cell mask), data in cycle t + 4
+     - one request port a lane (read or write, row, word column, word, cell mask), data in cycle t + 4, and with an odd LANES a second, write-only port for the unpaired lane
    * - ltm_bank_xbar
      - u_grid_bank[0..7]
      - registered request, address, data and mask
