@@ -1,6 +1,6 @@
 FLOW_BUILD := $(CURDIR)/build/flow
 PLACED_DEF := $(FLOW_BUILD)/place/bauxite_ltm.def
-LANES ?= 4
+LANES ?= 3
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all synth place early eqcheck check-floorplan flow-checks flow-checks-bad timing
