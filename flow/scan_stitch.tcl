@@ -76,6 +76,19 @@ proc split_units {units count} {
   return $chains
 }
 
+# a chain ends on a register whose clock comes straight from the clock port: a gated register can
+# be held constant by a mode's case analysis, which leaves its scan output without a timed path
+proc end_on_free_clock {units clock_port} {
+  set root [[[ord::get_db_block] findBTerm $clock_port] getNet]
+  for {set position [expr {[llength $units] - 1}]} {$position >= 0} {incr position -1} {
+    set unit [lindex $units $position]
+    if {[[[lindex $unit end] findITerm CLK] getNet] eq $root} {
+      return [concat [lreplace $units $position $position] [list $unit]]
+    }
+  }
+  utl::error FLW 943 "No register of the chain is clocked straight from $clock_port."
+}
+
 proc port_net {name} {
   set block [ord::get_db_block]
   set term [$block findBTerm $name]
@@ -132,10 +145,10 @@ set core_units [chain_units [flops_of_clock clk]]
 set bus_units [chain_units [flops_of_clock apb_pclk]]
 set index 0
 foreach chain [split_units $core_units 7] {
-  stitch $index [snake $chain]
+  stitch $index [end_on_free_clock [snake $chain] clk]
   incr index
 }
-stitch 7 [snake $bus_units]
+stitch 7 [end_on_free_clock [snake $bus_units] apb_pclk]
 
 set scan_flops [llength [lmap inst [$block getInsts] { expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
 set stitched [llength [lmap inst [$block getInsts] {
