@@ -49,6 +49,15 @@ Runs
      - not routed
      - 2,265,577
      - Placement trial
+   * - design, LANES 3, commit 09e100c
+     - placement repair
+     - 0.322
+     - 0
+     - 0.019
+     - not routed
+     - not routed
+     - 2,237,451 (macros and cells)
+     - Placement of the design at LANES 3
 
 Trial runs are of the development top described in the record, not of the
 design. Slack is with ideal clocks; area is the design area that the layout
