@@ -17,3 +17,9 @@ early: $(PLACED_DEF)
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 	scripts/test_check_floorplan.sh $(PLACED_DEF)
+
+# picture of the placed layout, 5 um a pixel
+PICTURE ?= runs/placement_lanes3.png
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(CURDIR)/$(PICTURE) \
+		openroad -no_splash flow/picture.tcl

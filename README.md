@@ -1,0 +1,73 @@
+# Bauxite-LTM
+
+Bauxite-LTM is a Retinex local tone-mapping block for an automotive camera
+processor. It estimates the scene illumination of a 1080p30 stream on a grid
+of 16 x 16 pixel cells, smooths the grid with a recursive rational filter in
+four passes during vertical blanking, and scales every pixel of the next frame
+by an illumination gain and a detail gain. It is one flat level in IHP SG13G2
+at 118 MHz, with ten SRAM macros and about 31,000 standard cells, taken from
+RTL to GDS. The design is **not signed off**: the layout stops at placement,
+and the sign-off runs listed below are partial.
+
+![Placed layout: grid macros along the long edges, line SRAMs at the west end, logic in the middle band](runs/placement_lanes3.png)
+
+The placed layout (run "Placement of the design at LANES 3", commit 09e100c),
+3,900 x 975 um core, north up.
+
+The specification is [doc/specification.rst](doc/specification.rst), the
+ports and registers are in [doc/interface.rst](doc/interface.rst), the
+physical design in [doc/physical.rst](doc/physical.rst), and the design
+review in [doc/design_review.rst](doc/design_review.rst). Run records are in
+[runs/](runs/runs.rst).
+
+## Targets and results
+
+Figures are the measured ones, with the commit and the run record (in
+`runs/`) or sign-off run that gave each. Timing so far is from the placed
+design with ideal clocks, so it is an estimate that the clock tree and
+routing will move. Nothing below the placement has been run yet.
+
+| Target (specification) | Measured | Commit, run |
+|---|---|---|
+| core clock 118 MHz (8.474 ns), func setup at slow_1p08V_125C | WNS +0.322 ns, TNS 0 (placed, ideal clocks) | 09e100c, Placement of the design at LANES 3 |
+| memory BIST at 118 MHz, bist setup | WNS +0.322 ns | 09e100c, same run |
+| APB 50 MHz (20 ns) | worst apb_pclk path +16.56 ns, bus ports +5.14 ns | 09e100c, same run |
+| scan shift 20 MHz (50 ns) | WNS +0.697 ns | 09e100c, same run |
+| hold at fast_1p32V_m40C, 0.05 ns uncertainty | WNS +0.018 ns (placed, ideal clocks) | 09e100c, same run |
+| port budgets, constraints by mode (early sign-off) | lock, sdc, constrained, exceptions pass; SIGNOFF PARTIAL | 09e100c, `make early` |
+| full-grid refresh at most 14,000 cycles (bench_refresh_cycles) | 11,072 cycles at LANES 3 | fb848eb, `signoff run --only lock,design,bench` |
+| no input stall at full rate (bench_stall_cycles 0) | 0 | fb848eb, same run |
+| size: about 31,000 cells, bar 62,000 (cells 41,333) | 31,924 at LANES 3 | caead5f, First synthesis and the lane count |
+| utilization 54%, outline fixed at RTL freeze | 58.8% on the provisional 3,900 x 975 um core; not frozen | 09e100c, Placement of the design at LANES 3 |
+| testbench: twelve runs pass | 12 of 12 | fb848eb, `signoff run --only lock,design,bench` |
+| mutants: 85% of the main draw | 24 of 30 (80%), control draw passes; listed in `signoff/pending` | 7586314, CI run of `.ci/run` |
+| equivalence of the placed netlist with the RTL | EQUIVALENT | 7586314, CI run of `.ci/run` |
+| static IR drop at most 1.6% (limit ir_drop_pct) | not run | |
+| supply and clock-trunk current under 60% of the LEF's DC limit | not run | |
+| setup and hold in every mode, extracted, both corners | not run (no clock tree or routing yet) | |
+| DRC and LVS | not run (no GDS yet) | |
+
+The design is not signed off: only `signoff run` with SIGNOFF PASS signs it
+off, and its routing, power, drop, DRC and LVS checks have not been run.
+
+## Building and testing
+
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
+`$FLOW_HOME`, Python 3, Verilator, the four design tools that
+[tools/README.rst](tools/README.rst) lists with their versions, and the
+machine's `signoff` command, which is the project's sign-off.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the test command: sign-off of the lock, the design description and the testbench, the flow through placement with its checks, equivalence, early sign-off and the floorplan target check |
+| `make place` | synthesis, floorplan, scan, placement and placement timing repair, into `build/flow/` |
+| `make timing` | placed timing of each mode at both corners |
+| `make eqcheck` | equivalence of the placed netlist with the RTL |
+| `make early` | `signoff run --early` on the placed DEF |
+| `make check-floorplan` | the floorplan and scan target check, and its test on a spoiled input |
+| `make lanes` | the testbench's workload at LANES 3, 4, 5 and 6, with the refresh cycles of each |
+| `python3 -m unittest` | the reference model's own checks |
+| `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the model |
+
+`build/` is a link or a folder that the build fills; nothing in it is
+committed.
