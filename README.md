@@ -14,11 +14,10 @@ and the sign-off runs listed below are partial.
 The placed layout (run "Placement of the design at LANES 3", commit 09e100c),
 3,900 x 975 um core, north up.
 
-The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst), the
-physical design in [doc/physical.rst](doc/physical.rst), and the design
-review in [doc/design_review.rst](doc/design_review.rst). Run records are in
-[runs/](runs/runs.rst).
+The design is described in the [Bauxite-LTM specification](doc/specification.rst),
+its ports and registers in the [Bauxite-LTM interface specification](doc/interface.rst),
+its layout in [Bauxite-LTM physical design](doc/physical.rst), and the review
+of the plan in the [Bauxite-LTM design review](doc/design_review.rst). The [table of runs](runs/runs.rst) lists the run records.
 
 ## Targets and results
 
@@ -53,8 +52,8 @@ off, and its routing, power, drop, DRC and LVS checks have not been run.
 ## Building and testing
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Python 3, Verilator, the four design tools that
-[tools/README.rst](tools/README.rst) lists with their versions, and the
+`$FLOW_HOME`, Python 3, Verilator, the four design tools that the
+[tool notes](tools/README.rst) list with their versions, and the
 machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
