@@ -1,4 +1,4 @@
-# Every command of synthesis, layout and equivalence that the Makefile runs; the rest of the project names none of them.
+# Every command of synthesis, layout, simulation and equivalence that the Makefile runs; the rest of the project names none of them.
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 export OPENROAD_EXE ?= $(shell command -v laypnr)
@@ -79,3 +79,40 @@ flow-checks-bad: $(ORFS_RESULTS)/3_6_place_repair_timing.odb
 	grep -q "constraints that match nothing" $(FLOW_BUILD)/flow_checks_bad.log
 	grep -q "unconstrained endpoints" $(FLOW_BUILD)/flow_checks_bad.log
 	@echo "the spoiled constraints fail as expected"
+
+# the workload run at each lane count, from a copy of the top with its LANES default changed, because the
+# testbench may not override parameters
+POPPY ?= poppy
+LANES_SWEEP ?= 3 4 5 6
+LANES_BUILD = build/lanes
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_MODELS = tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+WORKLOAD_CASE = $(addprefix tests/cases/workload.,ops.hex in.hex out.hex)
+
+.PRECIOUS: $(LANES_BUILD)/%/bauxite_ltm.sv $(LANES_BUILD)/%/workload.log
+
+$(LANES_BUILD)/%/bauxite_ltm.sv: rtl/bauxite_ltm.sv
+	mkdir -p $(@D)
+	sed 's/^  parameter int LANES = [0-9]*$$/  parameter int LANES = $*/' $< > $@
+	grep -qx '  parameter int LANES = $*' $@
+
+$(LANES_BUILD)/%/workload.log: $(LANES_BUILD)/%/bauxite_ltm.sv $(RTL_FILES) tb/bauxite_ltm_tb.sv $(BENCH_MODELS) \
+		$(WORKLOAD_CASE)
+	$(POPPY) sim --top bauxite_ltm_tb --timescale 1ns/1ps -nospecify -v $(CELL_MODELS)/sg13g2_udp.v \
+		-v $(CELL_MODELS)/sg13g2_stdcell.v $(BENCH_MODELS) $< $(filter-out rtl/bauxite_ltm.sv,$(RTL_FILES)) \
+		tb/bauxite_ltm_tb.sv +test=workload > $@.new 2>&1 || (tail -20 $@.new; false)
+	grep -qx "BENCH PASS" $@.new || (tail -20 $@.new; false)
+	mv $@.new $@
+
+$(LANES_BUILD)/refresh_cycles.txt: $(foreach count,$(LANES_SWEEP),$(LANES_BUILD)/$(count)/workload.log)
+	echo "lanes refresh_cycles" > $@.new
+	for count in $(LANES_SWEEP); do \
+		cycles=$$(awk '$$1 == "FIGURE" && $$2 == "refresh_cycles" {print $$3}' $(LANES_BUILD)/$$count/workload.log); \
+		test -n "$$cycles" || { echo "no refresh_cycles figure at LANES $$count"; exit 1; }; \
+		echo "$$count $$cycles" >> $@.new; \
+	done
+	mv $@.new $@
+
+.PHONY: lanes
+lanes: $(LANES_BUILD)/refresh_cycles.txt
+	cat $<
