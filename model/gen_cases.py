@@ -246,6 +246,15 @@ BOOST = TableSet(
     gamma=[(1024 * k, 120 - 3 * k, -8) for k in range(model.GAMMA_COUNT)],
     detail=[(2048 * k, 96 + 8 * k, 16) for k in range(model.DETAIL_COUNT)])
 
+# gain products far beyond the total gain's limit: with gamma gains of 8192 and 16383 the
+# detail steps put the rounded product's leading one on each of bits 14 to 21 in turn, and
+# 8192 x 8192 gives exactly 2^20, whose low 14 bits are zero
+SATURATE = TableSet(
+    weights=[(k, 63 - 2 * k) for k in range(model.WEIGHT_COUNT)],
+    gamma=[(1400 * k, 8192, 0) for k in range(8)] + [(10600 + 500 * k, 16383, 0) for k in range(8)],
+    detail=[(0, 130, 0), (3, 300, 0), (6, 600, 0), (12, 1100, 0), (30, 2100, 0), (48, 4200, 0),
+            (64, 8192, 0), (90, 8193, 0)])
+
 
 # case building
 
@@ -526,6 +535,14 @@ def case_commit():
     case.settle()
     case.read_tables(SOFT)
     case.expect_irq(model.EARLY_END | model.REFRESH_DONE)
+
+    # saturating gain products, committed between frames
+    case.program(SATURATE)
+    case.commit()
+    case.send(image_words(width, height, 410))
+    case.settle()
+    case.read_tables(SATURATE)
+    case.expect_irq(model.REFRESH_DONE)
     case.finish()
     return case
 

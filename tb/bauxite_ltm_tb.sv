@@ -1265,6 +1265,77 @@ module bauxite_ltm_tb;
     commit_and_wait();
     stream_frame(64, 32, 64);
     drain_outputs();
+    wait_ready(REFRESH_LIMIT, waited);
+    scan_mode_resets();
+  endtask
+
+  // rst_n rises between clk edges, then clk cycles are counted until px_in_ready rises
+  task automatic release_core(output int cycles);
+    @(negedge clk) rst_n = 1;
+    cycles = 0;
+    while (px_in_ready !== 1'b1 && cycles < 4 * CLEAR_CYCLES) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (px_in_ready !== 1'b1) fail($sformatf("px_in_ready did not rise within %0d cycles of rst_n", cycles));
+  endtask
+
+  // with scan_mode high each reset pin drives its domain without the synchronizer
+  task automatic scan_mode_resets();
+    logic [31:0] data;
+    bit error, aborted;
+    int waits, waited, functional_release, scan_release;
+
+    // core release, first through the synchronizer and then straight from the pin
+    @(negedge clk) rst_n = 0;
+    #20.0;
+    release_core(functional_release);
+    @(negedge clk) rst_n = 0;
+    scan_mode = 1;
+    #20.0;
+    release_core(scan_release);
+    $display("px_in_ready rose %0d cycles after rst_n, %0d in scan mode", functional_release, scan_release);
+    if (scan_release >= functional_release)
+      fail($sformatf("in scan mode px_in_ready rose %0d cycles after rst_n, no sooner than through the synchronizer",
+                     scan_release));
+
+    // bus registers and the core handshake work in scan mode
+    apb_write(IRQ_STATUS_ADDR, 32'hffff_ffff);
+    send_loose_pixels(2);
+    apb_write(IRQ_ENABLE_ADDR, 1 << NO_SOF);
+    expect_irq_status(1 << NO_SOF);
+    check_irq(1);
+    apb_check(FRAME_SIZE_ADDR, (1080 << 16) | 1920);
+
+    // the bus domain follows its pin both ways, so an access set up in the next cycle takes no wait state
+    @(negedge apb_pclk) apb_presetn = 0;
+    #0.1;
+    if (apb_pready !== 1'b0 || irq !== 1'b0) fail("apb_pready or irq did not fall at once with apb_presetn");
+    @(posedge apb_pclk);
+    #2.0 apb_presetn = 1;
+    apb_access(0, IRQ_ENABLE_ADDR, 0, data, error, waits, aborted);
+    if (aborted || error || waits != 0 || data !== 0)
+      fail($sformatf("first read after the register bus reset in scan mode: %h, apb_pslverr %b, %0d wait states", data,
+                     error, waits));
+    apb_check(IRQ_STATUS_ADDR, 0);
+    check_irq(0);
+
+    // a frame in scan mode, scaled after the one that builds the grid
+    set_size(64, 32);
+    load_flat_gamma(80);
+    commit_and_wait();
+    stream_frame(64, 32, 64);
+    drain_outputs();
+    wait_ready(REFRESH_LIMIT, waited);
+    stream_frame(64, 32, total_gain(80));
+    drain_outputs();
+    wait_ready(REFRESH_LIMIT, waited);
+
+    // scan mode is left while the core is in reset
+    @(negedge clk) rst_n = 0;
+    scan_mode = 0;
+    #20.0;
+    release_core(functional_release);
   endtask
 
   // memory test
