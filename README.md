@@ -39,7 +39,8 @@ routing will move. Nothing below the placement has been run yet.
 | size: about 31,000 cells, bar 62,000 (cells 41,333) | 31,924 at LANES 3 | caead5f, First synthesis and the lane count |
 | utilization 54%, outline fixed at RTL freeze | 58.8% on the provisional 3,900 x 975 um core; not frozen | 09e100c, Placement of the design at LANES 3 |
 | testbench: twelve runs pass | 12 of 12 | fb848eb, `signoff run --only lock,design,bench` |
-| mutants: 85% of the main draw | 24 of 30 (80%), control draw passes; listed in `signoff/pending` | 7586314, CI run of `.ci/run` |
+| LANES 3 to 6 all within the refresh limit | 11,072, 8,270, 6,736 and 5,712 cycles | 1559f2f, `make lanes` |
+| mutants: 85% of the main draw, 70% of the control draw | 26 of 30 (86.7%), 17 of 20 (85%) | 1559f2f, Mutants |
 | equivalence of the placed netlist with the RTL | EQUIVALENT | 7586314, CI run of `.ci/run` |
 | static IR drop at most 1.6% (limit ir_drop_pct) | not run | |
 | supply and clock-trunk current under 60% of the LEF's DC limit | not run | |
