@@ -91,3 +91,7 @@ is at 52% of it.
 The BIST collars and the read-data registers at the macros (64 flops and a
 clock gate a macro) sit inside the memory wrappers, so the plan's separate
 BIST (2,000) and wrapper (500) estimates are given together.
+
+Sign-off's size check (``signoff run signoff/bauxite_ltm.toml --only size``,
+at commit 883c928) passes on the LANES 3 netlist, with synth_cells 33,888
+including buffers and ties.

@@ -36,7 +36,7 @@ routing will move. Nothing below the placement has been run yet.
 | port budgets, constraints by mode (early sign-off) | lock, sdc, constrained, exceptions pass; SIGNOFF PARTIAL | 09e100c, `make early` |
 | full-grid refresh at most 14,000 cycles (bench_refresh_cycles) | 11,072 cycles at LANES 3 | fb848eb, `signoff run --only lock,design,bench` |
 | no input stall at full rate (bench_stall_cycles 0) | 0 | fb848eb, same run |
-| size: about 31,000 cells, bar 62,000 (cells 41,333) | 31,924 at LANES 3 | caead5f, First synthesis and the lane count |
+| size: about 31,000 cells, bar 62,000 (cells 41,333) | 31,924 at LANES 3 (buffers and ties aside); sign-off's size check passes, synth_cells 33,888 | caead5f, First synthesis and the lane count; 883c928, `signoff run --only size` |
 | utilization 54%, outline fixed at RTL freeze | 58.8% on the provisional 3,900 x 975 um core; not frozen | 09e100c, Placement of the design at LANES 3 |
 | testbench: twelve runs pass | 12 of 12 | fb848eb, `signoff run --only lock,design,bench` |
 | LANES 3 to 6 all within the refresh limit | 11,072, 8,270, 6,736 and 5,712 cycles | 1559f2f, `make lanes` |
