@@ -89,7 +89,7 @@ CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_MODELS = tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 WORKLOAD_CASE = $(addprefix tests/cases/workload.,ops.hex in.hex out.hex)
 
-.PRECIOUS: $(LANES_BUILD)/%/bauxite_ltm.sv $(LANES_BUILD)/%/workload.log
+.PRECIOUS: $(LANES_BUILD)/%/bauxite_ltm.sv $(LANES_BUILD)/%/workload.log $(LANES_BUILD)/%/heights.log
 
 $(LANES_BUILD)/%/bauxite_ltm.sv: rtl/bauxite_ltm.sv
 	mkdir -p $(@D)
@@ -104,7 +104,19 @@ $(LANES_BUILD)/%/workload.log: $(LANES_BUILD)/%/bauxite_ltm.sv $(RTL_FILES) tb/b
 	grep -qx "BENCH PASS" $@.new || (tail -20 $@.new; false)
 	mv $@.new $@
 
-$(LANES_BUILD)/refresh_cycles.txt: $(foreach count,$(LANES_SWEEP),$(LANES_BUILD)/$(count)/workload.log)
+# the grids of every height residue mod 4 and a single cell row, with the crossbar's bank assertion
+HEIGHTS_CASE = $(addprefix tests/cases/heights.,ops.hex in.hex out.hex)
+
+$(LANES_BUILD)/%/heights.log: $(LANES_BUILD)/%/bauxite_ltm.sv $(RTL_FILES) tb/bauxite_ltm_tb.sv $(BENCH_MODELS) \
+		$(HEIGHTS_CASE)
+	$(POPPY) sim --top bauxite_ltm_tb --timescale 1ns/1ps -nospecify -v $(CELL_MODELS)/sg13g2_udp.v \
+		-v $(CELL_MODELS)/sg13g2_stdcell.v $(BENCH_MODELS) $< $(filter-out rtl/bauxite_ltm.sv,$(RTL_FILES)) \
+		tb/bauxite_ltm_tb.sv +test=heights > $@.new 2>&1 || (tail -20 $@.new; false)
+	grep -qx "BENCH PASS" $@.new || (tail -20 $@.new; false)
+	mv $@.new $@
+
+$(LANES_BUILD)/refresh_cycles.txt: $(foreach count,$(LANES_SWEEP),$(LANES_BUILD)/$(count)/workload.log \
+		$(LANES_BUILD)/$(count)/heights.log)
 	echo "lanes refresh_cycles" > $@.new
 	for count in $(LANES_SWEEP); do \
 		cycles=$$(awk '$$1 == "FIGURE" && $$2 == "refresh_cycles" {print $$3}' $(LANES_BUILD)/$$count/workload.log); \
