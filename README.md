@@ -65,9 +65,12 @@ machine's `signoff` command, which is the project's sign-off.
 | `make eqcheck` | equivalence of the placed netlist with the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check-floorplan` | the floorplan and scan target check, and its test on a spoiled input |
-| `make lanes` | the testbench's workload at LANES 3, 4, 5 and 6, with the refresh cycles of each |
+| `make lanes` | the testbench's workload and grid-heights runs at LANES 3, 4, 5 and 6, with the refresh cycles of each |
 | `python3 -m unittest` | the reference model's own checks |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the model |
 
 `build/` is a link or a folder that the build fills; nothing in it is
 committed.
+
+The block is one flat level with no hardened partition, so the requirements'
+check of flat timing across a hierarchy has nothing to judge here.
