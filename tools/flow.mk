@@ -128,3 +128,73 @@ $(LANES_BUILD)/refresh_cycles.txt: $(foreach count,$(LANES_SWEEP),$(LANES_BUILD)
 .PHONY: lanes
 lanes: $(LANES_BUILD)/refresh_cycles.txt
 	cat $<
+
+# the placed netlist for simulation
+SIM_BUILD = $(FLOW_BUILD)/sim
+SIM_MODELS = -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v $(BENCH_MODELS)
+
+$(SIM_BUILD)/placed.v: $(ORFS_RESULTS)/3_6_place_repair_timing.odb
+	mkdir -p $(@D)
+	rm -f $(ORFS_RESULTS)/3_6_place_repair_timing.odb.v
+	$(ORFS) 3_6_place_repair_timing.odb.v
+	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb.v $@
+
+# chain lengths traced from the netlist, which must agree with the stitch log
+STITCH_LOG = $(FLOW_BUILD)/orfs/logs/ihp-sg13g2/bauxite_ltm/base/3_1_place_gp_skip_io.log
+
+$(SIM_BUILD)/chains.txt: $(SIM_BUILD)/placed.v scripts/scan_chains.py
+	python3 scripts/scan_chains.py lengths $< > $@.new
+	sed -n 's/.*FLW-0942\] Scan chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' $(STITCH_LOG) > $(@D)/stitched.txt
+	test $$(wc -l < $(@D)/stitched.txt) -eq 8 || (echo "the stitch log does not list 8 chains"; false)
+	cut -d " " -f 1,2 $@.new | diff $(@D)/stitched.txt - || (echo "the traced chains differ from the stitch log"; false)
+	mv $@.new $@
+
+# shift through all eight chains at once in scan mode; each must deliver the pattern after exactly its length.
+# The placed netlist has no clock tree, and every flop is at most one clock gate from its port. With the kit's
+# zero-delay models a deeper clock path could let a flop take its neighbour's new value, so a netlist after
+# the clock tree needs its clock buffers checked before it is run here.
+SCAN_SIM = $(POPPY) sim --top scan_shift_tb --timescale 1ns/1ps -nospecify $(SIM_MODELS) tb/scan_shift_tb.sv \
+	$$(awk '{printf "+length%d=%d +inverted%d=%d ", $$1, $$2, $$1, $$3}' $(SIM_BUILD)/chains.txt)
+
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-placed reset-x-bad
+scan-shift: $(SIM_BUILD)/chains.txt tb/scan_shift_tb.sv $(BENCH_MODELS)
+	$(SCAN_SIM) $(SIM_BUILD)/placed.v > $(SIM_BUILD)/scan_shift.log 2>&1 || (tail -20 $(SIM_BUILD)/scan_shift.log; false)
+	test $$(grep -c "^CHAIN" $(SIM_BUILD)/scan_shift.log) -eq 8 || (echo "not every chain was measured"; false)
+	grep "^CHAIN" $(SIM_BUILD)/scan_shift.log
+	grep -qx "SCAN PASS" $(SIM_BUILD)/scan_shift.log
+
+# the same run must fail on a copy with two SCD pins of chain 3 swapped, and on one with an SCD pin tied low
+scan-shift-bad: $(SIM_BUILD)/chains.txt tb/scan_shift_tb.sv $(BENCH_MODELS)
+	for spoil in swap break; do \
+		python3 scripts/scan_chains.py spoil $(SIM_BUILD)/placed.v $(SIM_BUILD)/$$spoil.v $$spoil 3 || exit 1; \
+		! $(SCAN_SIM) $(SIM_BUILD)/$$spoil.v > $(SIM_BUILD)/scan_shift_$$spoil.log 2>&1 || exit 1; \
+		grep -q "SCAN FAIL" $(SIM_BUILD)/scan_shift_$$spoil.log || exit 1; \
+		grep "^CHAIN 3 " $(SIM_BUILD)/scan_shift_$$spoil.log || exit 1; \
+	done
+	@echo "the spoiled chains fail as expected"
+
+# four-state run from both resets, with every control output known at every clock edge after release
+RESET_BUILD = build/reset_x
+RESET_SIM = $(POPPY) sim --top reset_x_tb --timescale 1ns/1ps -nospecify $(SIM_MODELS) tb/reset_x_tb.sv
+
+reset-x: $(RTL_FILES) tb/reset_x_tb.sv $(BENCH_MODELS)
+	mkdir -p $(RESET_BUILD)
+	$(RESET_SIM) $(RTL_FILES) > $(RESET_BUILD)/rtl.log 2>&1 || (tail -20 $(RESET_BUILD)/rtl.log; false)
+	grep -qx "RESET X PASS" $(RESET_BUILD)/rtl.log
+	grep "^FIGURE" $(RESET_BUILD)/rtl.log
+
+reset-x-placed: $(SIM_BUILD)/placed.v tb/reset_x_tb.sv $(BENCH_MODELS)
+	mkdir -p $(RESET_BUILD)
+	$(RESET_SIM) $< > $(RESET_BUILD)/placed.log 2>&1 || (tail -20 $(RESET_BUILD)/placed.log; false)
+	grep -qx "RESET X PASS" $(RESET_BUILD)/placed.log
+	grep "^FIGURE" $(RESET_BUILD)/placed.log
+
+# the same run must fail on a copy of the RTL with the reset of bist_fail taken out
+reset-x-bad: $(RTL_FILES) tb/reset_x_tb.sv $(BENCH_MODELS) tests/cases/reset_x_bad/ltm_bist.sed
+	mkdir -p $(RESET_BUILD)/bad
+	sed -f tests/cases/reset_x_bad/ltm_bist.sed rtl/ltm_bist.sv > $(RESET_BUILD)/bad/ltm_bist.sv
+	test $$(diff rtl/ltm_bist.sv $(RESET_BUILD)/bad/ltm_bist.sv | grep -c "^<") -eq 1 || (echo "the reset was not taken out"; false)
+	! $(RESET_SIM) $(RESET_BUILD)/bad/ltm_bist.sv $(filter-out rtl/ltm_bist.sv,$(RTL_FILES)) > $(RESET_BUILD)/bad.log 2>&1
+	grep -q "RESET X FAIL" $(RESET_BUILD)/bad.log
+	grep -m 1 "unknown control output" $(RESET_BUILD)/bad.log
+	@echo "the spoiled RTL fails as expected"
