@@ -42,6 +42,9 @@ routing will move. Nothing below the placement has been run yet.
 | LANES 3 to 6 all within the refresh limit | 11,072, 8,270, 6,736 and 5,712 cycles | 1559f2f, `make lanes` |
 | mutants: 85% of the main draw, 70% of the control draw | 26 of 30 (86.7%), 17 of 20 (85%) | 1559f2f, Mutants |
 | equivalence of the placed netlist with the RTL | EQUIVALENT | 7586314, CI run of `.ci/run` |
+| scan shift through every chain (own check) | 8 chains (1,083, 1,082, 158 flops) shift exactly their lengths on the placed netlist; spoiled chains fail | 6ed0d8f, `make scan-shift scan-shift-bad` |
+| no control output unknown after reset (own four-state check) | none unknown at 1,230 clock edges, RTL and placed netlist; a spoiled RTL fails | 6ed0d8f, `make reset-x reset-x-placed reset-x-bad` |
+| memory BIST on the final netlist with an injected fault (own check) | not run on a netlist yet (BIST passes and finds an injected fault in the RTL testbench) | |
 | static IR drop at most 1.6% (limit ir_drop_pct) | not run | |
 | supply and clock-trunk current under 60% of the LEF's DC limit | not run | |
 | setup and hold in every mode, extracted, both corners | not run (no clock tree or routing yet) | |
@@ -66,6 +69,8 @@ machine's `signoff` command, which is the project's sign-off.
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check-floorplan` | the floorplan and scan target check, and its test on a spoiled input |
 | `make lanes` | the testbench's workload and grid-heights runs at LANES 3, 4, 5 and 6, with the refresh cycles of each |
+| `make scan-shift scan-shift-bad` | the scan shift simulation through every chain of the placed netlist, and its run on spoiled chains |
+| `make reset-x reset-x-placed reset-x-bad` | the four-state reset simulation of the RTL and the placed netlist, and its run on a spoiled RTL |
 | `python3 -m unittest` | the reference model's own checks |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the model |
 
