@@ -80,6 +80,48 @@ flow-checks-bad: $(ORFS_RESULTS)/3_6_place_repair_timing.odb
 	grep -q "unconstrained endpoints" $(FLOW_BUILD)/flow_checks_bad.log
 	@echo "the spoiled constraints fail as expected"
 
+# clock tree, routing, fill and GDS, in a folder of their own that starts from the placement repair above.
+# CTS_ARGS replaces the tree's variables of flow/route.mk, so they are repeated with the tool's bound on
+# skew (0.15 ns, under 2% of the period).
+# The flow is pinned to FLOW_CPUS, so that other work on the machine keeps the remaining cores.
+ROUTE_BUILD = $(CURDIR)/build/route
+ROUTE_RESULTS = $(ROUTE_BUILD)/orfs/results/ihp-sg13g2/bauxite_ltm/base
+FLOW_CPUS ?= 0-7
+ROUTE_ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/route.mk WORK_HOME=$(ROUTE_BUILD)/orfs FLOW_BUILD=$(FLOW_BUILD) \
+	NUM_CORES=$(FLOW_THREADS) \
+	CTS_ARGS="-sink_clustering_size 8 -max_skew 0.15 -apply_ndr none"
+
+$(ROUTE_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_6_place_repair_timing.odb
+	mkdir -p $(@D)
+	cp $(ORFS_RESULTS)/3_place.sdc $(@D)/3_place.sdc
+	cp $< $@
+
+# clock trees, with the repair after them
+$(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb tools/flow.mk flow/route.mk flow/clock_roots.tcl flow/cts_repair.tcl
+	$(ROUTE_ORFS) clean_cts clean_route
+	$(ROUTE_ORFS) do-cts
+	$(ROUTE_ORFS) $(@F).def
+
+# global route with its repair and antenna diodes
+$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb flow/route_layers.tcl
+	$(ROUTE_ORFS) clean_route
+	$(ROUTE_ORFS) do-5_1_grt
+	$(ROUTE_ORFS) $(@F).def
+
+# detailed route and fill cells
+$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb
+	rm -f $(ROUTE_RESULTS)/5_2_* $(ROUTE_RESULTS)/5_3_* $(ROUTE_RESULTS)/5_route.*
+	$(ROUTE_ORFS) do-5_2_route
+	$(ROUTE_ORFS) 5_2_route.odb.def
+	$(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_ORFS) $(@F).def
+
+# extraction, final reports, netlist and the GDS merged with the macros'
+$(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb
+	$(ROUTE_ORFS) do-finish
+	$(ROUTE_ORFS) do-gds
+
 # the workload run at each lane count, from a copy of the top with its LANES default changed, because the
 # testbench may not override parameters
 POPPY ?= poppy
