@@ -4,12 +4,19 @@ LANES ?= 3
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all synth place early eqcheck check-floorplan flow-checks flow-checks-bad timing
+.PHONY: clock-tree global-route route final route-picture
 all: place
 
 include tools/flow.mk
 
 synth: $(FLOW_BUILD)/synth/bauxite_ltm.v
 place: $(PLACED_DEF)
+
+# stages after placement, in build/route; make place and CI stop before them
+clock-tree: $(ROUTE_RESULTS)/4_cts.odb
+global-route: $(ROUTE_RESULTS)/5_1_grt.odb
+route: $(ROUTE_RESULTS)/5_route.odb
+final: $(ROUTE_RESULTS)/6_final.gds
 
 early: $(PLACED_DEF)
 	signoff run signoff/bauxite_ltm.toml --early $(PLACED_DEF)
@@ -23,3 +30,9 @@ PICTURE ?= runs/placement_lanes3.png
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(CURDIR)/$(PICTURE) \
 		openroad -no_splash flow/picture.tcl
+
+# picture of the routed layout, wires shown
+ROUTE_PICTURE ?= runs/route_first.png
+route-picture: $(ROUTE_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/$(ROUTE_PICTURE) \
+		PICTURE_WIRES=1 openroad -no_splash flow/picture.tcl

@@ -190,6 +190,63 @@ the flops are walked down and up columns 40 um wide, so that each chain starts
 and ends on the north side. A synchronizer's first stage is always followed by
 its second stage, so that it feeds that flop alone and no chain ends on it.
 
+Clock trees
+-----------
+
+The stages after placement run in ``build/route`` on a copy of the
+placement repair, so that ``make place`` and CI end at placement.
+
+``clk`` enters at the centre of the north channel, where a root buffer
+(``sg13g2_buf_16``) is placed 6 um inside the core under the pin. Each macro's
+clock pins (``A_CLK`` and ``A_BIST_CLK``) and the clock gate of its read-data
+register hang on one branch buffer (``sg13g2_buf_4``), placed 8 um off the
+macro's clock pin in the row of its read-data slices. Both kinds of buffer
+are inserted before the tree is built and kept from resizing. The tree
+builder makes the rest, with at most 8 sinks on a leaf (Liberty's fanout
+limit) and a skew bound of 0.15 ns, under the 2% of the period that sign-off
+allows at port registers. No distance between buffers is given, because
+160 um made a tree of 36 levels across the core (run record "First clock
+tree and route of the design"). ``apb_pclk`` gets a small
+tree of its own.
+
+Once the tree is built the layout constraints are read again with
+``::clock_tree_built`` set, so that the port budgets count from the mean
+arrival, and setup and hold are repaired. The hold margin is 0.1 ns, which
+the SRAM inputs need at the fast corner. After the repair the nets from the
+``clk`` port down to the first net that fans out get the rule
+``clock_trunk``, twice the width and spacing of each layer. The rule is given
+after the repair because a repair can stop on nets that already carry one.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5, with Metal1 for the cells' pins. The
+floorplan stores the layer adjustments of the placement's probe route in the
+database, so the global route gives its own again: 0.4 on Metal2, which the
+pins crowd, and 0.15 on Metal3 to Metal5, because the band carries every
+wire from east to west. Antennas are repaired after global and after detailed
+routing. Fill uses ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, since the
+decap cells break M1.b, and the GDS is merged with the SRAMs' own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage and result in ``build/route``
+   * - ``make clock-tree``
+     - trees and their repair, ``4_cts.odb`` and its DEF
+   * - ``make global-route``
+     - global route with repair and antenna diodes, ``5_1_grt.odb``
+   * - ``make route``
+     - detailed route and fill, ``5_route.odb``
+   * - ``make final``
+     - extraction, final reports, netlist and ``6_final.gds``
+   * - ``make route-picture``
+     - picture of the routed layout, with its wires
+
+The global route of the design does not close yet (run record "First clock
+tree and route of the design").
+
 Constraints
 -----------
 

@@ -58,7 +58,17 @@ Runs
      - not routed
      - 2,237,451 (macros and cells)
      - Placement of the design at LANES 3
+   * - design, LANES 3, first route
+     - global route, failed
+     - 0.128
+     - 0
+     - 0.100
+     - grt 69,517
+     - not routed
+     - 2,314,176 (macros and cells)
+     - First clock tree and route of the design
 
 Trial runs are of the development top described in the record, not of the
-design. Slack is with ideal clocks; area is the design area that the layout
-tool reports, macros included.
+design. Slack is with ideal clocks up to placement and with the built tree
+after it, both on placement parasitics; area is the design area that the
+layout tool reports, macros included.

@@ -57,7 +57,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement, and the RTL ties scan_out low"
 
+# the routed layout of make final; -D stage=4_cts.odb reads the clock tree stage, and -D route=FOLDER
+# another build of the routed stages
+[vars]
+route = "build/route"
+stage = "6_final"
+
 [files]
 synth = "build/flow/synth/bauxite_ltm.v"
-def = "build/flow/orfs/results/ihp-sg13g2/bauxite_ltm/base/6_final.def"
-gds = "build/flow/orfs/results/ihp-sg13g2/bauxite_ltm/base/6_final.gds"
+def = "$route/orfs/results/ihp-sg13g2/bauxite_ltm/base/$stage.def"
+gds = "$route/orfs/results/ihp-sg13g2/bauxite_ltm/base/6_final.gds"
