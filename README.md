@@ -6,8 +6,9 @@ of 16 x 16 pixel cells, smooths the grid with a recursive rational filter in
 four passes during vertical blanking, and scales every pixel of the next frame
 by an illumination gain and a detail gain. It is one flat level in IHP SG13G2
 at 118 MHz, with ten SRAM macros and about 31,000 standard cells, taken from
-RTL to GDS. The design is **not signed off**: the layout stops at placement,
-and the sign-off runs listed below are partial.
+RTL to GDS. The design is **not signed off**: the clock trees are built, but
+the first global route overflows, so no routed layout, GDS or extracted
+timing exists yet, and the sign-off runs listed below are partial.
 
 ![Placed layout: grid macros along the long edges, line SRAMs at the west end, logic in the middle band](runs/placement_lanes3.png)
 
@@ -24,7 +25,8 @@ of the plan in the [Bauxite-LTM design review](doc/design_review.rst). The [tabl
 Figures are the measured ones, with the commit and the run record (in
 `runs/`) or sign-off run that gave each. Timing so far is from the placed
 design with ideal clocks, so it is an estimate that the clock tree and
-routing will move. Nothing below the placement has been run yet.
+routing will move. The clock trees and a global route have been tried
+(run "First clock tree and route of the design"); nothing was routed.
 
 | Target (specification) | Measured | Commit, run |
 |---|---|---|
@@ -47,7 +49,9 @@ routing will move. Nothing below the placement has been run yet.
 | memory BIST on the final netlist with an injected fault (own check) | not run on a netlist yet (BIST passes and finds an injected fault in the RTL testbench) | |
 | static IR drop at most 1.6% (limit ir_drop_pct) | not run | |
 | supply and clock-trunk current under 60% of the LEF's DC limit | not run | |
-| setup and hold in every mode, extracted, both corners | not run (no clock tree or routing yet) | |
+| clock trees: trunk with double width and spacing, skew bounded | clk 2,255 buffers, 14 levels, skew 1.80 ns behind the table clock gates (not met); apb_pclk skew 37 ps; setup +0.128 ns and hold +0.100 ns after the tree, placement parasitics | a81f56f, First clock tree and route of the design |
+| routing: no overflow, signals on Metal1 to Metal5 | global route overflows by 69,517 tracks (29% of the die over capacity) | a81f56f, same run |
+| setup and hold in every mode, extracted, both corners | not run (no routed layout) | |
 | DRC and LVS | not run (no GDS yet) | |
 
 The design is not signed off: only `signoff run` with SIGNOFF PASS signs it
