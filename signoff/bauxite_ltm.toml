@@ -58,6 +58,52 @@ stage = "layout"
 reason = "the chains are stitched after the first global placement, and the RTL ties scan_out low"
 
 # the routed layout of make final; -D stage=4_cts.odb reads the clock tree stage, and -D route=FOLDER
+
+# asynchronous inputs and clock domain crossings, as the specification's register bus section gives them
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2", "u_apb_if.u_core_reset_sync.sync_stage1", "u_apb_if.u_core_reset_sync.sync_stage2"]
+reason = "the core reset pin, asserted asynchronously and released through a two-flop synchronizer on clk, and on apb_pclk for the core-in-reset flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_if.u_bus_reset_sync.sync_stage1", "u_apb_if.u_bus_reset_sync.sync_stage2"]
+reason = "the register bus reset pin, released through a two-flop synchronizer on apb_pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_if.hs_req", "u_regs.hs_ack", "u_regs.commit_pending", "u_regs.status_level", "u_regs.event_toggle", "u_bist.bist_done", "u_bist.bist_fail", "u_bist.fail_bits"]
+reason = "the handshake's request and acknowledge, the status levels, the event toggles and the BIST results, each through two flops of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_if.address_word", "u_apb_if.hs_write", "u_apb_if.write_data"]
+reason = "request fields held while the request is high; the core takes them only after its synchronizer has seen the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_apb_if.read_data"]
+reason = "read data held while the acknowledge is high; the bus loads it only after its synchronizer has seen the acknowledge"
+
+# ports that the register map leaves without a function
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[31]"]
+reason = "no register has a field in bit 31, so it always reads 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field in bits 31:30"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave takes an access in its setup cycle and answers with registered outputs in the first access cycle, so only an assertion reads the enable"
+
 # another build of the routed stages
 [vars]
 route = "build/route"
