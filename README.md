@@ -44,6 +44,7 @@ routing will move. The clock trees and a global route have been tried
 | LANES 3 to 6 all within the refresh limit | 11,072, 8,270, 6,736 and 5,712 cycles | 1559f2f, `make lanes` |
 | mutants: 85% of the main draw, 70% of the control draw | 26 of 30 (86.7%), 17 of 20 (85%) | 1559f2f, Mutants |
 | equivalence of the placed netlist with the RTL | EQUIVALENT | 7586314, CI run of `.ci/run` |
+| clock domain crossings and netlist structure | crossings 9 of 9 and structure 7 of 7 pass, func and bist, on the clock tree stage | 1fd5b64, `signoff run --only crossings,structure -D stage=4_cts.odb` |
 | scan shift through every chain (own check) | 8 chains (1,083, 1,082, 158 flops) shift exactly their lengths on the placed netlist; spoiled chains fail | 6ed0d8f, `make scan-shift scan-shift-bad` |
 | no control output unknown after reset (own four-state check) | none unknown at 1,230 clock edges, RTL and placed netlist; a spoiled RTL fails | 6ed0d8f, `make reset-x reset-x-placed reset-x-bad` |
 | memory BIST on the final netlist with an injected fault (own check) | not run on a netlist yet (BIST passes and finds an injected fault in the RTL testbench) | |
