@@ -141,10 +141,49 @@ proc stitch {index units} {
   return $length
 }
 
+proc free_clock {unit root} {
+  expr {[[[lindex $unit end] findITerm CLK] getNet] eq $root}
+}
+
+# a chain with no register on the free-running clock takes the nearest one of a neighbouring chain
+# that has another
+proc lend_free_units {chains clock_port} {
+  set root [[[ord::get_db_block] findBTerm $clock_port] getNet]
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set chain [lindex $chains $index]
+    set own 0
+    set centre 0.0
+    foreach unit $chain {
+      incr own [free_clock $unit $root]
+      set centre [expr {$centre + [unit_x $unit]}]
+    }
+    if {$own} continue
+    set centre [expr {$centre / max(1, [llength $chain])}]
+    set best ""
+    foreach neighbour [list [expr {$index - 1}] [expr {$index + 1}]] {
+      if {$neighbour < 0 || $neighbour >= [llength $chains]} continue
+      set donor [lindex $chains $neighbour]
+      set free [lsearch -all [lmap unit $donor {free_clock $unit $root}] 1]
+      if {[llength $free] < 2} continue
+      foreach position $free {
+        set distance [expr {abs([unit_x [lindex $donor $position]] - $centre)}]
+        if {$best eq "" || $distance < [lindex $best 2]} { set best [list $neighbour $position $distance] }
+      }
+    }
+    if {$best eq ""} { utl::error FLW 944 "Chain $index and its neighbours have no register clocked straight from $clock_port to spare." }
+    lassign $best neighbour position
+    set donor [lindex $chains $neighbour]
+    lset chains $index [concat $chain [list [lindex $donor $position]]]
+    lset chains $neighbour [lreplace $donor $position $position]
+    utl::info FLW 945 "Chain $index takes a register clocked from $clock_port from chain $neighbour."
+  }
+  return $chains
+}
+
 set core_units [chain_units [flops_of_clock clk]]
 set bus_units [chain_units [flops_of_clock apb_pclk]]
 set index 0
-foreach chain [split_units $core_units 7] {
+foreach chain [lend_free_units [split_units $core_units 7] clk] {
   stitch $index [end_on_free_clock [snake $chain] clk]
   incr index
 }

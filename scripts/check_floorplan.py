@@ -19,10 +19,13 @@ TAP_REACH_UM = 65.0
 CHAINS = 8
 BUS_CHAIN = 7
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
-REGIONS = {
-    "WEST": [r"u_regs\..*weight", r"u_grid_builder\."],
-    "GAIN": [r"u_regs\..*gamma", r"u_regs\..*detail"],
+TABLES = {
+    "weight": r"u_regs\.weight_entry\[\d+\]\.active_",
+    "gamma": r"u_regs\.gamma_entry\[\d+\]\.active_",
+    "detail": r"u_regs\.detail_entry\[\d+\]\.active_",
 }
+TABLE_REACH_UM = (100.0, 300.0)
+PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)")
 BUS_CHANNEL = [r"u_apb_if\.", r"sync_stage"]
 PASS_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate|tie|antenna|fill|decap)")
 
@@ -453,25 +456,53 @@ class Checker:
         self.report("layers", not problems, "; ".join(problems) if problems else
                     "signals on Metal2 to Metal5 in the settings, pins on Metal3 and Metal4")
 
+    def readers(self, net, depth=0):
+        """Cells that a net drives, looking through buffers."""
+        found = []
+        for instance, pin in self.design["nets"].get(net, []):
+            if instance == "PIN" or pin in ("Q", "X", "Y"):
+                continue
+            if PASS_THROUGH.match(self.design["components"][instance]["master"]) and depth < 8:
+                for next_net in self.outputs.get(instance, []):
+                    found += self.readers(next_net, depth + 1)
+            else:
+                found.append(instance)
+        return found
+
     def check_regions(self):
         problems = []
         components = self.design["components"]
+        self.outputs = {}
+        for net, connections in self.design["nets"].items():
+            for instance, pin in connections:
+                if pin in ("Q", "X", "Y"):
+                    self.outputs.setdefault(instance, []).append(net)
         lines = []
-        for region, patterns in REGIONS.items():
-            box = self.design["regions"].get(region)
-            if box is None:
-                problems.append(f"no region {region}")
-                continue
-            for pattern in patterns:
-                members = [n for n, c in components.items() if re.search(pattern, n) and c["master"].startswith("sg13g2_sdf")]
-                if not members:
-                    problems.append(f"no register matches {pattern}")
+        median_bound, spread_bound = TABLE_REACH_UM
+        for table, pattern in TABLES.items():
+            distances = []
+            for name, component in components.items():
+                if not re.match(pattern, name) or not component["master"].startswith("sg13g2_sdf"):
                     continue
-                outside = [n for n in members if not (box[0] <= components[n]["at"][0] < box[2]
-                                                      and box[1] <= components[n]["at"][1] < box[3])]
-                if outside:
-                    problems.append(f"{len(outside)} of {len(members)} registers of {pattern} lie outside {region}, such as {outside[0]}")
-                lines.append(f"{len(members)} {pattern} in {region}")
+                readers = [r for net in self.outputs.get(name, []) for r in self.readers(net)
+                           if components[r]["at"] is not None and not re.match(pattern, r)]
+                if not readers or component["at"] is None:
+                    problems.append(f"{name} drives no placed cell")
+                    continue
+                x = sum(components[r]["at"][0] for r in readers) / len(readers)
+                y = sum(components[r]["at"][1] for r in readers) / len(readers)
+                distances.append(self.um(abs(component["at"][0] - x) + abs(component["at"][1] - y)))
+            if not distances:
+                problems.append(f"no register of the {table} table")
+                continue
+            distances.sort()
+            median = distances[len(distances) // 2]
+            spread = distances[int(0.9 * (len(distances) - 1))]
+            if median > median_bound or spread > spread_bound:
+                problems.append(f"{table} table registers lie {median:.0f} um (median) and {spread:.0f} um (90%)"
+                                f" from their readers")
+            lines.append(f"{len(distances)} {table} registers {median:.0f} um (median) and {spread:.0f} um (90%)"
+                         f" from their readers")
         found = self.macros()
         channel = (found["GRID1"][2], found["GRID1"][1], found["GRID2"][0], found["GRID1"][3])
         strangers = []
