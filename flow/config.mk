@@ -21,9 +21,9 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p3
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
-# floorplan: 8840 sites by 269 rows, 10 um to the die edge
-export DIE_AREA = 0 0 4263.36 1039.50
-export CORE_AREA = 10.08 11.34 4253.28 1028.16
+# floorplan: 8465 sites by 269 rows, 10 um to the die edge
+export DIE_AREA = 0 0 4083.36 1039.50
+export CORE_AREA = 10.08 11.34 4073.28 1028.16
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

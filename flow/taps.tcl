@@ -1,3 +1,31 @@
+# A rail's via stack to a TopMetal1 strap rises through the Metal5 strap of its net where the
+# two straps cross, and its TopVia1 cuts then overlap the strap's own array off pitch (cut shorts).
+# The stack's TopVia1 goes, and the rail reaches TopMetal1 through the strap's array.
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+  set arrays {}
+  set stacked {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || [$box getTechVia] eq "NULL" && [$box getBlockVia] eq "NULL"} continue
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      if {![string match via5_6_* [$via getName]]} continue
+      if {[$box dy] > 2000} { lappend arrays $box } else { lappend stacked $box }
+    }
+  }
+  set removed 0
+  foreach box $stacked {
+    foreach array $arrays {
+      if {[$box xMin] >= [$array xMin] && [$box xMax] <= [$array xMax] && [$box yMin] >= [$array yMin] && [$box yMax] <= [$array yMax]} {
+        odb::dbSBox_destroy $box
+        incr removed
+        break
+      }
+    }
+  }
+  utl::info FLW 932 "$net_name: $removed stacked TopVia1 arrays inside strap arrays removed, [llength $arrays] strap arrays."
+}
+
 # six taps a rail: TopMetal1 strap ends at 1/6, 1/2 and 5/6 of the width, on the north and south edges
 set block [ord::get_db_block]
 set die [$block getDieArea]

@@ -41,14 +41,14 @@ workload = "test=workload"
 from_ns = "refresh_start_ns"
 to_ns = "refresh_end_ns"
 sources.VDD = [
-  ["TopMetal1", 700.08, 0.82], ["TopMetal1", 700.08, 997.10],
-  ["TopMetal1", 2020.08, 0.82], ["TopMetal1", 2020.08, 997.10],
-  ["TopMetal1", 3220.08, 0.82], ["TopMetal1", 3220.08, 997.10],
+  ["TopMetal1", 700.08, 0.82], ["TopMetal1", 700.08, 1038.68],
+  ["TopMetal1", 2020.08, 0.82], ["TopMetal1", 2020.08, 1038.68],
+  ["TopMetal1", 3460.08, 0.82], ["TopMetal1", 3460.08, 1038.68],
 ]
 sources.VSS = [
-  ["TopMetal1", 640.08, 0.82], ["TopMetal1", 640.08, 997.10],
-  ["TopMetal1", 1960.08, 0.82], ["TopMetal1", 1960.08, 997.10],
-  ["TopMetal1", 3280.08, 0.82], ["TopMetal1", 3280.08, 997.10],
+  ["TopMetal1", 640.08, 0.82], ["TopMetal1", 640.08, 1038.68],
+  ["TopMetal1", 2080.08, 0.82], ["TopMetal1", 2080.08, 1038.68],
+  ["TopMetal1", 3400.08, 0.82], ["TopMetal1", 3400.08, 1038.68],
 ]
 
 [[inserted]]
