@@ -20,6 +20,8 @@ utl::info FLW 960 "Root buffer [get_full_name $root] at ($pin_x, $root_y) um."
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set wrapper [string range [$inst getName] 0 end-[string length .u_macro]]
+  # plain names for the new buffer and net, since the escaped brackets reach the SPEF as "\_"
+  regsub -all {\\?\[(\d+)\\?\]} $wrapper {_\1} label
   set loads {}
   foreach pin {A_CLK A_BIST_CLK} { lappend loads [get_pins "[$inst getName]/$pin"] }
   set gate [get_pins -quiet "$wrapper.u_read_gate.u_cell/CLK"]
@@ -30,7 +32,7 @@ foreach inst [$block getInsts] {
   lassign [centre_of [[$inst findITerm A_CLK] getBBox]] x y
   set y [expr {[$inst getOrient] eq "MX" ? $y + 8.0 : $y - 8.0}]
   set branch [insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 -location [list $x $y] \
-    -buffer_name "${wrapper}_clock_branch" -net_name "${wrapper}_clock_branch"]
+    -buffer_name "${label}_clock_branch" -net_name "${label}_clock_branch"]
   set_dont_touch $branch
   utl::info FLW 962 "Clock branch of [$inst getName] at ($x, $y) um."
 }

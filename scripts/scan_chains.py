@@ -3,6 +3,7 @@
 
 usage: scan_chains.py lengths NETLIST.v
        scan_chains.py spoil NETLIST.v OUT.v swap|break CHAIN
+       scan_chains.py unbuffer NETLIST.v OUT.v
 """
 import re
 import sys
@@ -72,11 +73,66 @@ def replace_pin(text, instance, pin, net):
     return text[:start] + body + text[end:]
 
 
+# The simulator's cell models have no delay, so a register whose clock passes more tree buffers
+# than its neighbour's would take the neighbour's new value. The copy for simulation drives every
+# clock pin from the net at the root of its tree: the clock port or a clock gate's output.
+def unbuffer(text, instances):
+    loads = {}
+    for instance in instances:
+        for pin, net in instance[2].items():
+            loads.setdefault(net, []).append((instance, pin))
+    gates = [i for i in instances if i[0].startswith(("sg13g2_slgcp", "sg13g2_lgcp"))]
+    roots = ["clk", "apb_pclk"] + [i[2]["GCLK"] for i in gates]
+    root_of = {}
+    removed = set()
+    for root in roots:
+        queue = [root]
+        while queue:
+            net = queue.pop()
+            for instance, pin in loads.get(net, []):
+                cell, name, pins, _, _ = instance
+                if pin == "A" and set(pins) == {"A", "X"} and cell.startswith("sg13g2_buf_"):
+                    removed.add(name)
+                    root_of[pins["X"]] = root
+                    queue.append(pins["X"])
+                elif pin == "A" and cell.startswith("sg13g2_inv_"):
+                    sys.exit(f"{name} inverts a clock; the copy can't drop it")
+    if not removed:
+        sys.exit("no clock buffer found")
+    pieces = []
+    position = 0
+    moved = 0
+    for instance in instances:
+        cell, name, pins, start, end = instance
+        if name in removed:
+            # drop the whole statement, from the cell name to the semicolon
+            statement = text.rfind("\n", 0, start) + 1
+            pieces.append(text[position:statement])
+            position = text.index(";", end) + 1
+            continue
+        body = text[start:end]
+        for pin, net in pins.items():
+            if net in root_of:
+                root = root_of[net] + (" " if root_of[net].startswith("\\") else "")
+                body, count = re.subn(rf"\.{pin}\({re.escape(net)}\s*\)", lambda _: f".{pin}({root})", body, count=1)
+                if count != 1:
+                    sys.exit(f"{name}: pin {pin} not rewritten")
+                moved += 1
+        pieces.append(text[position:start] + body)
+        position = end
+    pieces.append(text[position:])
+    print(f"{len(removed)} clock buffers dropped, {moved} clock pins moved to {len(roots)} roots")
+    return "".join(pieces)
+
+
 def main():
     mode, source = sys.argv[1], sys.argv[2]
     text = open(source).read()
     instances = parse(text)
     drivers = driver_map(instances)
+    if mode == "unbuffer":
+        open(sys.argv[3], "w").write(unbuffer(text, instances))
+        return
     if mode == "lengths":
         stitched = 0
         for chain in range(CHAINS):
