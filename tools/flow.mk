@@ -205,6 +205,23 @@ scan-shift: $(SIM_BUILD)/chains.txt tb/scan_shift_tb.sv $(BENCH_MODELS)
 	grep "^CHAIN" $(SIM_BUILD)/scan_shift.log
 	grep -qx "SCAN PASS" $(SIM_BUILD)/scan_shift.log
 
+# the routed netlist, with its clock buffers taken out for the simulator, must hold the placed chains
+.PHONY: scan-shift-routed
+$(SIM_BUILD)/routed.v: $(ROUTE_RESULTS)/6_final.gds scripts/scan_chains.py
+	mkdir -p $(@D)
+	python3 scripts/scan_chains.py unbuffer $(ROUTE_RESULTS)/6_final.v $@
+
+$(SIM_BUILD)/chains_routed.txt: $(SIM_BUILD)/routed.v $(SIM_BUILD)/chains.txt
+	python3 scripts/scan_chains.py lengths $< > $@.new
+	diff $(SIM_BUILD)/chains.txt $@.new || (echo "the routed chains differ from the placed ones"; false)
+	mv $@.new $@
+
+scan-shift-routed: $(SIM_BUILD)/chains_routed.txt tb/scan_shift_tb.sv $(BENCH_MODELS)
+	$(SCAN_SIM) $(SIM_BUILD)/routed.v > $(SIM_BUILD)/scan_shift_routed.log 2>&1 || (tail -20 $(SIM_BUILD)/scan_shift_routed.log; false)
+	test $$(grep -c "^CHAIN" $(SIM_BUILD)/scan_shift_routed.log) -eq 8 || (echo "not every chain was measured"; false)
+	grep "^CHAIN" $(SIM_BUILD)/scan_shift_routed.log
+	grep -qx "SCAN PASS" $(SIM_BUILD)/scan_shift_routed.log
+
 # the same run must fail on a copy with two SCD pins of chain 3 swapped, and on one with an SCD pin tied low
 scan-shift-bad: $(SIM_BUILD)/chains.txt tb/scan_shift_tb.sv $(BENCH_MODELS)
 	for spoil in swap break; do \
