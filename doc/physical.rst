@@ -2,11 +2,12 @@ Bauxite-LTM physical design
 ===========================
 
 ``bauxite_ltm`` is laid out as one flat block in IHP SG13G2. The core is a
-rectangle of 3,900.00 x 975.24 um (8,125 sites by 258 rows), 10 um inside the
-die on every side, with the long axis east to west. The ten SRAM macros lie in
+rectangle of 4,063.20 x 1,016.82 um (8,465 sites by 269 rows), 10 um inside
+the die on every side, with the long axis east to west. The ten SRAM macros lie in
 two rows along the long edges, and the logic fills the band between them. The
 scripts in ``flow/`` place and connect everything by query and use only
-OpenROAD commands. The outline stays provisional until RTL freeze.
+OpenROAD commands. The outline was fixed at RTL freeze for 54% utilization
+with the routed design.
 
 Floorplan
 ---------
@@ -27,28 +28,31 @@ The sizes follow from the macros. A 512x64 macro is 784.48 x 191.34 um and a
      - 4 x 784.48 by 191.34
      - GRID4 and GRID5 from the west corner, GRID6 and GRID7 from the east corner
    * - North channel
-     - 762.08 by 191.34
+     - 925.28 by 191.34
      - every north pin, the register bus interface and the synchronizers
    * - South channel
-     - 762.08 by 191.34
+     - 925.28 by 191.34
      - logic of the band, chosen by the placer
    * - Middle band
-     - 3,900.00 by 592.56
+     - 4,063.20 by 634.14
      - LINE0 (MX) and LINE1 (R0) back to back at the west end, centred, and
        all other logic
    * - Line SRAM channels
-     - 784.48 by 177.5, twice
+     - 784.48 by 198.29, twice
      - input stage, grid builder and weight table, each facing a grid macro
 
 Every grid macro has its pins on the edge that faces the band, so the two rows
-face each other across 592.56 um, and each line SRAM faces a grid macro across
-177.5 um. The band height is the core height less two grid rows
-(975.24 - 2 x 191.34), and each line SRAM channel is half of what the two line
-SRAMs leave of it ((592.56 - 2 x 118.78) / 2).
+face each other across 634.14 um, and each line SRAM faces a grid macro across
+198.29 um. The band height is the core height less two grid rows
+(1,016.82 - 2 x 191.34), and each line SRAM channel is half of what the two
+line SRAMs leave of it ((634.14 - 2 x 118.78) / 2).
 
-Utilization is (macro area + standard cell area) / core area. The core is
-3,803,436 um2, so the 54% of the specification leaves 666,700 um2 for
-standard cells, scan flops, clock tree and repair included.
+Utilization is (macro area + standard cell area) / core area, with fill
+cells left out. The core is 4,131,543 um2, so the 54% of the specification
+leaves 843,853 um2 for standard cells, scan flops, clock tree and repair
+included. The width was chosen from a routed trial on a core 180 um wider,
+whose cells came to 844,000 um2 after global route, and the height keeps the
+line SRAM channels under 200 um.
 
 Keep-outs
 ---------
@@ -58,41 +62,19 @@ router reaches the pins. Soft keep-outs of 30 um lie across the mouths of the
 north channel and of the two line SRAM channels, where their wires turn into
 the band; repair buffers may still use them.
 
-Placement regions
------------------
+Placement
+---------
 
-The shadow and active tables hold 2 x 1,344 flops, more than the north
-channel holds, so each table is placed beside its reader.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Box
-     - Members
-   * - WEST
-     - west end of the band, 984 um wide
-     - weight table registers, input stage, grid builder
-   * - GAIN
-     - east part of the band, 1,100 um wide, ending at GRID3's column
-     - gamma and detail table registers, gamma and detail gain stages
-   * - BUS (exclusive)
-     - the north channel
-     - register bus interface and synchronizer flops only
-   * - READ slices
-     - 98 um slices of a 20 um row beside each macro's pin edge
-     - the cells between each macro output and its read-data register, by the
-       pin's position
-   * - WRAP strips
-     - a 30 um strip behind the slices
-     - the rest of each wrapper (BIST collar, controls)
-
-The read-data slices are needed because the macro's clock-to-output leaves
-little of the cycle. The placer otherwise pulls a read-data register towards
-its readers in the centre of the band, and the macro then drives a long wire:
-0.19 pF on one output raised its clock-to-output from 6.8 to 7.0 ns and added
-1 ns of repair buffers, so the path failed by 0.25 ns. In its slice the same
-register meets with 1.09 ns to spare (run record "Placement trial").
+One exclusive region covers the north channel and holds the register bus
+interface and the synchronizer flops, so that no other logic enters the
+channel. Every other cell is placed by the timing and routability driven
+placer. Earlier trials fenced the table registers into regions beside their
+readers and packed each macro's read-data cells into slices beside its pins;
+the global route then overflowed by 69,517 tracks at the regions' edges
+(run record "First clock tree and route of the design"). Without them the
+placer still puts the active table registers next to the gain stages and the
+grid builder that read them, 18 to 35 um away in the median, and the SRAM
+read paths meet timing (run record "Routed design at RTL freeze").
 
 Pins
 ----
@@ -146,13 +128,17 @@ north to south. Signals stop at Metal5, and TopMetal2 belongs to the chip.
 Each Metal5 strap lies over a Metal1 rail of its own net, which the pitch of
 16 rows allows, so that the other net's via stacks pass beside it. The Metal5
 straps are a grid of their own, because the channel repair of one grid takes
-Metal1 rails under parallel Metal5 straps for unconnected. About 13% of the
+Metal1 rails under parallel Metal5 straps for unconnected. Where a Metal5
+strap crosses a TopMetal1 strap of its net, the via stack of the rail below
+would put a second TopVia1 array inside the strap's own, off its pitch. The
+stack's TopVia1 array is removed after the grid is built, and the rail reaches
+TopMetal1 through the Metal5 strap and its array. About 13% of the
 Metal5 tracks in the band go to the straps, and 22.46 um of free Metal5 lie
 between a VDD and a VSS strap.
 
 The chip reaches each rail at six taps, TopMetal1 strap ends on the north and
 south edges nearest 1/6, 1/2 and 5/6 of the die width. With straps every
-120 um they lie 13 to 47 um from those points.
+120 um they lie 3 to 57 um from those points.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +146,9 @@ south edges nearest 1/6, 1/2 and 5/6 of the die width. With straps every
    * - Rail
      - Tap columns (x, um)
    * - VDD
-     - 700.08, 2020.08, 3220.08
+     - 700.08, 2020.08, 3460.08
    * - VSS
-     - 640.08, 1960.08, 3280.08
+     - 640.08, 2080.08, 3400.08
 
 The limits are 60% of the technology LEF's DC figures: 1.2 mA/um on Metal5,
 9 mA/um on TopMetal1, 0.24 mA per Via4 cut and 0.84 mA per TopVia1 cut. A
@@ -171,7 +157,7 @@ Metal5 straps. For a rail current I at 1.25 times the worse window's power,
 a Metal5 strap next to a tap column carries about I / 96 and the tap strap
 about I / 6, so the straps reach their limits only at I = 0.2 A (tap strap)
 and 0.46 A (Metal5). The drop along the Metal5 straps from a tap column to the midpoint between
-columns, 653 um away, is about (I / 6) x 0.103 / (16 x 4.0) x 653 / 2, or
+columns, 680 um away, is about (I / 6) x 0.103 / (16 x 4.0) x 680 / 2, or
 0.09 V per ampere of rail current, against the 1.6% of the supply (19 mV at
 1.2 V) that ``ir_drop_pct`` allows at 1.0 times that power. These are
 estimates from the sheet resistances, before any power figure exists; the
@@ -200,7 +186,7 @@ placement repair, so that ``make place`` and CI end at placement.
 (``sg13g2_buf_16``) is placed 6 um inside the core under the pin. Each macro's
 clock pins (``A_CLK`` and ``A_BIST_CLK``) and the clock gate of its read-data
 register hang on one branch buffer (``sg13g2_buf_4``), placed 8 um off the
-macro's clock pin in the row of its read-data slices. Both kinds of buffer
+macro's clock pin. Both kinds of buffer
 are inserted before the tree is built and kept from resizing. The tree
 builder makes the rest, with at most 8 sinks on a leaf (Liberty's fanout
 limit) and a skew bound of 0.15 ns, under the 2% of the period that sign-off
@@ -244,8 +230,8 @@ decap cells break M1.b, and the GDS is merged with the SRAMs' own.
    * - ``make route-picture``
      - picture of the routed layout, with its wires
 
-The global route of the design does not close yet (run record "First clock
-tree and route of the design").
+The global route closes with a few tracks of overflow, and the detailed
+route ends without violations (run record "Routed design at RTL freeze").
 
 Constraints
 -----------
