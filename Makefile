@@ -4,7 +4,7 @@ LANES ?= 3
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all synth place early eqcheck check-floorplan flow-checks flow-checks-bad timing
-.PHONY: clock-tree global-route route final route-picture
+.PHONY: clock-tree global-route route final eco route-picture
 all: place
 
 include tools/flow.mk
@@ -17,6 +17,7 @@ clock-tree: $(ROUTE_RESULTS)/4_cts.odb
 global-route: $(ROUTE_RESULTS)/5_1_grt.odb
 route: $(ROUTE_RESULTS)/5_route.odb
 final: $(ROUTE_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.gds
 
 early: $(PLACED_DEF)
 	signoff run signoff/bauxite_ltm.toml --early $(PLACED_DEF)
@@ -36,3 +37,20 @@ ROUTE_PICTURE ?= runs/route_first.png
 route-picture: $(ROUTE_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/$(ROUTE_PICTURE) \
 		PICTURE_WIRES=1 openroad -no_splash flow/picture.tcl
+
+# own checks on the routed layout and the sign-off's current and parasitic files
+SIGNOFF_DIR ?= build/signoff/bauxite_ltm
+ROUTED_DEF ?= build/route2/orfs/results/ihp-sg13g2/bauxite_ltm/base/6_final.def
+.PHONY: grid-em clock-trunk utilization own-checks-bad
+
+grid-em:
+	python3 scripts/grid_em.py $(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv --def $(ROUTED_DEF)
+
+clock-trunk:
+	python3 scripts/clock_trunk.py $(ROUTED_DEF) $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
+
+utilization:
+	python3 scripts/utilization.py $(ROUTED_DEF)
+
+own-checks-bad:
+	scripts/test_own_checks.sh $(SIGNOFF_DIR) $(ROUTED_DEF)

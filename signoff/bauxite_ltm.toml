@@ -57,7 +57,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement, and the RTL ties scan_out low"
 
-# the routed layout of make final; -D stage=4_cts.odb reads the clock tree stage, and -D route=FOLDER
 
 # asynchronous inputs and clock domain crossings, as the specification's register bus section gives them
 [[crossing]]
@@ -104,12 +103,14 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "the slave takes an access in its setup cycle and answers with registered outputs in the first access cycle, so only an assertion reads the enable"
 
-# another build of the routed stages
+# the routed layout after its hold repair (make eco); -D variant=base -D stage=4_cts.odb reads the
+# clock tree stage, and -D route=FOLDER another build
 [vars]
 route = "build/route"
+variant = "eco"
 stage = "6_final"
 
 [files]
 synth = "build/flow/synth/bauxite_ltm.v"
-def = "$route/orfs/results/ihp-sg13g2/bauxite_ltm/base/$stage.def"
-gds = "$route/orfs/results/ihp-sg13g2/bauxite_ltm/base/6_final.gds"
+def = "$route/orfs/results/ihp-sg13g2/bauxite_ltm/$variant/$stage.def"
+gds = "$route/orfs/results/ihp-sg13g2/bauxite_ltm/$variant/6_final.gds"
