@@ -122,6 +122,22 @@ $(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb
 	$(ROUTE_ORFS) do-finish
 	$(ROUTE_ORFS) do-gds
 
+# hold repair on the routed design, as a stage of its own in the variant eco; the final reports, netlist
+# and GDS are then made again there
+ECO_RESULTS = $(ROUTE_BUILD)/orfs/results/ihp-sg13g2/bauxite_ltm/eco
+ECO_HOLD_MARGIN ?= 0.05
+
+$(ECO_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/6_final.gds flow/eco.tcl
+	rm -rf $(ECO_RESULTS) $(ROUTE_BUILD)/orfs/logs/ihp-sg13g2/bauxite_ltm/eco
+	mkdir -p $(ECO_RESULTS) $(ROUTE_BUILD)/orfs/logs/ihp-sg13g2/bauxite_ltm/eco $(ROUTE_BUILD)/orfs/reports/ihp-sg13g2/bauxite_ltm/eco
+	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ROUTE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=$(ROUTE_RESULTS) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ROUTE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(ROUTE_ORFS) FLOW_VARIANT=eco do-gds
+
 # the workload run at each lane count, from a copy of the top with its LANES default changed, because the
 # testbench may not override parameters
 POPPY ?= poppy
