@@ -56,7 +56,7 @@ Review of the plan
      - The shadow and active tables (about 2,700 scan flops, 170,700 um2) are 117% of the north channel.
      - medium
      - Only ltm_apb_if, the synchronizers and the clock roots sit in the channel; the weight table is placed with the grid builder, the gamma and detail tables beside the gain stages.
-     - the floorplan target script checks the region of each table; the placement record gives the channel's density
+     - the floorplan target script measures how far each table's active registers lie from their readers and keeps other logic out of the north channel
    * - R8
      - Four lanes, px_out_ready low for 6,000 cycles after the last pixel: a refresh that waits for the output to drain ends near 14,400 cycles.
      - medium

@@ -523,8 +523,8 @@ Floorplan and clocking
 
 The block sits between the statistics engine to the north and the DRAM
 controller to the south, so the core is a rectangle of about 4:1 with its long
-axis east-west. Until RTL freeze fixes it at 54% utilization, the core is
-3,900 x 975 um.
+axis east-west. The RTL is frozen, and the core is fixed at 4,063.20 x
+1,016.82 um, which puts the routed design at 54% utilization.
 
 .. list-table::
    :header-rows: 1
@@ -534,13 +534,13 @@ axis east-west. Until RTL freeze fixes it at 54% utilization, the core is
    * - north and south macro rows
      - four 784.48 x 191.34 um macros each, 3,137.9 um, flush with the core's long edges
    * - north channel
-     - 3,900 - 3,137.9 = 762 um wide, 191 um tall, between GRID1 and GRID2
+     - 4,063.2 - 3,137.9 = 925 um wide, 191 um tall, between GRID1 and GRID2
    * - middle band
-     - 975 - 2 x 191.34 = 592 um tall
+     - 1,016.8 - 2 x 191.34 = 634 um tall
    * - line SRAMs
-     - 2 x 118.78 = 237.6 um back to back at the west end, leaving (592 - 237.6) / 2 = 177 um channels to the grid macros above and below
+     - 2 x 118.78 = 237.6 um back to back at the west end, leaving (634 - 237.6) / 2 = 198 um channels to the grid macros above and below
    * - utilization
-     - (macro area 1,387,180 um2 + standard cell area) / core area; 54% of 3,802,500 um2 leaves 666,000 um2 of standard cells
+     - (macro area 1,387,180 um2 + standard cell area) / core area; 54% of 4,131,543 um2 leaves 843,853 um2 of standard cells
    * - SRAM read budget
      - 8.474 ns - 6.47 ns x 1.05 (late derate) - 0.25 ns uncertainty = 1.43 ns for wire, clock skew and the register's setup, with 6.47 ns the clock-to-output at a realistic clock slew and load (6.42 ns is the table's best entry)
 
@@ -548,8 +548,9 @@ The macros block Metal1 to Metal4, and Metal5 is the only signal layer left
 above them. The north row is placed R0 with its pins facing south and the
 south row MX with its pins facing north, so every macro's pins face the middle
 band. LINE0 (MX, pins north) and LINE1 (R0, pins south) sit back to back at
-the west end, each facing one grid macro across a channel, with the input
-stage and the grid builder in those channels. The pixel path runs west to east
+the west end, each facing one grid macro across a channel. The placer puts
+the band's logic near its readers, so the input stage and the grid builder lie
+east of the line SRAMs rather than in their channels. The pixel path runs west to east
 through the middle band, with the filter engine and the crossbar at its centre
 and the bank ports along the macro pin edges. The north channel holds every
 north-edge pin, ltm_apb_if, the synchronizers and the clock roots. The table

@@ -38,8 +38,8 @@ model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 [power]
 mode = "func"
 workload = "test=workload"
-from_ns = "refresh_start_ns"
-to_ns = "refresh_end_ns"
+from_ns = "$window_from"
+to_ns = "$window_to"
 sources.VDD = [
   ["TopMetal1", 700.08, 0.82], ["TopMetal1", 700.08, 1038.68],
   ["TopMetal1", 2020.08, 0.82], ["TopMetal1", 2020.08, 1038.68],
@@ -106,6 +106,8 @@ reason = "the slave takes an access in its setup cycle and answers with register
 # the routed layout after its hold repair (make eco); -D variant=base -D stage=4_cts.odb reads the
 # clock tree stage, and -D route=FOLDER another build
 [vars]
+window_from = "refresh_start_ns"
+window_to = "refresh_end_ns"
 route = "build/route"
 variant = "eco"
 stage = "6_final"
