@@ -40,7 +40,7 @@ route-picture: $(ROUTE_RESULTS)/6_final.gds
 
 # own checks on the routed layout and the sign-off's current and parasitic files
 SIGNOFF_DIR ?= build/signoff/bauxite_ltm
-ROUTED_DEF ?= build/route2/orfs/results/ihp-sg13g2/bauxite_ltm/base/6_final.def
+ROUTED_DEF ?= $(ECO_RESULTS)/6_final.def
 .PHONY: grid-em clock-trunk utilization own-checks-bad
 
 grid-em:

@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import def_statements
+from current_limits import DERATING, TECH_LEF, read_def_vias, read_technology
+
+RULE = "clock_trunk"
+SUPPLY_V = 1.20
+PERIOD_NS = 8.474
+POWER_FACTOR = 1.25
+LIBERTY = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lib")
+LIBERTY_FILES = [f"{LIBERTY}/sg13g2_stdcell_typ_1p20V_25C.lib",
+                 f"{LIBERTY}/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib",
+                 f"{LIBERTY}/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib"]
+UNITS_PF = {"FF": 1e-3, "PF": 1.0, "NF": 1e3, "UF": 1e6}
+WORDS = ("TAPER", "RECT", "MASK", "STYLE", "VIRTUAL")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_trunk(path):
+    dbu = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                dbu = float(line.split()[3])
+                break
+    widths = {}
+    for text in def_statements(path, "NONDEFAULTRULES"):
+        if text.split()[1] == RULE:
+            widths = {layer: float(width) / dbu for layer, width in re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", text)}
+    masters = {}
+    for text in def_statements(path, "COMPONENTS"):
+        words = text.split()
+        masters[plain(words[1])] = words[2]
+    nets = {}
+    for text in def_statements(path, "NETS"):
+        if f"+ NONDEFAULTRULE {RULE}" not in text:
+            continue
+        head, _, routing = text.partition("+ ROUTED")
+        pins = [(plain(instance), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head.split("+")[0])]
+        segments = [segment.split() for segment in routing.rstrip(" ;").split(" NEW ") if segment.split()]
+        nets[plain(text.split()[1])] = {"pins": pins, "segments": segments}
+    return dbu, widths, nets, masters
+
+
+def routed_sizes(segments, widths, dbu, layers, vias):
+    sizes = {}
+    for words in segments:
+        layer = words[0]
+        text = " ".join(words)
+        if "TAPERRULE" in words:
+            raise ValueError(f"a TAPERRULE wire is not read: {text}")
+        if "RECT" in words:
+            # pin access patch
+            numbers = [float(n) for n in re.findall(r"-?\d+", text.partition("RECT")[2])]
+            sizes.setdefault(layer, set()).add(min(abs(numbers[2] - numbers[0]), abs(numbers[3] - numbers[1])) / dbu)
+            continue
+        via = [word for word in words[1:] if re.match(r"[A-Za-z]", word) and word not in WORDS]
+        if via:
+            cut, cuts = vias[via[0]]
+            sizes.setdefault(cut, set()).add(cuts)
+        if len(re.findall(r"\(", text)) >= 2:
+            # a TAPER wire has the layer's own width, not the rule's
+            sizes.setdefault(layer, set()).add(layers[layer]["width"] if "TAPER" in words else widths[layer])
+    return sizes
+
+
+def read_spef(path, nets, instances):
+    unit = None
+    names = {}
+    totals = {}
+    connections = {}
+    net = None
+    with open(path) as spef:
+        for line in spef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "*C_UNIT":
+                unit = float(words[1]) * UNITS_PF[words[2].upper()]
+            elif words[0] == "*D_NET":
+                net = plain(names.get(words[1], words[1]))
+                net = net if net in nets else None
+                if net:
+                    totals[net] = float(words[2]) * unit
+                    connections[net] = set()
+            elif net and words[0] in ("*P", "*I"):
+                instance, _, pin = words[1].rpartition(":")
+                connections[net].add(("PIN", words[1]) if words[0] == "*P"
+                                     else (plain(names.get(instance, instance)), pin))
+            elif words[0] in ("*CAP", "*END"):
+                net = None
+            elif len(words) == 2 and re.fullmatch(r"\*\d+", words[0]) and plain(words[1]) in nets | instances:
+                names[words[0]] = words[1]
+    if unit is None:
+        raise ValueError(f"{path} has no *C_UNIT")
+    return totals, connections
+
+
+def read_liberty(paths, wanted):
+    found = {}
+    for path in paths:
+        unit = 1.0
+        cell = pin = None
+        with open(path) as liberty:
+            for line in liberty:
+                load_unit = re.match(r"\s*capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)", line)
+                group = re.match(r"\s*(cell|pin)\s*\(\s*\"?([^\")\s]+)\"?\s*\)", line)
+                figure = re.match(r"\s*(?:rise_|fall_)?capacitance\s*:\s*([\d.eE+-]+)", line)
+                if load_unit:
+                    unit = float(load_unit.group(1)) * UNITS_PF[load_unit.group(2).upper()]
+                elif group and group.group(1) == "cell":
+                    cell, pin = group.group(2), None
+                elif group:
+                    pin = group.group(2)
+                elif (cell, pin) not in wanted:
+                    continue
+                elif re.match(r"\s*direction\s*:\s*\"?output", line):
+                    found[(cell, pin)] = None
+                elif figure and found.get((cell, pin), 0.0) is not None:
+                    found[(cell, pin)] = max(found.get((cell, pin), 0.0), float(figure.group(1)) * unit)
+    return {key: value or 0.0 for key, value in found.items()}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("spef_file")
+    parser.add_argument("--lef", default=TECH_LEF)
+    parser.add_argument("--liberty", action="append", default=[])
+    arguments = parser.parse_args()
+
+    # inputs
+    try:
+        layers, vias = read_technology(arguments.lef)
+        dbu, widths, nets, masters = read_trunk(arguments.def_file)
+        vias.update(read_def_vias(arguments.def_file, layers))
+        if not widths or not nets:
+            raise ValueError(f"no rule {RULE}, or no net that carries it, in {arguments.def_file}")
+        instances = {instance for net in nets.values() for instance, _ in net["pins"]} - {"PIN"}
+        totals, connections = read_spef(arguments.spef_file, set(nets), instances)
+        for name, net in nets.items():
+            if name not in totals:
+                raise ValueError(f"no *D_NET {name} in {arguments.spef_file}")
+            # the SPEF must come from this layout
+            if connections[name] != set(net["pins"]):
+                raise ValueError(f"{name} connects {sorted(connections[name])} in the SPEF"
+                                 f" and {sorted(net['pins'])} in the DEF")
+        wanted = {(masters[instance], pin) for instance, pin in set().union(*connections.values())
+                  if instance != "PIN"}
+        loads = read_liberty(arguments.liberty or LIBERTY_FILES, wanted)
+        if wanted - set(loads):
+            raise ValueError(f"no Liberty capacitance for {sorted(wanted - set(loads))}")
+        sizes = {name: routed_sizes(net["segments"], widths, dbu, layers, vias) for name, net in nets.items()}
+        unrouted = [name for name, size in sizes.items() if not size]
+        if unrouted:
+            raise ValueError(f"no routing read for {', '.join(unrouted)}")
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        print(f"FAIL: can't read the inputs: {error}")
+        return 2
+
+    # current against the weakest element
+    over = 0
+    for name, net in nets.items():
+        wire = totals[name]
+        pins = sum(loads[(masters[instance], pin)] for instance, pin in net["pins"] if instance != "PIN")
+        current = POWER_FACTOR * (wire + pins) * SUPPLY_V / PERIOD_NS
+        limits = {layer: layers[layer]["limit"] * min(size) for layer, size in sizes[name].items()}
+        limit = min(limits.values())
+        weakest = sorted(layer for layer, value in limits.items() if value == limit)
+        margin = 1 - current / limit
+        over += margin < 0
+        print(f"{name}: C {wire + pins:.4f} pF (wire {wire:.4f}, pins {pins:.4f}), {current:.4f} mA,"
+              f" limit {limit:.3f} mA on {', '.join(weakest)}, margin {100 * margin:.1f}%"
+              f"{'  OVER' if margin < 0 else ''}")
+        metals = [f"{layer} {'/'.join(f'{w:g}' for w in sorted(size, reverse=True))} um"
+                  for layer, size in sorted(sizes[name].items()) if layers[layer]["type"] == "ROUTING"]
+        cuts = [f"{layer} {min(size)}" for layer, size in sorted(sizes[name].items()) if layers[layer]["type"] == "CUT"]
+        print(f"    widths {', '.join(metals)}; fewest cuts {', '.join(cuts)}")
+
+    print(f"{len(nets)} nets with rule {RULE}, {POWER_FACTOR} x C x {SUPPLY_V} V / {PERIOD_NS} ns,"
+          f" limits {100 * DERATING:.0f}% of the LEF's DC figures, each element taken to carry the whole net current")
+    if over:
+        print(f"FAIL: {over} of {len(nets)} trunk nets over the limit")
+        return 1
+    print("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"FAIL: the check stopped: {type(error).__name__}: {error}")
+        sys.exit(2)
