@@ -33,15 +33,15 @@ picture: $(PLACED_DEF)
 		openroad -no_splash flow/picture.tcl
 
 # picture of the routed layout, wires shown
-ROUTE_PICTURE ?= runs/route_first.png
-route-picture: $(ROUTE_RESULTS)/6_final.gds
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/$(ROUTE_PICTURE) \
+ROUTE_PICTURE ?= runs/route_final.png
+route-picture: $(ECO_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/$(ROUTE_PICTURE) \
 		PICTURE_WIRES=1 openroad -no_splash flow/picture.tcl
 
 # own checks on the routed layout and the sign-off's current and parasitic files
 SIGNOFF_DIR ?= build/signoff/bauxite_ltm
 ROUTED_DEF ?= $(ECO_RESULTS)/6_final.def
-.PHONY: grid-em clock-trunk utilization own-checks-bad
+.PHONY: grid-em clock-trunk utilization check-floorplan-routed own-checks-bad
 
 grid-em:
 	python3 scripts/grid_em.py $(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv --def $(ROUTED_DEF)
@@ -51,6 +51,9 @@ clock-trunk:
 
 utilization:
 	python3 scripts/utilization.py $(ROUTED_DEF)
+
+check-floorplan-routed:
+	python3 scripts/check_floorplan.py $(ROUTED_DEF)
 
 own-checks-bad:
 	scripts/test_own_checks.sh $(SIGNOFF_DIR) $(ROUTED_DEF)
