@@ -28,24 +28,32 @@ The sizes follow from the macros. A 512x64 macro is 784.48 x 191.34 um and a
      - 4 x 784.48 by 191.34
      - GRID4 and GRID5 from the west corner, GRID6 and GRID7 from the east corner
    * - North channel
-     - 925.28 by 191.34
+     - 915.68 by 191.34
      - every north pin, the register bus interface and the synchronizers
    * - South channel
-     - 925.28 by 191.34
+     - 915.68 by 191.34
      - logic of the band, chosen by the placer
    * - Middle band
      - 4,063.20 by 634.14
      - LINE0 (MX) and LINE1 (R0) back to back at the west end, centred, and
        all other logic
    * - Line SRAM channels
-     - 784.48 by 198.29, twice
-     - input stage, grid builder and weight table, each facing a grid macro
+     - 784.48 by 196.4, twice
+     - logic of the band, chosen by the placer
 
 Every grid macro has its pins on the edge that faces the band, so the two rows
 face each other across 634.14 um, and each line SRAM faces a grid macro across
-198.29 um. The band height is the core height less two grid rows
+196.4 um. The band height is the core height less two grid rows
 (1,016.82 - 2 x 191.34), and each line SRAM channel is half of what the two
-line SRAMs leave of it ((634.14 - 2 x 118.78) / 2).
+line SRAMs and the gap between them leave of it
+((634.14 - 2 x 118.78 - 3.78) / 2).
+
+Neighbouring macros never abut. GRID0 and GRID1, GRID2 and GRID3, and their
+twins in the south row are 4.8 um apart, and LINE0 and LINE1 3.78 um (one
+row). Abutted, their edge shapes broke the kit's Metal1 (M1.b), Metal2
+(M2.b) and NWell (NW.b1) spacing rules at the shared edges (run record
+"Routed design at RTL freeze"). No row lies within 4 um of a macro, so the
+gaps hold no cell and no filler.
 
 Utilization is (macro area + standard cell area) / core area, with fill
 cells left out. The core is 4,131,543 um2, so the 54% of the specification

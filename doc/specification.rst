@@ -534,11 +534,11 @@ axis east-west. The RTL is frozen, and the core is fixed at 4,063.20 x
    * - north and south macro rows
      - four 784.48 x 191.34 um macros each, 3,137.9 um, flush with the core's long edges
    * - north channel
-     - 4,063.2 - 3,137.9 = 925 um wide, 191 um tall, between GRID1 and GRID2
+     - 4,063.2 - 3,137.9 - 2 x 4.8 = 916 um wide, 191 um tall, between GRID1 and GRID2, with 4.8 um gaps between neighbouring grid macros
    * - middle band
      - 1,016.8 - 2 x 191.34 = 634 um tall
    * - line SRAMs
-     - 2 x 118.78 = 237.6 um back to back at the west end, leaving (634 - 237.6) / 2 = 198 um channels to the grid macros above and below
+     - 2 x 118.78 = 237.6 um back to back at the west end with a 3.78 um gap, leaving (634 - 237.6 - 3.78) / 2 = 196 um channels to the grid macros above and below
    * - utilization
      - (macro area 1,387,180 um2 + standard cell area) / core area; 54% of 4,131,543 um2 leaves 843,853 um2 of standard cells
    * - SRAM read budget

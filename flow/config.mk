@@ -34,6 +34,7 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/taps.tcl
 # the macro placer would add 40 um soft halos round the fixed macros; macros.tcl sets its own

@@ -26,25 +26,32 @@ set grid_width [expr {[[$first_grid getMaster] getWidth] / double($micron)}]
 set grid_height [expr {[[$first_grid getMaster] getHeight] / double($micron)}]
 set line_height [expr {[[[dict get $line_srams 0] getMaster] getHeight] / double($micron)}]
 
+# Neighbouring macros keep a gap, because their edge shapes broke Metal1, Metal2 and NWell
+# spacing where they abutted. flow/rows.tcl cuts the rows out of the gaps.
+set gap_x 4.8
+set gap_y 3.78
+
 # grid rows flush with the north and south edges, pins towards the middle band
 set north [expr {$core_top - $grid_height}]
 set east [expr {$core_right - $grid_width}]
 foreach {bank x y orient} [list \
     0 $core_left $north R0 \
-    1 [expr {$core_left + $grid_width}] $north R0 \
-    2 [expr {$east - $grid_width}] $north R0 \
+    1 [expr {$core_left + $grid_width + $gap_x}] $north R0 \
+    2 [expr {$east - $grid_width - $gap_x}] $north R0 \
     3 $east $north R0 \
     4 $core_left $core_bottom MX \
-    5 [expr {$core_left + $grid_width}] $core_bottom MX \
-    6 [expr {$east - $grid_width}] $core_bottom MX \
+    5 [expr {$core_left + $grid_width + $gap_x}] $core_bottom MX \
+    6 [expr {$east - $grid_width - $gap_x}] $core_bottom MX \
     7 $east $core_bottom MX] {
   place_macro -macro_name [[dict get $grid_banks $bank] getName] -location [list $x $y] -orientation $orient -exact
 }
 
 # line SRAMs back to back at the west end, centred in the band, each facing a grid bank
 set band_middle [expr {($core_bottom + $grid_height + $north) / 2}]
-place_macro -macro_name [[dict get $line_srams 0] getName] -location [list $core_left $band_middle] -orientation MX -exact
-place_macro -macro_name [[dict get $line_srams 1] getName] -location [list $core_left [expr {$band_middle - $line_height}]] -orientation R0 -exact
+set line0_bottom [expr {$band_middle + $gap_y / 2}]
+set line1_top [expr {$band_middle - $gap_y / 2}]
+place_macro -macro_name [[dict get $line_srams 0] getName] -location [list $core_left $line0_bottom] -orientation MX -exact
+place_macro -macro_name [[dict get $line_srams 1] getName] -location [list $core_left [expr {$line1_top - $line_height}]] -orientation R0 -exact
 
 proc keep_out {x0 y0 x1 y1 soft} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
@@ -71,8 +78,8 @@ foreach inst [concat [dict values $grid_banks] [dict values $line_srams]] {
 # soft keep-outs at the channel mouths, where the channels' wires turn into the band
 set mouth 30.0
 set line_east [expr {$core_left + $grid_width}]
-keep_out $line_east [expr {$band_middle + $line_height}] [expr {$line_east + $mouth}] $north 1
-keep_out $line_east [expr {$core_bottom + $grid_height}] [expr {$line_east + $mouth}] [expr {$band_middle - $line_height}] 1
-keep_out [expr {$core_left + 2 * $grid_width}] [expr {$north - $mouth}] [expr {$east - $grid_width}] $north 1
+keep_out $line_east [expr {$line0_bottom + $line_height}] [expr {$line_east + $mouth}] $north 1
+keep_out $line_east [expr {$core_bottom + $grid_height}] [expr {$line_east + $mouth}] [expr {$line1_top - $line_height}] 1
+keep_out [expr {$core_left + 2 * $grid_width + $gap_x}] [expr {$north - $mouth}] [expr {$east - $grid_width - $gap_x}] $north 1
 
 source $::env(FLOW_SCRIPTS)/regions.tcl

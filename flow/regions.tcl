@@ -23,6 +23,6 @@ proc make_region {name type box patterns} {
 }
 
 # the north channel holds only the register bus and the synchronizers
-make_region BUS EXCLUSIVE [list [expr {$core_left + 2 * $grid_width + $halo}] $north [expr {$east - $grid_width - $halo}] $core_top] {
+make_region BUS EXCLUSIVE [list [expr {$core_left + 2 * $grid_width + $gap_x + $halo}] $north [expr {$east - $grid_width - $gap_x - $halo}] $core_top] {
   u_apb_if.* *sync_stage*
 }

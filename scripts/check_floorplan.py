@@ -14,6 +14,7 @@ LINE = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 UTILIZATION = (0.54, 0.06)
 CHANNEL_UM = (150.0, 200.0)
 HALO_UM = 4.0
+GAP_UM = (4.8, 3.78)
 TAP_SHARES = (1 / 6, 1 / 2, 5 / 6)
 TAP_REACH_UM = 65.0
 CHAINS = 8
@@ -231,18 +232,20 @@ class Checker:
                 problems.append(f"{name} at ({self.um(mx0):.2f}, {self.um(my0):.2f}) {morient}")
 
         north = y1 - (found["GRID0"][3] - found["GRID0"][1])
-        for index, left in enumerate([x0, x0 + width, x1 - 2 * width, x1 - width]):
+        gap_x, gap_y = (value * self.dbu for value in GAP_UM)
+        for index, left in enumerate([x0, x0 + width + gap_x, x1 - 2 * width - gap_x, x1 - width]):
             want(f"GRID{index}", left, north, "N")
             want(f"GRID{index + 4}", left, y0, "FS")
         band_bottom = found["GRID4"][3]
         band_middle = (band_bottom + north) / 2
-        want("LINE0", x0, band_middle, "FS")
-        want("LINE1", x0, band_middle - (found["LINE1"][3] - found["LINE1"][1]), "N")
+        want("LINE0", x0, band_middle + gap_y / 2, "FS")
+        want("LINE1", x0, band_middle - gap_y / 2 - (found["LINE1"][3] - found["LINE1"][1]), "N")
         channels = [self.um(north - found["LINE0"][3]), self.um(found["LINE1"][1] - band_bottom)]
         if not all(CHANNEL_UM[0] <= c <= CHANNEL_UM[1] for c in channels):
             problems.append(f"line SRAM channels {channels[0]:.1f} and {channels[1]:.1f} um")
         text = "; ".join(problems) if problems else (
             f"8 grid banks flush north (N) and south (FS), line SRAMs back to back at the west end,"
+            f" gaps of {GAP_UM[0]} and {GAP_UM[1]} um between neighbours,"
             f" channels {channels[0]:.1f} and {channels[1]:.1f} um")
         self.report("macros", not problems, text)
 
