@@ -15,7 +15,8 @@ SLOW_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth/bauxite_ltm.v constraints/flow.sdc flow/config.mk flow/tracks.tcl \
-	flow/fastroute.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/taps.tcl
+	flow/fastroute.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl flow/rows.tcl flow/pdn.tcl \
+	flow/taps.tcl
 PLACE_INPUTS = $(ORFS_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 
 # synthesis, with the cells of each unit counted
