@@ -224,9 +224,9 @@ scan-shift: $(SIM_BUILD)/chains.txt tb/scan_shift_tb.sv $(BENCH_MODELS)
 
 # the routed netlist, with its clock buffers taken out for the simulator, must hold the placed chains
 .PHONY: scan-shift-routed
-$(SIM_BUILD)/routed.v: $(ROUTE_RESULTS)/6_final.gds scripts/scan_chains.py
+$(SIM_BUILD)/routed.v: $(ECO_RESULTS)/6_final.gds scripts/scan_chains.py
 	mkdir -p $(@D)
-	python3 scripts/scan_chains.py unbuffer $(ROUTE_RESULTS)/6_final.v $@
+	python3 scripts/scan_chains.py unbuffer $(ECO_RESULTS)/6_final.v $@
 
 $(SIM_BUILD)/chains_routed.txt: $(SIM_BUILD)/routed.v $(SIM_BUILD)/chains.txt
 	python3 scripts/scan_chains.py lengths $< > $@.new
