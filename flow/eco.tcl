@@ -1,4 +1,5 @@
-# hold repair on the routed design, with the parasitics extracted from its wires
+# last repairs on the routed design. The parasitics are sign-off's own extraction at each corner,
+# because the flow's single typical SPEF read up to 0.7 ns better on long, weakly driven wires.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -6,7 +7,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef }
+read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 report_worst_slack -min
 report_worst_slack -max
 
@@ -25,10 +27,29 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-# a delay cell before each endpoint that misses the hold margin, where setup leaves room for it.
-# The flow's own repair was tried here first and added 631 buffers for five endpoints.
 remove_fillers
 global_route -start_incremental
+
+# a buffer behind every input port whose net reaches logic, antenna diodes aside; timing repair can
+# hang loads on the port
+foreach port [get_ports -quiet * -filter "direction == input"] {
+  set net [$block findNet [get_full_name $port]]
+  if {$net eq "NULL" || [llength [get_clocks -quiet [get_full_name $port]]]} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_antenna* $master]} { incr bare }
+  }
+  if {!$bare} continue
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name eco_port -net_name eco_port
+  utl::info FLW 974 "Buffer behind port [$net getName], which reached $bare cells directly."
+}
+
+# setup by sizing alone, so that cells keep their places
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence size -verbose
+
+# a delay cell before each endpoint that misses the hold margin, where setup leaves room for it.
+# The flow's own repair was tried here first and added 631 buffers for five endpoints.
 set margin $::env(ECO_HOLD_MARGIN)
 set added 0
 for {set round 1} {$round <= 4} {incr round} {

@@ -103,7 +103,7 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "the slave takes an access in its setup cycle and answers with registered outputs in the first access cycle, so only an assertion reads the enable"
 
-# the routed layout after its hold repair (make eco); -D variant=base -D stage=4_cts.odb reads the
+# the routed layout after its last repairs (make eco); -D variant=base -D stage=4_cts.odb reads the
 # clock tree stage, and -D route=FOLDER another build
 [vars]
 # the refresh window draws more than the streaming one (28.9 against 24.2 mW), so it is the
