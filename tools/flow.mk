@@ -123,17 +123,25 @@ $(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/5_route.odb
 	$(ROUTE_ORFS) do-finish
 	$(ROUTE_ORFS) do-gds
 
-# hold repair on the routed design, as a stage of its own in the variant eco; the final reports, netlist
-# and GDS are then made again there
+# port buffers, setup and hold repaired on the routed design, as a stage of its own in the variant eco,
+# on sign-off's extraction of the base variant at each corner; the final reports, netlist and GDS are
+# then made again there
 ECO_RESULTS = $(ROUTE_BUILD)/orfs/results/ihp-sg13g2/bauxite_ltm/eco
+ECO_PARASITICS = $(ROUTE_BUILD)/base_parasitics
+ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 
 $(ECO_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/6_final.gds flow/eco.tcl
 	rm -rf $(ECO_RESULTS) $(ROUTE_BUILD)/orfs/logs/ihp-sg13g2/bauxite_ltm/eco
 	mkdir -p $(ECO_RESULTS) $(ROUTE_BUILD)/orfs/logs/ihp-sg13g2/bauxite_ltm/eco $(ROUTE_BUILD)/orfs/reports/ihp-sg13g2/bauxite_ltm/eco
+	signoff run signoff/bauxite_ltm.toml --only parasitics -D route=$(ROUTE_BUILD) -D variant=base --out $(ECO_PARASITICS) \
+		> $(ROUTE_BUILD)/base_parasitics.log
+	test -s $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	test -s $(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(ROUTE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=$(ROUTE_RESULTS) \
+		ECO_PARASITICS=$(ECO_PARASITICS)/parasitics ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ROUTE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
