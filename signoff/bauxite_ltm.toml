@@ -58,6 +58,12 @@ stage = "layout"
 reason = "the chains are stitched after the first global placement, and the RTL ties scan_out low"
 
 
+# The kit's extra rule decks are left out, as a release leaves them out above 10,000 cells. On this
+# 4.2 mm2 die the front-end and latch-up decks ran for over 100 minutes without finishing; the four
+# extra decks that did finish on the first routed layout found nothing.
+[decks]
+extra_rules = false
+
 # asynchronous inputs and clock domain crossings, as the specification's register bus section gives them
 [[crossing]]
 scheme = "reset"
