@@ -83,22 +83,29 @@ def unbuffer(text, instances):
             loads.setdefault(net, []).append((instance, pin))
     gates = [i for i in instances if i[0].startswith(("sg13g2_slgcp", "sg13g2_lgcp"))]
     roots = ["clk", "apb_pclk"] + [i[2]["GCLK"] for i in gates]
+    # each tree net maps to its root and to the number of inversions from it, modulo 2
     root_of = {}
     removed = set()
     for root in roots:
-        queue = [root]
+        queue = [(root, 0)]
         while queue:
-            net = queue.pop()
+            net, parity = queue.pop()
             for instance, pin in loads.get(net, []):
                 cell, name, pins, _, _ = instance
-                if pin == "A" and set(pins) == {"A", "X"} and cell.startswith("sg13g2_buf_"):
-                    removed.add(name)
-                    root_of[pins["X"]] = root
-                    queue.append(pins["X"])
-                elif pin == "A" and cell.startswith("sg13g2_inv_"):
-                    sys.exit(f"{name} inverts a clock; the copy can't drop it")
+                if pin != "A" or name in removed:
+                    continue
+                if set(pins) == {"A", "X"} and cell.startswith("sg13g2_buf_"):
+                    output, flip = pins["X"], 0
+                elif set(pins) == {"A", "Y"} and cell.startswith("sg13g2_inv_"):
+                    output, flip = pins["Y"], 1
+                else:
+                    continue
+                removed.add(name)
+                root_of[output] = (root, parity ^ flip)
+                queue.append((output, parity ^ flip))
     if not removed:
         sys.exit("no clock buffer found")
+    inverted = {}
     pieces = []
     position = 0
     moved = 0
@@ -113,15 +120,24 @@ def unbuffer(text, instances):
         body = text[start:end]
         for pin, net in pins.items():
             if net in root_of:
-                root = root_of[net] + (" " if root_of[net].startswith("\\") else "")
+                root, parity = root_of[net]
+                if parity:
+                    root = inverted.setdefault(root, f"\\{root.lstrip(chr(92))}_inverted")
+                root += " " if root.startswith("\\") else ""
                 body, count = re.subn(rf"\.{pin}\({re.escape(net)}\s*\)", lambda _: f".{pin}({root})", body, count=1)
                 if count != 1:
                     sys.exit(f"{name}: pin {pin} not rewritten")
                 moved += 1
         pieces.append(text[position:start] + body)
         position = end
-    pieces.append(text[position:])
-    print(f"{len(removed)} clock buffers dropped, {moved} clock pins moved to {len(roots)} roots")
+    rest = text[position:]
+    # one inverter for each root whose sinks sit an odd number of inversions below it
+    added = "".join(f" sg13g2_inv_1 \\unbuffer_{index} (.A({root}{' ' if root.startswith(chr(92)) else ''}), .Y({net} ));\n"
+                    for index, (root, net) in enumerate(sorted(inverted.items())))
+    end_module = rest.rindex("endmodule")
+    pieces.append(rest[:end_module] + added + rest[end_module:])
+    print(f"{len(removed)} clock buffers and inverters dropped, {moved} clock pins moved to {len(roots)} roots,"
+          f" {len(inverted)} of them also inverted")
     return "".join(pieces)
 
 
