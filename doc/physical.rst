@@ -235,11 +235,21 @@ decap cells break M1.b, and the GDS is merged with the SRAMs' own.
      - detailed route and fill, ``5_route.odb``
    * - ``make final``
      - extraction, final reports, netlist and ``6_final.gds``
+   * - ``make eco``
+     - the last repairs on sign-off's extraction of that layout, in the
+       variant ``eco``, with its own final reports, netlist and GDS
    * - ``make route-picture``
      - picture of the routed layout, with its wires
 
-The global route closes with a few tracks of overflow, and the detailed
-route ends without violations (run record "Routed design at RTL freeze").
+The global route ends with 3 tracks of overflow, and the detailed route
+without violations (run record "Routed design at RTL freeze").
+
+The last stage reads the routed design with sign-off's extracted parasitics
+at the slow and fast corners, because the flow's own typical extraction reads
+long, weakly driven wires up to 0.7 ns better than sign-off's slow corner. It
+puts a buffer behind any input port that timing repair left driving logic,
+repairs setup by sizing alone, puts a delay cell before each endpoint under
+0.05 ns of hold slack, and routes the touched nets again.
 
 Constraints
 -----------

@@ -67,8 +67,73 @@ Runs
      - not routed
      - 2,314,176 (macros and cells)
      - First clock tree and route of the design
+   * - design, no packing regions, 4,243.20 um core
+     - global route
+     - 0.58
+     - 0
+     - 0.100 (flow)
+     - grt 3
+     - not routed
+     - 2,231,199
+     - Routed design at RTL freeze
+   * - design, outline 4,063.20 x 1,016.82 um, commit 959f97c
+     - detailed route, fill, GDS
+     - 0.90 (flow)
+     - 0
+     - not read
+     - grt 1
+     - router 0
+     - 2,225,751
+     - Routed design at RTL freeze
+   * - design after the hold repair, extracted, commit fd0e7d2
+     - GDS, sign-off groups
+     - 0.271
+     - 0
+     - 0.014
+     - grt 1
+     - router 0; sign-off M2.b, M1.b, NW.b1 at abutted macros
+     - 2,225,838
+     - Routed design at RTL freeze
+   * - design with macro gaps, whole sign-off run, commit 38f0a4d
+     - GDS, sign-off
+     - -0.014
+     - -0.014
+     - 0.044
+     - grt 3
+     - router 0; sign-off DRC not finished
+     - 2,229,392 before the last stage
+     - Routed design at RTL freeze
+   * - design with the last repair stage, commit 02e0efb
+     - GDS, sign-off
+     - 0.271
+     - 0
+     - 0.051
+     - grt 3
+     - router 0; sign-off in the record
+     - 2,229,554
+     - Routed design at RTL freeze
+   * - trial: Metal4 global route adjustment 0.10 instead of 0.15
+     - global route
+     - not read
+     - not read
+     - not read
+     - grt 3
+     - not routed
+     - not read
+     - Routed design at RTL freeze
+   * - trial: soft keep-out at the south channel's mouth
+     - global route
+     - 0.65 (flow)
+     - 0
+     - not read
+     - grt 1
+     - not routed
+     - not read
+     - Routed design at RTL freeze
 
-Trial runs are of the development top described in the record, not of the
-design. Slack is with ideal clocks up to placement and with the built tree
-after it, both on placement parasitics; area is the design area that the
-layout tool reports, macros included.
+Trial runs 1 to 4 are of the development top described in the record, not
+of the design. Slack is with ideal clocks up to placement and with the built
+tree after it, on placement parasitics, and "(flow)" marks the flow's own
+estimate after routing; the row after the hold repair gives sign-off's
+figures on extracted parasitics. Area is the design area that the layout tool
+reports, macros included.
