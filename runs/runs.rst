@@ -121,6 +121,15 @@ Runs
      - not routed
      - not read
      - Routed design at RTL freeze
+   * - trial: 100 global route congestion iterations instead of 30
+     - global route
+     - not read
+     - not read
+     - not read
+     - grt 3
+     - not routed
+     - not read
+     - Routed design at RTL freeze
    * - trial: soft keep-out at the south channel's mouth
      - global route
      - 0.65 (flow)

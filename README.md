@@ -85,7 +85,7 @@ machine's `signoff` command, which is the project's sign-off.
 | `make scan-shift scan-shift-bad` | the scan shift simulation through every chain of the placed netlist, and its run on spoiled chains |
 | `make reset-x reset-x-placed reset-x-bad` | the four-state reset simulation of the RTL and the placed netlist, and its run on a spoiled RTL |
 | `make final` | clock trees, global and detailed routing, fill, final reports and GDS, into `build/route/` |
-| `make eco` | the hold repair stage on the routed design, with its own final reports and GDS (the layout that sign-off reads) |
+| `make eco` | the last repair stage on the routed design (port buffers, setup by sizing, hold delay cells) on sign-off's extraction, with its own final reports and GDS, the layout that sign-off reads |
 | `make route-picture` | the picture of the routed layout |
 | `make scan-shift-routed` | the scan shift simulation on the routed netlist, its clock buffers taken out |
 | `make utilization check-floorplan-routed` | utilization and the floorplan targets on the routed layout |
