@@ -249,13 +249,17 @@ The global route of the committed layout leaves 3 tracks of overflow on
 Metal5, in three gcells: one above GRID5's north-east corner (x = 1,534 um,
 y = 223 um) and two in the crossbar (x = 2,311 to 2,326 um, y = 324 um), one
 track over in each. The specification's "no overflow at global route" is
-therefore not met; the detailed router closes these without violation. Three
+therefore not met; the detailed router closes these without violation. Four
 trials at global route did not clear it and were not adopted: Metal4's layer
 adjustment at 0.10 instead of 0.15 (3 tracks, elsewhere), and a soft
 keep-out of 30 um across the south channel's mouth like the north one
 (1 track, moved to the crossbar at x = 2,405 um, setup +0.65 ns in the
 flow's estimate). A third, with 100 congestion iterations instead of 30,
-ended in the same three gcells, so the router had settled.
+ended in the same three gcells, so the router had settled. A fourth, that
+keep-out with a placement density of 0.50 instead of 0.55, gave 4 tracks,
+again above GRID5's north-east corner (x = 1,541 to 1,570 um), which the
+keep-out at the channel's mouth does not reach. That corner, where the band's
+east-west wires meet the south channel, is the place to work on next.
 
 Sign-off of the committed layout
 --------------------------------

@@ -130,6 +130,15 @@ Runs
      - not routed
      - not read
      - Routed design at RTL freeze
+   * - trial: soft keep-out at the south channel's mouth and placement density 0.50
+     - global route
+     - 0.85 (flow)
+     - 0
+     - not read
+     - grt 4
+     - not routed
+     - not read
+     - Routed design at RTL freeze
    * - trial: soft keep-out at the south channel's mouth
      - global route
      - 0.65 (flow)
