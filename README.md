@@ -36,7 +36,7 @@ whole `signoff run` of the table was made with `--record`, which wrote
 |---|---|---|
 | core clock 118 MHz (8.474 ns), func setup at slow_1p08V_125C | WNS +0.271 ns, TNS 0 (GRID4's read data into its BIST fail bit) | c9d2bc3, whole `signoff run`, Routed design at RTL freeze |
 | memory BIST at 118 MHz, bist setup | WNS +0.271 ns | c9d2bc3, whole `signoff run`, Routed design at RTL freeze |
-| APB 50 MHz (20 ns) | met in func and bist with the core clock's figure above | c9d2bc3, whole `signoff run`, Routed design at RTL freeze |
+| APB 50 MHz (20 ns) | apb_pclk paths +4.75 ns; crossings within their 8.0 ns bound +0.83 ns | c9d2bc3, whole `signoff run`, Routed design at RTL freeze |
 | scan shift 20 MHz (50 ns) | WNS +0.832 ns | c9d2bc3, whole `signoff run`, Routed design at RTL freeze |
 | hold at fast_1p32V_m40C, 0.05 ns uncertainty | WNS +0.051 ns in every mode | c9d2bc3, whole `signoff run`, Routed design at RTL freeze |
 | port budgets and skew at port registers | clocks, constrained and sdc pass | c9d2bc3, whole `signoff run`, Routed design at RTL freeze |
