@@ -49,7 +49,7 @@ whole `signoff run` of the table was made with `--record`, which wrote
 | coverage: 90% of lines and branches | passes | c9d2bc3, whole `signoff run`, Routed design at RTL freeze |
 | LANES 3 to 6 all within the refresh limit | 11,072, 8,270, 6,736 and 5,712 cycles | 1559f2f, `make lanes` |
 | mutants: 85% of the main draw, 70% of the control draw | 26 of 30 (86.7%), 17 of 20 (85%) | 1559f2f, Mutants; passes again in c9d2bc3, whole `signoff run`, Routed design at RTL freeze |
-| equivalence of the synthesized and routed netlists with the RTL | equiv and rtl pass; eqcheck EQUIVALENT on the placed netlist | c9d2bc3, whole `signoff run`, Routed design at RTL freeze; CI |
+| equivalence of the synthesized and routed netlists with the RTL | equiv and rtl pass; the equivalence checker proves the placed netlist equal to the RTL in CI | c9d2bc3, whole `signoff run`, Routed design at RTL freeze; CI |
 | clock domain crossings and netlist structure | crossings and structure pass | c9d2bc3, whole `signoff run`, Routed design at RTL freeze |
 | memory BIST on the final netlist, one run detecting an injected fault | sign-off's gatesim runs the testbench's bist run and two bist_fault runs (GRID2, LINE1) on the routed netlist; all pass | c9d2bc3, whole `signoff run`, Routed design at RTL freeze |
 | scan shift through every chain (own check) | 8 chains (1,083, 1,082, 158 flops) shift exactly their lengths on the routed netlist; spoiled chains fail on the placed one | c9d2bc3, `make scan-shift-routed scan-shift-bad` |
