@@ -273,6 +273,14 @@ reset-x-placed: $(SIM_BUILD)/placed.v tb/reset_x_tb.sv $(BENCH_MODELS)
 	grep -qx "RESET X PASS" $(RESET_BUILD)/placed.log
 	grep "^FIGURE" $(RESET_BUILD)/placed.log
 
+# the routed netlist, without its clock buffers as for the scan shift
+.PHONY: reset-x-routed
+reset-x-routed: $(SIM_BUILD)/routed.v tb/reset_x_tb.sv $(BENCH_MODELS)
+	mkdir -p $(RESET_BUILD)
+	$(RESET_SIM) $< > $(RESET_BUILD)/routed.log 2>&1 || (tail -20 $(RESET_BUILD)/routed.log; false)
+	grep -qx "RESET X PASS" $(RESET_BUILD)/routed.log
+	grep "^FIGURE" $(RESET_BUILD)/routed.log
+
 # the same run must fail on a copy of the RTL with the reset of bist_fail taken out
 reset-x-bad: $(RTL_FILES) tb/reset_x_tb.sv $(BENCH_MODELS) tests/cases/reset_x_bad/ltm_bist.sed
 	mkdir -p $(RESET_BUILD)/bad
