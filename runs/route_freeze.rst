@@ -310,9 +310,9 @@ What was not run or not met
   Density rules were not checked.
 - The global route keeps 3 tracks of overflow, against the specification's
   none.
-- The four-state reset run and the spoiled-chain scan runs were made on the
-  placed netlist, not the routed one; the scan shift itself ran on the routed
-  netlist.
+- The spoiled-chain scan runs were made on the placed netlist, not the routed
+  one; the scan shift itself and the four-state reset run passed on the
+  routed netlist, without its clock buffers.
 - Sign-off's rtl check passed with a note that 362 of its 26,106 compare
   points rest on 20,000 random cycles rather than a proof.
 - Power counts no glitches, because the activity comes from a simulation
