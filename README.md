@@ -53,7 +53,7 @@ whole `signoff run` of the table was made with `--record`, which wrote
 | clock domain crossings and netlist structure | crossings and structure pass | c9d2bc3, whole `signoff run`, Routed design at RTL freeze |
 | memory BIST on the final netlist, one run detecting an injected fault | sign-off's gatesim runs the testbench's bist run and two bist_fault runs (GRID2, LINE1) on the routed netlist; all pass | c9d2bc3, whole `signoff run`, Routed design at RTL freeze |
 | scan shift through every chain (own check) | 8 chains (1,083, 1,082, 158 flops) shift exactly their lengths on the routed netlist; spoiled chains fail on the placed one | c9d2bc3, `make scan-shift-routed scan-shift-bad` |
-| no control output unknown after reset (own four-state check) | none unknown at 1,230 clock edges, on the RTL and on the placed and routed netlists; a spoiled RTL fails | 6ed0d8f, `make reset-x reset-x-placed reset-x-bad`; c9d2bc3 layout, `make reset-x-routed` |
+| no control output unknown after reset (own four-state check) | none unknown at 1,230 clock edges, on the RTL and on the placed and routed netlists; a spoiled RTL fails | 6ed0d8f, `make reset-x reset-x-placed reset-x-bad`; db26e6a, `make reset-x-routed` on the layout of c9d2bc3 |
 | power, the worse of the two workload windows | refresh window 28.6 mW (12.5 mW of it in the macros), streaming window 23.3 mW; the refresh window is configured | c9d2bc3, Routed design at RTL freeze |
 | static IR drop at most 1.6% (limit ir_drop_pct) | 0.349% (4.2 mV) in the refresh window, 0.312% (3.7 mV) streaming | c9d2bc3, whole `signoff run`, Routed design at RTL freeze |
 | supply current under 60% of the LEF's DC limit at 1.25 x power (own check) | worst margin 68.2% (a Metal5 strap at the VDD tap at x = 3,460 um); TopMetal1 82.0%, Via4 95.1%, TopVia1 78.6%; each check fails on its spoiled input | c9d2bc3, `make grid-em own-checks-bad` |
