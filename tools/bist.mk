@@ -14,8 +14,8 @@ BIST_FAULT_RUNS = $(addprefix bist-fault-,$(BIST_FAULTS))
 
 # The clock buffers are taken out as for the routed scan shift, because with zero-delay cell models a
 # register behind more buffers would take its neighbour's new value. The copy is made again on every
-# call, since ECO_RESULTS may name another layout.
-$(BIST_BUILD)/routed.v: $(ECO_RESULTS)/6_final.v scripts/scan_chains.py
+# call, since FINAL_RESULTS may name another layout.
+$(BIST_BUILD)/routed.v: $(FINAL_RESULTS)/6_final.v scripts/scan_chains.py
 	mkdir -p $(@D)
 	python3 scripts/scan_chains.py unbuffer $< $@
 	md5sum $< | tee $(@D)/netlist.md5
