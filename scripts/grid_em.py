@@ -231,6 +231,23 @@ class CellPins:
         return found
 
 
+def macro_pin_arrays(macro_shapes, cuts):
+    # every supply pin shape of a macro must hold a Via4 array of its net
+    found = {}
+    for net in NETS:
+        boxes = {(box, owner) for entries in macro_shapes[net].values() for box, owner in entries}
+        arrays = set()
+        bare = []
+        for box, owner in sorted(boxes):
+            held = {(x, y) for tile in tiles(*box) for _, (x, y, _, _) in cuts[net][MACRO_CUT_LAYER].get(tile, [])
+                    if holds(box, ((x, y),))}
+            arrays |= held
+            if not held:
+                bare.append((owner, box))
+        found[net] = (len(boxes), len(arrays), bare)
+    return found
+
+
 def read_currents(path):
     with open(path, newline="") as stream:
         reader = csv.reader(stream)
@@ -308,6 +325,7 @@ def main():
         cells = read_masters([arguments.cell_lef], CELL_PIN_LAYER)
         macro_shapes, macro_pins, rows = read_components(arguments.def_file, dbu, macros, cells, pins)
         cell_pins = CellPins(rows, cells, pins)
+        pin_arrays = macro_pin_arrays(macro_shapes, cuts)
 
         for net in NETS:
             path = os.path.join(arguments.run_dir, "ir", f"{net}.current.csv")
@@ -422,6 +440,16 @@ def main():
     print("a via array's current is shared by the cuts that the DEF's VIAS section counts; a landing that joins"
           " vias and no wire carries the larger of its via currents across its widest pad or wire; a Metal1 segment"
           " that leaves its rail is taken at the narrowest rail or cell pin shape at its ends")
+    for net in NETS:
+        count, arrays, bare = pin_arrays[net]
+        print(f"macro supply pins of {net}: {count} shapes, {arrays} {MACRO_CUT_LAYER} arrays on them,"
+              f" {len(bare)} shapes without one")
+        for (instance, pin), box in bare[:4]:
+            print(f"  {instance} {pin} ({box[0]:.2f}, {box[1]:.2f})-({box[2]:.2f}, {box[3]:.2f}) has no {MACRO_CUT_LAYER} array")
+    bare_total = sum(len(pin_arrays[net][2]) for net in NETS)
+    if bare_total:
+        print(f"FAIL: {bare_total} macro supply pin shapes without a {MACRO_CUT_LAYER} array")
+        return 1
     total = sum(over[group] for group in WIRE_LAYERS + CUT_LAYERS)
     if total:
         print(f"FAIL: {total} element{'s' if total > 1 else ''} over the limit")

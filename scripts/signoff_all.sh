@@ -1,13 +1,16 @@
 #!/bin/bash
-# Rebuilds the layout and its views, runs the whole sign-off on them and then every own check of the
-# project. The build must succeed; after it every step runs, and the script fails if any step failed.
+# Rebuilds release 1.0's layout and shows that it is the released one, applies the release 1.1 ECO,
+# builds the views of its layout, runs the whole sign-off of the ECO's configuration and then every own
+# check of the project on the ECO's layout. The build must succeed; after it every step runs, and the
+# script fails if any step failed.
 set -u
 cd "$(dirname "$0")/.."
 jobs=${MAKE_JOBS:-1}
+config=${SIGNOFF_CONFIG:-signoff/bauxite_ltm_supply_eco.toml}
 
 start=$SECONDS
-echo "== build: synthesis to the ECO stage, its GDS and the hand-off views"
-if ! make -j "$jobs" eco views; then
+echo "== build: release 1.0 from synthesis to its eco stage and its checksums, the release 1.1 ECO and the views"
+if ! make -j "$jobs" eco release-1.0-check supply-eco views; then
   echo "FAIL build ($((SECONDS - start)) s)"
   echo "SIGNOFF STEPS FAILED: the build did not finish"
   exit 1
@@ -32,7 +35,7 @@ step() {
 
 # the sign-off command's verdict line must be SIGNOFF PASS; SIGNOFF_ARGS may add --release
 signoff_verdict() {
-  signoff run signoff/bauxite_ltm.toml ${SIGNOFF_ARGS:-} > build/signoff_all.log 2>&1
+  signoff run "$config" ${SIGNOFF_ARGS:-} > build/signoff_all.log 2>&1
   local status=$?
   cat build/signoff_all.log
   [ "$status" -eq 0 ] && tail -n 1 build/signoff_all.log | grep -q "^SIGNOFF PASS "
@@ -46,14 +49,21 @@ step "four-state reset on the routed netlist" make reset-x-routed
 step "four-state reset on a spoiled RTL" make reset-x-bad
 step "memory BIST on the routed netlist" make bist-routed
 step "memory BIST with injected faults" make bist-routed-faults
-step "supply current of every power wire and via" make grid-em
+step "review assertions on spoiled RTL" make review-assertions-bad
+step "supply current of every power wire and via, and a Via4 array on every macro supply pin" make grid-em
+step "supply tap currents and their TopVia2 arrays" make tap-currents
 step "clock trunk current" make clock-trunk
 step "macro power from access counts" make macro-power
 step "utilization" make utilization
 step "floorplan and scan targets on the routed layout" make check-floorplan-routed
 step "abstract against the routed layout" make check-abstract
+step "hand-off constraints read alone on the hand-off netlist" make check-handoff-sdc
+step "scan capture timing" make capture-timing
+step "drawn layers changed by the ECO" make mask-changes
+step "streaming window at the power corner" make stream-window
 step "floorplan and scan targets on the placed layout, and on a spoiled one" make check-floorplan
-step "own checks on spoiled inputs" make own-checks-bad check-abstract-bad check-gds-macros-bad bist-routed-bad pin-table-bad
+step "own checks on spoiled inputs" make own-checks-bad check-abstract-bad check-gds-macros-bad bist-routed-bad \
+  pin-table-bad check-handoff-sdc-bad capture-timing-bad mask-changes-bad
 
 echo "$passed passed, ${#failed[@]} failed in $((SECONDS - start)) s"
 for name in "${failed[@]}"; do

@@ -2,6 +2,7 @@
 set -u
 signoff_dir=$1
 routed_def=$2
+power_supply=$3
 case_dir=tests/cases/own_checks_bad
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -46,6 +47,17 @@ expect_failure grid-em-metal1 1 "^Metal1 .* [1-9][0-9]* over$" \
 spoil_run grid-em-no-via2 "$case_dir/grid_em_no_via2.awk"
 expect_failure grid-em-no-via2 2 "^FAIL: can't read the inputs: no element on VSS Via2 " \
   python3 scripts/grid_em.py "$work/grid-em-no-via2" --def "$routed_def"
+
+# a Via4 array on every macro supply pin
+spoil_run grid-em-line1 "$case_dir/line1_vias.awk"
+sed -f "$case_dir/line1_vias.sed" "$routed_def" > "$work/line1_vias.def"
+expect_failure grid-em-line1 1 "^FAIL: 64 macro supply pin shapes without a Via4 array" \
+  python3 scripts/grid_em.py "$work/grid-em-line1" --def "$work/line1_vias.def"
+
+# supply taps too narrow for the TopVia2 array that their current needs
+sed -f "$case_dir/taps_narrow.sed" "$routed_def" > "$work/taps_narrow.def"
+expect_failure tap-currents 1 "^FAIL: [0-9]* taps* too small for the TopVia2 array" \
+  python3 scripts/tap_currents.py "$signoff_dir" --def "$work/taps_narrow.def" --supply "$power_supply"
 
 # clock trunk, at the corner of the run's first SPEF
 spef=$(ls "$signoff_dir"/parasitics/*.spef | head -n 1)
