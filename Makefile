@@ -8,8 +8,11 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 all: place
 
 include tools/flow.mk
+include tools/supply_eco.mk
 include tools/views.mk
 include tools/bist.mk
+include tools/capture.mk
+include tools/assertions.mk
 
 synth: $(FLOW_BUILD)/synth/bauxite_ltm.v
 place: $(PLACED_DEF)
@@ -36,17 +39,18 @@ picture: $(PLACED_DEF)
 
 # picture of the routed layout, wires shown
 ROUTE_PICTURE ?= runs/route_final.png
-route-picture: $(ECO_RESULTS)/6_final.gds
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/$(ROUTE_PICTURE) \
+route-picture: $(FINAL_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_RESULTS)/6_final.def PICTURE_FILE=$(CURDIR)/$(ROUTE_PICTURE) \
 		PICTURE_WIRES=1 openroad -no_splash flow/picture.tcl
 
-# own checks on the routed layout and the sign-off's current and parasitic files
-SIGNOFF_DIR ?= build/signoff/bauxite_ltm
-ROUTED_DEF ?= $(ECO_RESULTS)/6_final.def
+# own checks on the routed layout of the release and the sign-off's current and parasitic files
+SIGNOFF_CONFIG ?= signoff/bauxite_ltm_supply_eco.toml
+SIGNOFF_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+ROUTED_DEF ?= $(FINAL_RESULTS)/6_final.def
 .PHONY: grid-em clock-trunk utilization check-floorplan-routed own-checks-bad
 
 # the corner of the sign-off run's [power] table; its supply comes from the name (1p20V is 1.20 V)
-POWER_CORNER ?= $(shell sed -n 's/^power_corner = "\(.*\)"$$/\1/p' signoff/bauxite_ltm.toml)
+POWER_CORNER ?= $(shell sed -n 's/^power_corner = "\(.*\)"$$/\1/p' $(SIGNOFF_CONFIG))
 POWER_SUPPLY_V = $(subst p,.,$(patsubst %V,%,$(word 2,$(subst _, ,$(POWER_CORNER)))))
 
 grid-em:
@@ -63,7 +67,25 @@ check-floorplan-routed:
 	python3 scripts/check_floorplan.py $(ROUTED_DEF)
 
 own-checks-bad:
-	scripts/test_own_checks.sh $(SIGNOFF_DIR) $(ROUTED_DEF)
+	scripts/test_own_checks.sh $(SIGNOFF_DIR) $(ROUTED_DEF) $(POWER_SUPPLY_V)
+
+# the current of each supply tap and the TopVia2 array that the chip lands on it
+.PHONY: tap-currents
+tap-currents:
+	python3 scripts/tap_currents.py $(SIGNOFF_DIR) --def $(ROUTED_DEF) --supply $(POWER_SUPPLY_V)
+
+# the drawn layers that release 1.1 changes against release 1.0, merged and flattened round each change
+.PHONY: mask-changes mask-changes-bad
+MASK_CHANGES_ALLOWED = Metal5 Via4
+MASK_CHANGES = $(PYTHON_EXE) scripts/mask_changes.py $(ECO_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds \
+	--top bauxite_ltm --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+mask-changes: $(FINAL_RESULTS)/6_final.gds
+	$(MASK_CHANGES) --allow $(MASK_CHANGES_ALLOWED)
+
+mask-changes-bad: $(FINAL_RESULTS)/6_final.gds
+	! $(MASK_CHANGES) --allow Via4 > build/mask_changes_bad.log 2>&1
+	grep "^FAIL: 1 drawing layers changed beyond" build/mask_changes_bad.log
+	@echo "a change to Metal5, left out of the allowed layers, fails as expected"
 
 # the macros' power in the two workload windows, from the specification's access counts and the SRAM Liberty views
 MACRO_POWER_LOG ?= $(SIGNOFF_DIR)/activity/run.log
@@ -77,6 +99,21 @@ macro-power:
 .PHONY: signoff
 signoff:
 	scripts/signoff_all.sh
+
+# The streaming window on the release's layout at the power corner, in a power and IR run of its own. Its
+# configuration is a copy of the release's with the SRAM additions of [power] taken out, because those are
+# the refresh window's; make macro-power gives the streaming window's count, which is added afterwards.
+STREAM_BUILD = build/stream
+.PHONY: stream-window
+stream-window: $(FINAL_RESULTS)/6_final.gds
+	rm -rf $(STREAM_BUILD)
+	mkdir -p $(STREAM_BUILD)
+	sed -e 's/^\(macro_mw\.[A-Za-z0-9_]*\) = .*/\1 = 0.0/' $(SIGNOFF_CONFIG) > $(STREAM_BUILD)/bauxite_ltm_stream.toml
+	test $$(grep -c '^macro_mw\..* = 0.0$$' $(STREAM_BUILD)/bauxite_ltm_stream.toml) -eq 2
+	signoff run $(STREAM_BUILD)/bauxite_ltm_stream.toml --only power,ir -D window_from=stream_start_ns \
+		-D window_to=stream_end_ns --out $(STREAM_BUILD)/run > $(STREAM_BUILD)/run.log 2>&1 || (tail -20 $(STREAM_BUILD)/run.log; false)
+	tail -n 4 $(STREAM_BUILD)/run.log
+	python3 scripts/macro_power.py --def $(ROUTED_DEF) --bench-log $(STREAM_BUILD)/run/activity/run.log
 
 # pin table of the integration notes from the routed DEF, and its refusal of spoiled DEFs
 .PHONY: pin-table pin-table-bad
