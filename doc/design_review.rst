@@ -28,17 +28,17 @@ Review of the plan
      - Full-rate 1920-pixel lines, frame closed by a new px_in_sof at line 600. The sof pixel transfers in the cycle that ends the frame, so it would reach the grid window and the grid builder while the refresh uses the banks, and the refresh would be measured as one cycle.
      - high
      - The closing sof pixel is held in the input register until the refresh ends, px_in_ready is low from the next cycle, and the refresh time counts from that pixel to px_in_ready rising.
-     - ``+test=workload`` (FIGURE refresh_cycles and stall_cycles); RTL assertion that no pixel enters the grid builder or the pixel path during a refresh, active in every run
+     - ``+test=workload`` (FIGURE refresh_cycles and stall_cycles); the RTL assertion that no pixel enters the grid builder or the pixel path during a refresh, in every RTL run of sign-off's bench and coverage (CI) and of the simulator, but in no netlist run; with the held pixel released at the start of the refresh it fails the regs, frames, commit, stall and workload runs (``make review-assertions-bad`` in CI repeats the workload run)
    * - R2
      - Column passes with read-to-write distance 3 and 67 cell rows: at each change of word column a read of row 0 meets a write of row 64 in bank 0; a third pair offset by two rows meets a write in bank 0 every cycle when the distance is 6.
      - medium
      - Third-unit offset o with o mod 4 not in {0, d, -d}; each column sweep padded to a multiple of 4 cycles; the specification proves the schedule conflict-free for d = 6, o = 1.
-     - ``+test=heights`` (grid heights of every residue mod 4 and a single cell row); the crossbar's one-request-per-bank assertion in every run; the LANES 3 to 6 bench target
+     - ``+test=heights`` (grid heights of every residue mod 4 and a single cell row); the crossbar's one-request-per-bank assertion in every RTL run of sign-off's bench and coverage (CI); the LANES 3 to 6 bench target (``make lanes``, not in CI). No spoil of the schedule itself was found that makes a bench run collide (see Where the assertions act)
    * - R3
      - March C- on all ten macros at 118 MHz draws 84 mW and the eight-bank clear 76 mW, against 35 mW for the four-lane refresh that the grid is sized for.
      - medium
      - BIST in three groups of at most four macros; the clear writes four banks at a time (1,020 cycles).
-     - ``+test=bist`` with the RTL assertion that at most four macros are enabled in a cycle; the power record lists macro accesses per cycle in BIST, clear and refresh
+     - ``+test=bist`` and the grid clear after every reset, with the RTL assertion that at most four macros are enabled in a cycle, in every RTL run of sign-off's bench and coverage (CI); a clear of all eight banks at once fails all twelve runs and a BIST group of five macros the three BIST runs (``make review-assertions-bad``, CI); the power record lists macro accesses per cycle in BIST, clear and refresh
    * - R4
      - After reset, software writes 1280 x 720 and COMMIT; nothing is copied until a refresh, so the first frame is taken at 1920 x 1080 and flagged.
      - medium
@@ -143,12 +143,12 @@ conflict; with the padding removed the same script found thousands.
      - With LANES 3 the unpaired lane must read one row and write another in every cycle of a column pass, but has only one crossbar port.
      - medium
      - The unpaired lane of an odd LANES has a second crossbar port.
-     - the LANES 3 to 6 bench target; the crossbar assertion
+     - the LANES 3 to 6 bench target (``make lanes``, not in CI); the crossbar's assertion that the unpaired lane's second port only writes, in every RTL run of sign-off's bench and coverage (CI); with that port's writes turned into reads it fails the frames, heights, stall and workload runs (``make review-assertions-bad``, CI)
    * - C4
      - Height 720: on lines 712 to 719 both pixel path read ports address row 44 in bank 0.
      - medium
      - The second port reads only when j1 differs from j0.
-     - the crossbar's one-request-per-bank assertion, which counts the pixel path ports, in every run (each case has clamped last lines)
+     - the crossbar's one-request-per-bank assertion, which counts the pixel path ports, in every RTL run of sign-off's bench and coverage (CI); with the second port reading on a single row too it fails the stream, backpressure, frames, resets and bist runs (``make review-assertions-bad`` repeats the stream run in CI); the other runs bring no such collision, and no pixel comparison shows it
    * - C5
      - A lone core reset returns an event toggle from 1 to 0, which the register bus takes as an event.
      - medium
@@ -287,3 +287,56 @@ them consistent.
      - low
      - The specification gives the port budgets with their minimum delays, 0 ns on every port.
      - sign-off of commit c9d2bc3, hold at the fast corner in func and the same in shift: ``px_in_data`` 0.088 ns at worst (bit 20 to ``input_rgb[20]``), ``px_in_eol`` 0.210 ns, ``px_in_valid`` 0.276 ns, and output hold on ``px_in_ready`` 0.632 ns.
+
+Where the assertions act
+------------------------
+
+The RTL assertions that the tables above count on act in every run of the
+testbench on the RTL: in sign-off's bench and coverage runs, which CI runs,
+and in the simulator's own RTL runs (``make lanes``). Sign-off builds its bench
+with Verilator without ``--no-assert``, and Verilator 5 then evaluates both
+immediate and concurrent assertions, so a firing assertion fails the run. An
+earlier record of this project said the opposite, and it was wrong. No
+netlist run holds them: gatesim, mutants and the memory BIST and scan runs on
+the routed netlist simulate cells.
+
+``make review-assertions-bad`` spoils one RTL line for each assertion and
+needs the bench run that reaches the fault to fail on that assertion's
+message. It runs in CI. The same five spoils were also run once through
+sign-off's own bench (``signoff run --only design,bench`` on scratch copies of
+the configuration), where the RTL assertions failed the runs named in the
+tables; those scratch runs are not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spoil
+     - Assertion that fails the run
+     - Run in ``make review-assertions-bad``
+   * - held pixel released at the start of the refresh (input stage)
+     - no pixel into the grid builder or the pixel path during a refresh
+     - ``+test=workload``
+   * - second pixel path port also reads on a single row (interpolation)
+     - one request per bank a cycle (crossbar)
+     - ``+test=stream``
+   * - the unpaired lane's write port issues reads (filter engine)
+     - the unpaired lane's second port only writes (crossbar)
+     - ``+test=heights``
+   * - the clear writes all eight banks at once (crossbar)
+     - at most four macros enabled in a cycle (top)
+     - ``+test=regs``
+   * - a BIST group of five macros (BIST controller)
+     - at most four macros enabled in a cycle (top)
+     - ``+test=bist``
+
+Weaknesses found while writing these spoils:
+
+- With the pixel path's priority over the row write to LINE1 taken out, all
+  twelve runs of sign-off's bench still pass: no run makes the two meet on one
+  bank. Finding P9's line separation is not asserted either.
+- Running the unpaired lane in step with pair 0 at LANES 3 gave no bank
+  conflict in ``+test=heights``, so no spoil of finding R2's schedule was found
+  that a bench run catches.
+- With the fix of finding C4 undone, only the stream, backpressure, frames,
+  resets and bist runs collide; the earlier claim that every case has clamped
+  last lines was not true.
