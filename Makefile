@@ -108,8 +108,9 @@ STREAM_BUILD = build/stream
 stream-window: $(FINAL_RESULTS)/6_final.gds
 	rm -rf $(STREAM_BUILD)
 	mkdir -p $(STREAM_BUILD)
-	sed -e 's/^\(macro_mw\.[A-Za-z0-9_]*\) = .*/\1 = 0.0/' $(SIGNOFF_CONFIG) > $(STREAM_BUILD)/bauxite_ltm_stream.toml
-	test $$(grep -c '^macro_mw\..* = 0.0$$' $(STREAM_BUILD)/bauxite_ltm_stream.toml) -eq 2
+	sed -e '/^macro_mw\./d' $(SIGNOFF_CONFIG) > $(STREAM_BUILD)/bauxite_ltm_stream.toml
+	test $$(grep -c '^macro_mw\.' $(SIGNOFF_CONFIG)) -eq 2
+	! grep -q '^macro_mw\.' $(STREAM_BUILD)/bauxite_ltm_stream.toml
 	signoff run $(STREAM_BUILD)/bauxite_ltm_stream.toml --only power,ir -D window_from=stream_start_ns \
 		-D window_to=stream_end_ns --out $(STREAM_BUILD)/run > $(STREAM_BUILD)/run.log 2>&1 || (tail -20 $(STREAM_BUILD)/run.log; false)
 	tail -n 4 $(STREAM_BUILD)/run.log
