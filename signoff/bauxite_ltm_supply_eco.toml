@@ -119,9 +119,8 @@ reason = "the slave takes an access in its setup cycle and answers with register
 
 # the layout of release 1.1, the metal-only ECO on release 1.0 (make supply-eco)
 [vars]
-# the refresh window draws more than the streaming one (46.5 against 24.5 mW at the typical corner,
-# macros counted), so it is the
-# configured window; -D window_from=stream_start_ns -D window_to=stream_end_ns runs the other
+# the refresh window draws more than the streaming one (59.05 against 30.94 mW at the fast corner,
+# macros counted), so it is the configured window; make stream-window runs the other
 window_from = "refresh_start_ns"
 window_to = "refresh_end_ns"
 # the corner whose supply current is the greatest: 44.4 mA fast, 38.7 typical and 35.2 slow with the
