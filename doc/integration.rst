@@ -10,11 +10,14 @@ ports and registers are given in the Bauxite-LTM specification and the
 Bauxite-LTM interface specification, and its layout in Bauxite-LTM physical
 design.
 
-Unless a figure names another run, the figures below come from the whole
-sign-off run with ``--record`` of commit bfbbe7c on the routed layout after
-its last repair stage (the eco variant in ``build/route``), which ended with
-SIGNOFF PASS (run record "Supply grid at peak power"). A rebuilt layout gives
-its own figures under the same names.
+These notes describe release 1.1, the metal-only ECO (the supply_eco variant
+in ``build/route``) on the layout of release 1.0. It changes the supply tap
+pins and the supply wiring over one SRAM, and no cell or signal wire, so the
+block's timing, power and netlist are release 1.0's. Unless a figure names
+another run, the figures below come from the whole sign-off run with
+``--record`` of commit 164fee0 on that layout, which ended with SIGNOFF PASS
+(run record "Release 1.1 supply ECO"). A rebuilt layout gives its own figures
+under the same names.
 
 Outline and placement
 ---------------------
@@ -41,8 +44,9 @@ register bus pins or its pixel pins away from the neighbours that they serve.
 Views
 ~~~~~
 
-``make views`` builds the hand-off views of the routed layout after its last
-repair stage (``make eco``) into ``build/views``. The abstract and the timing models are also kept in
+``make views`` builds the hand-off views of release 1.1's layout, the
+metal-only supply ECO on release 1.0 (``make supply-eco``), into
+``build/views``. The abstract and the timing models are also kept in
 ``views/``, copied there by ``make views-commit``. The modes are ``func``,
 ``shift`` and ``bist``, and the corners ``slow_1p08V_125C``,
 ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
@@ -65,13 +69,128 @@ repair stage (``make eco``) into ``build/views``. The abstract and the timing mo
    * - ``build/views/bauxite_ltm_<corner>.spef``
      - sign-off's extraction of the layout at each corner
    * - ``build/views/bauxite_ltm_<mode>.sdc``
-     - the mode constraints, copies of ``constraints/<mode>.sdc``
+     - the mode constraints, standing alone (section Constraints)
 
 Each timing model is written in a session of its own, with only its corner's
 Liberty loaded, from the layout, the mode's constraints and the corner's SPEF.
 The abstract is checked against the routed DEF, and the SRAMs in the GDS
 against the DEF and their own LEF, before either is copied
 (``scripts/check_abstract.py`` and ``scripts/check_gds_macros.py``).
+
+The netlist without supply pins leaves out the 31 antenna diodes, which the
+SPEF still names. A timer that reads the two together warns of their pins and
+leaves their load out, which moved the worst setup slack at the fast corner
+by about 1.4 ps in the check below.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode has a constraints file of its own, ``bauxite_ltm_<mode>.sdc`` for
+``func``, ``shift`` and ``bist``. It holds the clocks with their uncertainty,
+the case analysis of the mode pins, the driving cell and load of every port,
+the 5% early and late derates, the port budgets of section Port budgets, and
+the bounds and hold exceptions on the resets, the idle scan ports and the
+crossings between ``clk`` and ``apb_pclk``. The reasons for the exceptions
+are given in ``constraints/<mode>.sdc``, from which the file is made, and in
+section Clocks and resets. The file uses SDC commands only, gives times in
+ns and capacitances in pF (``set_units``), and names no file, variable or
+procedure.
+
+``make views`` writes each file in a layout tool session that reads the
+routed layout with the Liberty and SPEF of all three corners, then the mode's
+constraints, whose budgets count from the mean clock arrival at the
+registers, and writes the constraints as the tool holds them. Every budget
+then names its clock and, as ``-reference_pin``, the clock pin of the
+register that lies nearest the mean arrival at all three corners at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+   * - ``clk``
+     - ``u_regs.gamma_entry[14].shadow_slope[9]$_DFF_PN0_/CLK``
+   * - ``apb_pclk``
+     - ``u_apb_if.write_data[26]$_DFF_P_/CLK``
+
+The clocks are propagated, because the layout has its clock trees. The
+budgets stay relative to the reference pins rather than folded into fixed
+delays, because the tree's latency differs from corner to corner (section
+Reference edge and clock balancing). A timer must support ``-reference_pin``
+on ``set_input_delay`` and ``set_output_delay``. The file is meant for the
+flat block, ``bauxite_ltm.v`` with the SPEF of the corner. The timing models
+do not depend on the port budgets.
+
+The modes leave some gaps on purpose, which ``check_setup`` reports: the
+resets, and in func and bist the scan ports, have no budget and only a
+``set_max_delay`` bound; ``apb_penable`` and ``apb_pwdata[31:30]`` drive
+nothing; and in func and bist the scan data pins of the eight chain heads are
+unconstrained, because ``scan_en`` is held low.
+
+``make check-handoff-sdc`` reads each file alone, in a new timing session
+that loads only the hand-off netlist, the corner's SPEF and the kit's and
+SRAMs' Liberty of that corner. It fails on any error or warning while reading,
+on an object that matches nothing, on a line that is not an SDC command or
+names a path of this machine, on an ideal clock and on any gap of
+``check_setup`` other than those above. ``make check-handoff-sdc-bad`` shows
+it failing on four spoiled copies: a renamed port, a ``source`` line of a
+machine path, a port's output delays taken out and a port's input delays
+taken out.
+
+.. list-table:: Worst slack of the hand-off SDCs read alone, release 1.1 layout (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Setup at sign-off
+     - Hold
+     - Hold at sign-off
+   * - func
+     - slow_1p08V_125C
+     - 0.6087
+     - 0.6085
+     - 0.1593
+     - 0.1581
+   * - func
+     - fast_1p32V_m40C
+     - 3.1333
+     - 3.1316
+     - 0.0513
+     - 0.0513
+   * - shift
+     - slow_1p08V_125C
+     - 1.1040
+     - 1.1041
+     - 0.1592
+     - 0.1581
+   * - shift
+     - fast_1p32V_m40C
+     - 5.5589
+     - 5.5590
+     - 0.0513
+     - 0.0513
+   * - bist
+     - slow_1p08V_125C
+     - 0.6087
+     - 0.6085
+     - 0.1593
+     - 0.1581
+   * - bist
+     - fast_1p32V_m40C
+     - 3.3517
+     - 3.3488
+     - 0.0513
+     - 0.0513
+
+The figures are ``make check-handoff-sdc``'s on the layout and sign-off run
+of commit 164fee0, which it names by the DEF's checksum. At the slow corner
+the differences, up to 1.2 ps, come from the two timers: a one-off run of
+OpenSTA on release 1.0's hand-off files gave exactly sign-off's figures for
+that layout. At the fast corner the worst
+setup path starts at ``px_in_valid``, whose budget counts from the common
+reference pin where sign-off chose a register for each corner, and the
+netlist's missing antenna diodes lighten its net.
 
 Pins
 ----
@@ -116,19 +235,73 @@ abstract's obstruction.
      - Shape (um)
    * - VDD
      - 700.08, 2,020.08, 3,460.08
-     - 0.82 (south), 1,038.68 (north)
+     - 2.00 (south), 1,037.50 (north)
      - TopMetal1
-     - 4.00 x 1.64
+     - 4.00 x 4.00
    * - VSS
      - 640.08, 2,080.08, 3,400.08
-     - 0.82 (south), 1,038.68 (north)
+     - 2.00 (south), 1,037.50 (north)
      - TopMetal1
-     - 4.00 x 1.64
+     - 4.00 x 4.00
 
-TopMetal2 belongs to the chip. Its grid must reach all six taps of each rail
-through TopVia2, because sign-off's drop analysis feeds the block with ideal
-supplies at exactly these twelve points (the sources of the sign-off
-configuration's power table) and at no other.
+TopMetal2 belongs to the chip. Its grid must land on all six taps of each
+rail, because sign-off's drop analysis feeds the block with ideal supplies at
+these twelve strap ends (the sources of the sign-off configuration's power
+table, at the pins' centres) and at no other. Each tap takes a 2 x 2 array of TopVia2 cuts: 0.9 um cuts 1.06 um
+apart, with 0.5 um of TopMetal1 round them, fill 3.86 um of the 4.00 um
+square, and the chip's TopMetal2 needs the same 3.86 um square at least
+(its minimum width is 2.0 um). The pin is the strap's own metal, so the array
+lands on drawn TopMetal1 of the right net.
+
+The cut count comes from the busiest tap. At 1.25 times the peak power the
+VDD tap at x = 3,460 um (south) carries 12.9 mA, and a TopVia2 cut may carry
+6.0 mA, 60% of the technology LEF's 10 mA, so that tap needs three cuts. Two
+by two is the smallest array that holds three and fits the strap's width.
+``make tap-currents`` takes each tap's current from sign-off's current files
+and checks it against its array; the figures below are from the run named
+above (estimates, as the power is).
+
+.. list-table:: Tap currents at 1.25 times peak power, fast_1p32V_m40C
+   :header-rows: 1
+
+   * - Rail
+     - Tap
+     - Current (mA)
+     - Cuts needed
+     - Share of four cuts' derated limit
+   * - VDD
+     - x = 700.08, south / north
+     - 11.22 / 8.76
+     - 2 / 2
+     - 46.8% / 36.5%
+   * - VDD
+     - x = 2,020.08, south / north
+     - 7.15 / 6.01
+     - 2 / 2
+     - 29.8% / 25.0%
+   * - VDD
+     - x = 3,460.08, south / north
+     - 12.88 / 9.91
+     - 3 / 2
+     - 53.6% / 41.3%
+   * - VSS
+     - x = 640.08, south / north
+     - 9.66 / 10.02
+     - 2 / 2
+     - 40.3% / 41.8%
+   * - VSS
+     - x = 2,080.08, south / north
+     - 7.14 / 7.31
+     - 2 / 2
+     - 29.7% / 30.5%
+   * - VSS
+     - x = 3,400.08, south / north
+     - 10.74 / 11.04
+     - 2 / 2
+     - 44.8% / 46.0%
+
+The six taps of each rail carry the rail's 55.9 mA between them. Release 1.0
+had pins 1.64 um deep, in which no TopVia2 with its enclosure fits.
 
 Layers
 ------
@@ -318,7 +491,7 @@ slow corner, figure ``port_skew_ns``).
      - 0.322
 
 The table gives the figures ``clock_arrival_<clock>_<mode>_<corner>_ns`` of
-sign-off's report (``build/signoff/bauxite_ltm/report.json``) of the run named
+sign-off's report (``build/signoff/bauxite_ltm_supply_eco/report.json``) of the run named
 above. Its figure ``clock_latency_ns``, 1.842 ns, is the
 largest of them (``clk``, bist, slow corner).
 
@@ -368,6 +541,74 @@ The lengths are those of the routed netlist of commit bfbbe7c, where
 each length exactly (7,735 flops in all). The routed netlist of commit c9d2bc3
 gave the same lengths. The scan ports' budgets are in the
 table of port budgets.
+
+Scan capture
+~~~~~~~~~~~~
+
+In capture ``scan_mode`` is high and ``scan_en`` low, so every scan flop
+takes its functional input and every clock gate follows its own enable,
+because the gates' test enable is ``scan_en``. The resets still come from
+their pins. Both clocks run at the shift clock, 20 MHz. Capture is not a
+sign-off mode: ``eco/capture.sdc`` constrains it, and ``make capture-timing``
+times it on the routed layout with sign-off's extraction, one session a
+corner.
+
+.. list-table:: Capture constraints
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clocks
+     - ``clk`` and ``apb_pclk``, 50.0 ns, asynchronous to each other
+   * - held pins
+     - ``scan_mode`` 1, ``scan_en`` 0, ``bist_en`` 0
+   * - signal ports
+     - 20.0 ns maximum and 0 ns minimum delay, on ``apb_pclk`` for the register bus, ``irq`` and chain 7, on ``clk`` for the rest
+   * - reference edge
+     - the clock pin of ``u_regs.gamma_entry[1].shadow_slope[5]`` (``clk``) and ``u_apb_if.write_data[26]`` (``apb_pclk``)
+   * - crossings, ``rst_n``, ``apb_presetn``
+     - 8.0 ns without clock latency, no hold check
+
+Uncertainty, derates, drivers and loads are those of shift. The tester
+drives and samples every port in capture, so every port takes the scan
+ports' budget, which is larger than its functional one. The file names its
+reference registers, which lie within 1 ps (``clk``) and 5 ps (``apb_pclk``)
+of the mean clock arrival at the slow and fast corners, so it needs no other
+file. The reset pins also drive the test enable of every clock gate in scan
+mode, so each has a 0 ns input delay on its own clock, which puts these paths
+under the 8.0 ns bound.
+
+.. list-table:: Capture timing, release 1.1 layout (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack
+     - Hold slack
+     - Failing endpoints
+   * - slow_1p08V_125C
+     - +1.104
+     - +0.159
+     - 0
+   * - fast_1p32V_m40C
+     - +5.559
+     - +0.051
+     - 0
+
+The figures come from ``make capture-timing`` on the layout of commit 164fee0
+with the extraction of its sign-off run (``build/capture/capture_timing.txt``).
+Capture meets both, so it is not an open point.
+
+The worst setup path is the register bus crossing from
+``u_apb_if.address_word[2]`` to ``u_regs.read_data[2]`` under the 8.0 ns
+bound, the same path as in shift; paths within one clock have more than 25 ns
+of slack at 50 ns. The worst hold paths run from the crossbar's write data
+registers into the SRAM data inputs, as in functional mode
+(``u_bank_xbar.g_bank[3].wdata_q[16]`` to GRID3's ``A_DIN[16]`` at the fast
+corner). The reset pins meet their bound with 4.19 ns to spare at the slow
+corner. The scan flops check their scan input whatever ``scan_en`` is, so the
+shift paths are timed in capture too. ``make capture-timing-bad`` shows the
+analysis failing on constraints with ``scan_en`` left free, with ``clk``
+removed and with a reference register that is not in the netlist.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -487,25 +728,13 @@ Caveats
   has no such record (its longest is 1,004 bytes, as in that of commit
   c9d2bc3), and KLayout 0.30.8 read it without a warning. A rebuilt GDS
   has not been scanned.
-- The mode constraints source sign-off's SDC procedures
-  (``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` gives the reference
-  edge of the budgets. Before the clock tree is built it returns
-  ``-clock CLOCK``, and after it ``-clock CLOCK -reference_pin PIN``, where
-  PIN is the clock pin of the register nearest the mean arrival at every
-  corner. The files source it by that absolute path, so the chip needs that
-  file there, or a procedure of the same name that does the same, to read
-  them.
 - The timing models leave out every path exception with ``-through`` or
   ``-to``. In these constraints those are the 8.0 ns bound and the hold
   exception on the scan outputs in func and bist, and the bounds and hold
   exceptions on the crossings between ``clk`` and ``apb_pclk``, so a model
   can be tighter than the block.
-- The tap pins are 1.64 um deep, while a TopVia2 with its TopMetal1
-  enclosure needs 1.9 um (technology LEF: a 0.9 um cut, 0.5 um enclosure).
-  A via on a tap therefore reaches into the strap behind it, which is the
-  same net in the GDS but obstruction in the abstract. The chip's grid tools
-  must accept that overlap. This follows from the shapes and was not tried
-  at the chip.
-- No mode times scan capture (``scan_mode`` high, ``scan_en`` low). Shift,
-  functional and BIST timing are signed off, and no test patterns are
-  delivered with the block.
+- Scan capture is the project's own analysis (section Scan capture), not a
+  sign-off mode, and no test patterns are delivered with the block. The
+  switch of ``scan_en`` between shift and capture is timed in no mode.
+- ``write_sdc`` drops every comment, so the reasons for the exceptions are
+  only in ``constraints/<mode>.sdc`` and in these notes.

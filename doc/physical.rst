@@ -193,7 +193,11 @@ and the rail reaches TopMetal1 through the Metal5 strap and its array.
 
 The chip reaches each rail at six taps, TopMetal1 strap ends on the north and
 south edges nearest 1/6, 1/2 and 5/6 of the die width. With straps every
-120 um they lie 3 to 57 um from those points.
+120 um they lie 3 to 57 um from those points. Each tap pin is the last
+4.00 x 4.00 um of its strap, where the chip lands a 2 x 2 TopVia2 array
+(Bauxite-LTM integration notes, section Supply taps). The flow makes the
+taps 1.64 um deep, and the metal-only ECO of release 1.1 (``make supply-eco``,
+``eco/supply_eco.tcl``) gives them their final depth on the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -256,10 +260,14 @@ on VDD, 80% of the margin of 0.8% (half of ``ir_drop_pct``; 0.798% at
 took about a quarter of the margin that was left.
 
 The VDD band strap at y = 438.48 um overlaps the 64 short VDD! pins of LINE1
-(y = 399.08 to 437.91 um) by 0.025 um, so the grid puts no Via4 on them, and
-the layout tool warns of each (PDN-0110). LINE1's VDD! is fed through its four
-full-height VDD! pins, and sign-off's grid check finds every pin and shape
-connected.
+(y = 399.08 to 437.905 um) by only 0.025 um, so the grid puts no Via4 on them,
+and the layout tool warns of each (PDN-0110). The ECO of release 1.1 adds a
+Metal5 bar of the strap's net along its lower edge, from x = 14.34 to
+790.30 um and y = 436.705 to 437.88 um, and on each short pin the 2 x 6 Via4
+array that the band straps use on the other macros' pins (2.81 x 1.2 um). No
+signal wire lies on Metal5 within 2.7 um of the bar, so none was moved. Every
+one of the 2,000 supply pin shapes of the ten macros then holds a Via4 array
+of its net (``make grid-em`` counts them).
 
 Scan
 ----

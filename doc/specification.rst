@@ -658,10 +658,11 @@ Power grid
 The block's grid uses Metal5 and TopMetal1, and its signals stop at Metal5.
 TopMetal2 belongs to the chip, which reaches each rail at six taps, three
 along each long edge at 1/6, 1/2 and 5/6 of the width. The taps are TopMetal1
-pins at the die edge and the sources of the IR analysis. TopMetal1 straps run
-north-south over the whole core and join the Metal1 rails through via stacks.
-Metal5 straps run east-west over the macros and the cell rows and cross the
-macros' Metal4 supply pins.
+pins at the die edge, 4 x 4 um so that each takes a 2 x 2 TopVia2 array, and
+the sources of the IR analysis. TopMetal1 straps run north-south over the
+whole core and join the Metal1 rails through via stacks. Metal5 straps run
+east-west over the macros and the cell rows and cross the macros' Metal4
+supply pins, and every supply pin of a macro holds a Via4 array of its net.
 
 The static drop limit is 2% at 1.25 times the power of the worse of two
 windows, the full-rate high-detail stream and the refresh. At 1.0 times that
