@@ -292,6 +292,33 @@ Runs
      - 0
      - 845,037
      - Release 1.0
+   * - supply ECO on release 1.0, --only frozen,grid,macros,goals, Metal4 among the kept layers
+     - ECO stage, sign-off of the frozen layers
+     - not run
+     - not run
+     - not run
+     - grt 2 (not routed again)
+     - not run
+     - 845,037
+     - Release 1.1 supply ECO (frozen failed on the Via4 arrays' Metal4 pads)
+   * - supply ECO, whole sign-off, the files of commit 29ac633 before it was made
+     - whole sign-off
+     - 0.608
+     - 0
+     - 0.051
+     - grt 2 (not routed again)
+     - 0
+     - 845,037
+     - Release 1.1 supply ECO (31 passed; record failed, no rows yet)
+   * - supply ECO, whole sign-off with --record, commit 164fee0
+     - whole sign-off
+     - 0.608
+     - 0
+     - 0.051
+     - grt 2 (not routed again)
+     - 0
+     - 845,037
+     - Release 1.1 supply ECO
 
 Trial runs 1 to 4 are of the development top described in the record, not
 of the design. Slack is with ideal clocks up to placement and with the built
