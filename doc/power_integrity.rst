@@ -20,10 +20,14 @@ The Bauxite-LTM specification (section Power grid) sets three limits, all at
   the same derated limit.
 
 Unless a table names another run, the figures come from the whole sign-off run
-with ``--record`` of commit bfbbe7c on the routed layout after its last repair
-stage (the eco variant in ``build/route``), which ended with SIGNOFF PASS (run
-record "Supply grid at peak power"), and from the project's own scripts run on
-that sign-off run's files (``make grid-em clock-trunk macro-power drop-map``).
+with ``--record`` of commit 164fee0 on the layout of release 1.1 (the
+supply_eco variant in ``build/route``, the metal-only ECO on release 1.0),
+which ended with SIGNOFF PASS (run record "Release 1.1 supply ECO"), and from
+the project's own scripts run on that sign-off run's files (``make grid-em
+tap-currents clock-trunk macro-power drop-map``). The ECO changes only the tap
+pins and the supply wiring over LINE1, and every figure of this report that
+release 1.0's record run (commit bfbbe7c, run record "Supply grid at peak
+power") also gave came out the same, apart from LINE1's own.
 Figures that rest on the SRAMs' fast view or on the macro access count are
 estimates, as the section on the macros explains. All of them are marked so
 below.
@@ -39,7 +43,7 @@ refresh window (``refresh_start_ns`` to ``refresh_end_ns``, 399,299 to
 every lane making one macro access a cycle. The refresh window draws the most and is the one
 that the sign-off configuration selects.
 
-.. list-table:: Both windows at typ_1p20V_25C on the layout of commit c9d2bc3 (estimates)
+.. list-table:: Both windows at fast_1p32V_m40C on the layout of release 1.1 (estimates)
    :header-rows: 1
 
    * - Window
@@ -48,23 +52,37 @@ that the sign-off configuration selects.
      - Macros counted (mW)
      - Power with the macros counted (mW)
    * - streaming
-     - 23.31
-     - 0.13
-     - 1.32
-     - 24.50
+     - 29.45
+     - 0.18
+     - 1.67
+     - 30.94
    * - refresh
-     - 28.64
-     - 12.48
-     - 30.31
-     - 46.47
+     - 36.13
+     - 16.18
+     - 39.10
+     - 59.05
 
-The streaming row comes from a power and IR run of the sign-off command
-(``--only power,ir``) over the streaming window, and the refresh row from the
-whole sign-off run of commit c9d2bc3 (run record "Routed design at RTL
-freeze"). The macros counted are ``make macro-power``'s figures for the same
-windows at the typical view. With the macros counted, the refresh window
-draws 1.9 times the streaming window's power. The streaming window was not
-run again on the final layout, nor at the fast corner.
+The refresh row is the whole sign-off run of commit 164fee0, whose
+configuration adds the macros' missing power in the refresh window
+(``macro_mw``, 22.92 mW in all). The streaming row comes from ``make
+stream-window``: a power and IR run of the sign-off command (``--only
+power,ir``) over the streaming window, from a copy of the same configuration
+without those additions, because they are the refresh window's. The macros
+counted are ``make macro-power``'s figures for each window at the fast view,
+and the streaming row's last column is the power as seen, less the macros as
+seen, plus the macros counted. With the macros counted, the refresh window
+draws 1.91 times the streaming window's power. On the layout of commit
+c9d2bc3 at the typical corner the two windows drew 24.50 and 46.47 mW (a
+ratio of 1.90).
+
+The streaming window's run also gave its drop: 0.493% (6.51 mV) on VDD and
+0.48% (6.35 mV) on VSS at 1.0 times its power, without the macros' missing
+1.49 mW, against 0.605% and 0.638% in the refresh window. The drop falls less
+than the power. The worst nodes of both windows lie in the band between the
+middle and east tap columns (streaming: VDD at (2,822.88, 733.32) um), where
+the logic draws a similar power in both windows, while most of the refresh
+window's extra power is drawn by the macros in the two rows along the long
+edges, close to the taps.
 
 Of the three corners the fast one draws the most current, because its
 power rises faster than its supply. The figures below come from power and IR
@@ -103,7 +121,7 @@ times the figures at 1.0 times.
 Peak power
 ----------
 
-.. list-table:: Refresh window at fast_1p32V_m40C, final layout (estimates)
+.. list-table:: Refresh window at fast_1p32V_m40C, release 1.1 layout (estimates)
    :header-rows: 1
 
    * - Figure
@@ -206,7 +224,7 @@ and reports the voltage at every supply pin of a cell or macro
 (``ir/VDD.voltage.csv``, ``ir/VSS.voltage.csv``). Its logs
 (``ir/VDD.log``, ``ir/VSS.log``) give the worst and average drop of each net.
 
-.. list-table:: Static drop at fast_1p32V_m40C, final layout (estimates)
+.. list-table:: Static drop at fast_1p32V_m40C, release 1.1 layout (estimates)
    :header-rows: 1
 
    * - Rail
@@ -242,7 +260,7 @@ straps over the band, which leave Metal5 tracks to the band's signals.
    :alt: Static drop on VDD and VSS over the die, with the macro outlines
 
    Static drop at 1.0 times the refresh window's power at fast_1p32V_m40C,
-   final layout. Each bin (19.92 x 19.99 um) shows its worst node. Grey
+   release 1.1 layout. Each bin (19.92 x 19.99 um) shows its worst node. Grey
    bins hold no node, which is the case inside the macros apart from their
    supply pins.
 
@@ -262,7 +280,7 @@ holds every supply wire and via of the routed DEF to 60% of the technology
 LEF's DC limit. A via array's current is shared by its cuts, and the
 macros' Metal4 supply pins and their Via4 arrays are judged as well.
 
-.. list-table:: Worst supply element of each layer at 1.25 times the power, fast_1p32V_m40C, final layout (estimates)
+.. list-table:: Worst supply element of each layer at 1.25 times the power, fast_1p32V_m40C, release 1.1 layout (estimates)
    :header-rows: 1
 
    * - Layer
@@ -356,6 +374,35 @@ VDD tap, at 63.5% of the derated limit, and the busiest tap strap carries
 strap was the worst, at 59.9%, in the power and IR run at the fast corner
 with the macros counted.
 
+Supply taps
+-----------
+
+The chip lands a 2 x 2 TopVia2 array on each of the twelve 4.00 x 4.00 um
+tap pins. ``make tap-currents`` takes the current of each tap from the same
+current files, at the solver's node nearest the pin's centre, checks that the
+six taps of each rail carry the rail's current (44.74 mA at 1.0 times the
+power) within 2%, and holds each tap to the array that fits its pin, at 6.0 mA
+a cut (60% of the technology LEF's 10 mA). At 1.25 times the power the
+busiest tap is VDD at x = 3,460.08 um on the south edge, 12.88 mA, which
+needs three cuts and reaches 53.6% of the four cuts' derated limit. The
+quietest is VDD at x = 2,020.08 um on the north edge, 6.01 mA. The
+Bauxite-LTM integration notes (section Supply taps) give every tap. The
+check fails on taps 2 um wide, which hold only two cuts.
+
+Macro supply pins
+-----------------
+
+Every Metal4 supply pin shape of the ten macros, 1,320 on VDD (VDD! and
+VDDARRAY!) and 680 on VSS, holds a Via4 array of its net: 2,176 arrays on
+VDD and 1,904 on VSS. The VDD count is 64 more than in release 1.0, whose
+grid missed LINE1's 64 short VDD! pins by 0.025 um. ``make grid-em`` counts
+the arrays on every shape and fails on a shape without one (it fails on
+release 1.0's layout, and on a copy of release 1.1's DEF and current files
+without LINE1's new arrays). LINE1 draws 0.04 mW in the refresh window, so
+the change is small: the worst Metal4 element of its VDD pins went from
+0.0605 to 0.0572 mA and the drop at its VDD! terminal from 4.023 to
+4.012 mV, at 1.0 times the power (run record "Release 1.1 supply ECO").
+
 Clock trunk
 -----------
 
@@ -406,7 +453,8 @@ What was not run or checked
 - The analysis is static, with ideal supplies at the taps. Dynamic drop was
   not analysed, and the chip's own drop from its supplies to the taps adds to
   these figures.
-- The streaming window was run only on the layout of commit c9d2bc3 and only
-  at the typical corner.
+- The streaming window's drop was taken without the macros' missing power
+  (1.49 mW), and its supply currents were not judged, since the refresh
+  window draws 1.91 times as much.
 - The macros are black boxes in the IR analysis. Their internal grids are
   not seen, only their supply pins.
