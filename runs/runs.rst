@@ -319,6 +319,15 @@ Runs
      - 0
      - 845,037
      - Release 1.1 supply ECO
+   * - make signoff SIGNOFF_ARGS=--release from a clean checkout, commit f681973
+     - release 1.0 rebuilt and checked, supply ECO, whole sign-off with release bars and own checks
+     - 0.608
+     - 0
+     - 0.051
+     - grt 2 (not routed again)
+     - 0
+     - 845,037
+     - Release 1.1
 
 Trial runs 1 to 4 are of the development top described in the record, not
 of the design. Slack is with ideal clocks up to placement and with the built

@@ -127,6 +127,46 @@ Before and after
      - pass
      - pass
 
+The count of 2,176 VDD arrays comes from the routed DEF, pin shape by pin
+shape:
+
+.. list-table:: Via4 arrays on the macros' supply pins, release 1.1
+   :header-rows: 1
+
+   * - Macros
+     - Pin
+     - Shapes
+     - Arrays
+   * - GRID0 to GRID7
+     - VDD!
+     - 544
+     - 624
+   * - GRID0 to GRID7
+     - VDDARRAY!
+     - 512
+     - 1,280
+   * - LINE0, LINE1 (each)
+     - VDD!
+     - 68
+     - 72
+   * - LINE0, LINE1 (each)
+     - VDDARRAY!
+     - 64
+     - 64
+   * - GRID0 to GRID7
+     - VSS!
+     - 544
+     - 1,632
+   * - LINE0, LINE1 (each)
+     - VSS!
+     - 68
+     - 136
+
+A short pin takes one array and a full-height pin one for each strap that
+crosses it. LINE1's VDD! row gave 8 arrays in release 1.0, on its four
+full-height pins, and gives 72 now, as LINE0's does: 624 + 1,280 + 2 x (72 +
+64) = 2,176 on VDD, and 1,632 + 2 x 136 = 1,904 on VSS.
+
 Setup, hold and power are equal to the last digit, since no signal wire
 changed. The drop is also unchanged: the worst node of each rail lies in the
 band far from LINE1, and sign-off's feed regions at the strap ends are the
@@ -174,6 +214,11 @@ taps).
 
 Not run or not checked
 ----------------------
+
+- Release 1.0's grid build is part of its frozen flow, so its floorplan log
+  still holds the 64 PDN-0110 warnings. The grid build does not run again in
+  the ECO; the ECO script's own search of every macro supply pin (FLW-0992)
+  and ``make grid-em``'s count stand in for it.
 
 - The chip's TopVia2 arrays and TopMetal2 were not drawn or checked here; the
   tap check is by arithmetic from the LEF's cut rules and the current files.
