@@ -671,7 +671,10 @@ figure that sign-off checks. The refresh window is the worse one. On the
 layout of commit c9d2bc3 it drew 28.6 mW at the typical corner against
 23.3 mW for the stream (run record "Routed design at RTL freeze"), and
 counting the macros' accesses as below adds 17.8 mW to the refresh and 1.2 mW
-to the stream. All power figures are for the built design, LANES 3.
+to the stream. On the layout of release 1.1 at the fast corner, which draws
+the most current, the two windows draw 59.05 and 30.94 mW with the macros
+counted (Bauxite-LTM power integrity, section Windows and corner). All power
+figures are for the built design, LANES 3.
 
 BIST and the grid clear are limited to four macro accesses a cycle. The clear
 writes four words a cycle (37.8 mW from the macros at the typical view, a
