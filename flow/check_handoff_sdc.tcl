@@ -54,17 +54,19 @@ foreach library $::env(VIEWS_LIBERTY) {
 read_verilog $::env(VIEWS_NETLIST)
 link_design bauxite_ltm
 
-# The hand-off netlist leaves out the antenna diodes that the SPEF still names. Their pins are counted
-# and listed, so that the figures below show what they rest on.
+# Any message while the SPEF is read fails the check, because a pin or net of the SPEF that the netlist
+# lacks leaves its load out of every figure below.
 set spef_report ""
-with_output_to_variable spef_report { read_spef $::env(VIEWS_SPEF) }
-set missing {}
-foreach {match pin} [regexp -all -inline {has no pin (\S+)\.} $spef_report] {
-  lappend missing $pin
+if {[catch { with_output_to_variable spef_report { read_spef $::env(VIEWS_SPEF) } } message]} {
+  refuse "error while reading the SPEF: $message"
 }
-set missing [lsort -unique -dictionary $missing]
-if {[llength $missing]} {
-  puts "note: $mode $corner: [llength $missing] pins of the SPEF are not in the netlist: [join $missing {, }]"
+foreach line [split $spef_report \n] {
+  if {[regexp -nocase {warning|error} $line]} {
+    refuse "the SPEF does not fit the netlist: $line"
+  }
+}
+if {[llength $failures]} {
+  exit 1
 }
 
 set sdc_report ""
