@@ -456,7 +456,7 @@ def case_frames():
 
 # the last two grids are nine cells wide, so that the third unit of a column pass works in more than one sweep
 # at LANES 3, 5 and 6, and their heights of one and six cell rows meet in a bank if a sweep is not padded
-HEIGHTS = ((40, 16), (40, 24), (48, 40), (24, 56), (56, 72), (8, 8), (136, 8), (144, 96))
+HEIGHTS = ((40, 16), (40, 24), (48, 40), (24, 56), (56, 72), (8, 8), (136, 8), (144, 96), (640, 32))
 
 
 def case_heights():

@@ -1457,3 +1457,43 @@ module bauxite_ltm_tb;
   end
 
 endmodule
+
+// Line separation at LINE1 (design review finding P9; the specification's grid builder section). The
+// builder's own LINE1 accesses (the read of the row above and the cell writes) have priority over the row
+// write, and by the 16 j + 24 rule the row write never wants LINE1 in a cycle that the builder holds it, so
+// the priority never acts. The check fails any run in which the row write would read LINE1 in such a cycle:
+// rows wait, the pixel path has released the row (or the flush has started), words remain and none was
+// just dropped, which is every term of the row write's fetch but the priority. It binds to the RTL's grid
+// builder; the routed netlist has no such module, and runs on it leave the check out.
+module line1_monitor (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       rows_waiting,
+  input logic       row_released,
+  input logic [5:0] fetch_column,
+  input logic [5:0] last_word,
+  input logic       word_drop,
+  input logic       above_read,
+  input logic       cell_write
+);
+  logic row_write_wants;
+  assign row_write_wants = rows_waiting & row_released & (fetch_column <= last_word) & ~word_drop;
+
+  always @(posedge clk) begin
+    if (rst_n && row_write_wants && (above_read || cell_write))
+      $error("grid builder: the row write wants LINE1 in a cycle of the builder's %s (word %0d)",
+             above_read ? "read of the row above" : "cell write", fetch_column);
+  end
+endmodule
+
+bind ltm_grid_builder line1_monitor u_line1_monitor (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .rows_waiting (rows_waiting),
+  .row_released (row_released),
+  .fetch_column (fetch_column),
+  .last_word    (last_word),
+  .word_drop    (word_drop),
+  .above_read   (above_read),
+  .cell_write   (cell_write)
+);

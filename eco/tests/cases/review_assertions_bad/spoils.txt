@@ -7,3 +7,4 @@ bist_group    rtl/ltm_bist.sv           +test=bist      more than four macros en
 row_release   rtl/ltm_grid_builder.sv   +test=stream    output pixel [0-9]*: got
 column_offset rtl/ltm_filter_engine.sv  +test=heights   grid bank [0-7] asked for twice in one cycle
 sweep_padding rtl/ltm_filter_engine.sv  +test=heights   grid bank [0-7] asked for twice in one cycle
+line1_meet    rtl/ltm_grid_builder.sv   +test=heights   the row write wants LINE1 in a cycle of the builder
