@@ -4,7 +4,7 @@ ASSERTION_BUILD = build/assertions
 ASSERTION_CASES = eco/tests/cases/review_assertions_bad
 ASSERTION_SIM = $(POPPY) sim --top bauxite_ltm_tb --timescale 1ns/1ps -nospecify \
 	-v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v $(BENCH_MODELS) tb/bauxite_ltm_tb.sv
-ASSERTION_SPOILS = 8
+ASSERTION_SPOILS = 9
 
 .PHONY: review-assertions-bad
 
