@@ -491,6 +491,12 @@ module ltm_grid_builder (
   assert property (@(posedge clk) disable iff (!rst_n) !(above_read && cell_write))
     else $error("grid builder: LINE1 read and write in one cycle");
 
+  // the row write never wants LINE1 (every term of its fetch but the priority) in a cycle of the
+  // builder's own LINE1 accesses, so the priority never acts in a legal frame
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(rows_waiting && row_released && (fetch_column <= last_word) && !word_drop && line1_busy))
+    else $error("grid builder: the row write wants LINE1 in a cycle of the builder's accesses (word %0d)", fetch_column);
+
   assert property (@(posedge clk) disable iff (!rst_n) !(cell_end && last_line && (ready_rows != pix_y[10:4])))
     else $error("grid builder: cell row %0d finishing with %0d rows ready", pix_y[10:4], ready_rows);
 
