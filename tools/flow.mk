@@ -45,6 +45,9 @@ $(FLOW_BUILD)/synth/bauxite_ltm.v: $(DIGESTS)/synth.sha256
 	mkdir -p $(@D).new
 	$(GATESYN) tools/synth.tcl $(@D).new constraints/flow.sdc $(LANES) $(RTL_FILES) > $(@D).new/synth.log 2>&1 \
 		|| (tail -20 $(@D).new/synth.log; false)
+	# a netlist equal to the one before it keeps that one's date, and so does the digest, so that no
+	# later stage is redone
+	if cmp -s $(@D).new/bauxite_ltm.v $@; then touch -r $@ $(@D).new/bauxite_ltm.v $<; fi
 	rm -rf $(@D)
 	mv $(@D).new $(@D)
 	grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
