@@ -9,6 +9,7 @@ all: place
 
 include tools/flow.mk
 include tools/supply_eco.mk
+include tools/slew_eco.mk
 include tools/views.mk
 include tools/bist.mk
 include tools/capture.mk
@@ -44,7 +45,7 @@ route-picture: $(FINAL_RESULTS)/6_final.gds
 		PICTURE_WIRES=1 openroad -no_splash flow/picture.tcl
 
 # own checks on the routed layout of the release and the sign-off's current and parasitic files
-SIGNOFF_CONFIG ?= signoff/bauxite_ltm_supply_eco.toml
+SIGNOFF_CONFIG ?= signoff/bauxite_ltm_slew_eco.toml
 SIGNOFF_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 ROUTED_DEF ?= $(FINAL_RESULTS)/6_final.def
 .PHONY: grid-em clock-trunk utilization check-floorplan-routed own-checks-bad
@@ -75,17 +76,24 @@ tap-currents:
 	python3 scripts/tap_currents.py $(SIGNOFF_DIR) --def $(ROUTED_DEF) --supply $(POWER_SUPPLY_V)
 
 # the drawn layers that release 1.1 changes against release 1.0, merged and flattened round each change
-.PHONY: mask-changes mask-changes-bad
-MASK_CHANGES_ALLOWED = Metal5 Via4
-MASK_CHANGES = $(PYTHON_EXE) scripts/mask_changes.py $(ECO_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds \
-	--top bauxite_ltm --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-mask-changes: $(FINAL_RESULTS)/6_final.gds
-	$(MASK_CHANGES) --allow $(MASK_CHANGES_ALLOWED)
+# The masks that a release changed against the one before it. Release 1.2's physical ECO may change any
+# layer but the supply grid's top layers; release 1.1's supply ECO could change only Metal5 and Via4.
+.PHONY: mask-changes mask-changes-bad mask-changes-1v1
+MASK_CHANGES_HELD = TopMetal1 TopVia1 TopMetal2 TopVia2
+mask_changes = $(PYTHON_EXE) scripts/mask_changes.py $(1) $(2) --top bauxite_ltm \
+	--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+mask-changes: $(FINAL_RESULTS)/6_final.gds $(SUPPLY_ECO_RESULTS)/6_final.gds
+	$(call mask_changes,$(SUPPLY_ECO_RESULTS)/6_final.gds,$(FINAL_RESULTS)/6_final.gds) --hold $(MASK_CHANGES_HELD)
 
-mask-changes-bad: $(FINAL_RESULTS)/6_final.gds
-	! $(MASK_CHANGES) --allow Via4 > build/mask_changes_bad.log 2>&1
-	grep "^FAIL: 1 drawing layers changed beyond" build/mask_changes_bad.log
-	@echo "a change to Metal5, left out of the allowed layers, fails as expected"
+mask-changes-1v1: $(SUPPLY_ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+	$(call mask_changes,$(ECO_RESULTS)/6_final.gds,$(SUPPLY_ECO_RESULTS)/6_final.gds) --allow Metal5 Via4
+
+# Metal2, which the ECO's new wires use, fails when it is held
+mask-changes-bad: $(FINAL_RESULTS)/6_final.gds $(SUPPLY_ECO_RESULTS)/6_final.gds
+	! $(call mask_changes,$(SUPPLY_ECO_RESULTS)/6_final.gds,$(FINAL_RESULTS)/6_final.gds) \
+		--hold $(MASK_CHANGES_HELD) Metal2 > build/mask_changes_bad.log 2>&1
+	grep "^FAIL: 1 drawing layers changed of the held" build/mask_changes_bad.log
+	@echo "a change to Metal2, added to the held layers, fails as expected"
 
 # the macros' power in the two workload windows, from the specification's access counts and the SRAM Liberty views
 MACRO_POWER_LOG ?= $(SIGNOFF_DIR)/activity/run.log
@@ -128,6 +136,56 @@ pin-table-bad:
 .PHONY: worst-paths
 worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_DIR) runs/worst_paths.rpt
+
+# Worst setup slack of each path class, and the slews of the data nets, at the slow corner of a routed
+# layout, one timing session a mode. The inputs default to the release's layout and the parasitics of its
+# sign-off run, whose worst slack of each mode must agree within 5 ps; path-classes-1v1 reads release 1.1's
+# layout with the extraction that the ECO starts from, which has no slack figures to agree with. The
+# session files are removed first, so that a run never reports the figures of another layout.
+PATH_CLASSES_CORNER ?= slow_1p08V_125C
+PATH_CLASSES_LAYOUT ?= $(ROUTED_DEF)
+PATH_CLASSES_SIGNOFF ?= $(SIGNOFF_DIR)
+PATH_CLASSES_SPEF ?= $(PATH_CLASSES_SIGNOFF)/parasitics/$(PATH_CLASSES_CORNER).spef
+PATH_CLASSES_DIR ?= build/path_classes
+PATH_CLASSES_REPORT ?= $(PATH_CLASSES_DIR)/path_classes.rpt
+PATH_CLASSES_NETS ?= $(PATH_CLASSES_DIR)/slow_data_nets.txt
+PATH_CLASSES_MODES = func bist shift
+# 1.0 ns is the maximum transition of release 1.2, 0.95 ns that less the margin of the ECO's second
+# repair round, and 1.263 ns the next-to-last slew index of the cell tables
+PATH_CLASSES_SLEW_LIMITS = 0.95 1.0 1.263
+PATH_CLASSES_SESSIONS = $(foreach mode,$(PATH_CLASSES_MODES),$(PATH_CLASSES_DIR)/$(mode).tsv)
+path_classes_environment = PATH_CLASSES_LAYOUT=$(PATH_CLASSES_LAYOUT) PATH_CLASSES_SPEF=$(PATH_CLASSES_SPEF) \
+	PATH_CLASSES_LIBERTY="$(call model_liberty,$(PATH_CLASSES_CORNER))" \
+	PATH_CLASSES_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(VIEWS_MACRO_LEFS)" \
+	PATH_CLASSES_SLEW_LIMITS="$(PATH_CLASSES_SLEW_LIMITS)" PATH_CLASSES_CORNER=$(PATH_CLASSES_CORNER) \
+	PATH_CLASSES_SIGNOFF="$(PATH_CLASSES_SIGNOFF)"
+.PHONY: path-classes path-classes-bad
+path-classes:
+	mkdir -p $(PATH_CLASSES_DIR)
+	rm -f $(PATH_CLASSES_SESSIONS)
+	$(MAKE) --no-print-directory -j 3 $(PATH_CLASSES_SESSIONS)
+	python3 scripts/path_classes.py $(PATH_CLASSES_SESSIONS) --modes $(PATH_CLASSES_MODES) \
+		--corner $(PATH_CLASSES_CORNER) --layout $(PATH_CLASSES_LAYOUT) --spef $(PATH_CLASSES_SPEF) \
+		--slew-limits $(PATH_CLASSES_SLEW_LIMITS) --signoff "$(PATH_CLASSES_SIGNOFF)" \
+		--report $(PATH_CLASSES_REPORT) --nets $(PATH_CLASSES_NETS)
+
+$(PATH_CLASSES_DIR)/%.tsv: constraints/%.sdc flow/path_classes.tcl
+	mkdir -p $(@D)
+	$(path_classes_environment) PATH_CLASSES_MODE=$* PATH_CLASSES_SDC=$< PATH_CLASSES_OUT=$@ \
+		openroad -no_splash -threads 1 -exit flow/path_classes.tcl > $(@D)/$*.log 2>&1 \
+		|| (grep "^FAIL\|^Error" $(@D)/$*.log || tail -5 $(@D)/$*.log; false)
+	grep "^PASS\|^note" $(@D)/$*.log
+
+.PHONY: path-classes-1v1
+path-classes-1v1: $(SLEW_ECO_PARASITICS)/report.json
+	$(MAKE) --no-print-directory path-classes PATH_CLASSES_LAYOUT=$(SUPPLY_ECO_RESULTS)/6_final.def PATH_CLASSES_SIGNOFF= \
+		PATH_CLASSES_SPEF=$(SLEW_ECO_PARASITICS)/parasitics/$(PATH_CLASSES_CORNER).spef PATH_CLASSES_DIR=build/path_classes_1v1
+
+# a missing SPEF, a class pattern that matches nothing, an SDC line that the timer warns about, and
+# spoiled copies of the sessions' files must each fail
+path-classes-bad: $(PATH_CLASSES_SESSIONS)
+	$(path_classes_environment) scripts/test_path_classes.sh $(PATH_CLASSES_DIR)/bad $(PATH_CLASSES_SESSIONS)
 
 # map of the static drop on both rails from the sign-off run's IR analysis, committed as a picture
 DROP_MAP ?= runs/drop_map.png

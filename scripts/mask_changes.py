@@ -57,7 +57,9 @@ def main():
     parser.add_argument("new")
     parser.add_argument("--top", required=True)
     parser.add_argument("--map", required=True, help="the kit's layer map, for the layers' names")
-    parser.add_argument("--allow", nargs="*", default=[], help="drawing layers that may change, by name")
+    rule = parser.add_mutually_exclusive_group(required=True)
+    rule.add_argument("--allow", nargs="+", help="drawing layers that may change, by name; no other may")
+    rule.add_argument("--hold", nargs="+", help="drawing layers that must not change, by name; any other may")
     arguments = parser.parse_args()
 
     names = layer_names(arguments.map)
@@ -139,9 +141,14 @@ def main():
 
     masks = [name for name, _, _, _ in rows if name.endswith(" drawing")]
     print(f"masks changed: {len(masks)} ({', '.join(name.split()[0] for name in masks) or 'none'})")
-    unexpected = [name for name in masks if name.split()[0] not in arguments.allow]
+    if arguments.hold:
+        unexpected = [name for name in masks if name.split()[0] in arguments.hold]
+        rule = f"of the held {arguments.hold}"
+    else:
+        unexpected = [name for name in masks if name.split()[0] not in arguments.allow]
+        rule = f"beyond {arguments.allow}"
     if removed_cells or changed_cells or unexpected:
-        print(f"FAIL: {len(unexpected)} drawing layers changed beyond {arguments.allow or 'none'}"
+        print(f"FAIL: {len(unexpected)} drawing layers changed {rule}"
               f"{'; cells below the top changed' if removed_cells or changed_cells else ''}")
         return 1
     print("PASS")

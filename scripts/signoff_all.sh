@@ -1,16 +1,16 @@
 #!/bin/bash
-# Rebuilds release 1.0's layout and shows that it is the released one, applies the release 1.1 ECO,
-# builds the views of its layout, runs the whole sign-off of the ECO's configuration and then every own
-# check of the project on the ECO's layout. The build must succeed; after it every step runs, and the
+# Rebuilds the layouts of releases 1.0 and 1.1 and shows that each is the released one, applies the
+# release 1.2 ECO, builds the views of its layout, runs the whole sign-off of the ECO's configuration and
+# then every own check of the project on the ECO's layout. The build must succeed; after it every step runs, and the
 # script fails if any step failed.
 set -u
 cd "$(dirname "$0")/.."
 jobs=${MAKE_JOBS:-1}
-config=${SIGNOFF_CONFIG:-signoff/bauxite_ltm_supply_eco.toml}
+config=${SIGNOFF_CONFIG:-signoff/bauxite_ltm_slew_eco.toml}
 
 start=$SECONDS
-echo "== build: release 1.0 from synthesis to its eco stage and its checksums, the release 1.1 ECO and the views"
-if ! make -j "$jobs" eco release-1.0-check supply-eco views; then
+echo "== build: releases 1.0 and 1.1 with their checksums, the release 1.2 ECO and the views"
+if ! make -j "$jobs" eco release-1.0-check supply-eco release-1.1-check slew-eco views; then
   echo "FAIL build ($((SECONDS - start)) s)"
   echo "SIGNOFF STEPS FAILED: the build did not finish"
   exit 1
@@ -59,11 +59,14 @@ step "floorplan and scan targets on the routed layout" make check-floorplan-rout
 step "abstract against the routed layout" make check-abstract
 step "hand-off constraints read alone on the hand-off netlist" make check-handoff-sdc
 step "scan capture timing" make capture-timing
+step "setup slack by path class and data slews, on releases 1.1 and 1.2" make path-classes-1v1 path-classes
 step "drawn layers changed by the ECO" make mask-changes
+step "global route overflow of releases 1.1 and 1.2 routed afresh" make route-overflow-1v1 route-overflow
 step "streaming window at the power corner" make stream-window
 step "floorplan and scan targets on the placed layout, and on a spoiled one" make check-floorplan
 step "own checks on spoiled inputs" make own-checks-bad check-abstract-bad check-gds-macros-bad bist-routed-bad \
-  pin-table-bad check-handoff-sdc-bad capture-timing-bad mask-changes-bad
+  pin-table-bad check-handoff-sdc-bad check-handoff-netlists-bad capture-timing-bad mask-changes-bad \
+  path-classes-bad
 
 echo "$passed passed, ${#failed[@]} failed in $((SECONDS - start)) s"
 for name in "${failed[@]}"; do

@@ -137,12 +137,12 @@ synth = "build/flow/synth/bauxite_ltm.v"
 def = "$route/orfs/results/ihp-sg13g2/bauxite_ltm/$variant/$stage.def"
 gds = "$route/orfs/results/ihp-sg13g2/bauxite_ltm/$variant/6_final.gds"
 
-# the hand-off abstract and timing models, committed by make views-commit from the layout that this
-# configuration signs off
+# release 1.0's hand-off abstract and timing models, committed by make views-commit-1v0 from the
+# layout that this configuration signs off; make views-1v0 builds them again
 [[rebuilt]]
-committed = "views/*.lef"
-built = "build/views/*.lef"
+committed = "views/release_1v0/*.lef"
+built = "build/views_1v0/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
+committed = "views/release_1v0/*.lib"
+built = "build/views_1v0/*.lib"
