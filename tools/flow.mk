@@ -171,6 +171,10 @@ $(ECO_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/6_final.gds $(ROUTE_DIGESTS)/eco.sh
 	$(ROUTE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(ROUTE_ORFS) FLOW_VARIANT=eco do-gds
 
+# The layout that the views, the sign-off and the own checks read: release 1.2's, the ECO of
+# tools/slew_eco.mk on release 1.1's layout of tools/supply_eco.mk.
+FINAL_RESULTS = $(ROUTE_BUILD)/orfs/results/ihp-sg13g2/bauxite_ltm/slew_eco
+
 # the workload run at each lane count, from a copy of the top with its LANES default changed, because the
 # testbench may not override parameters
 POPPY ?= poppy
@@ -256,9 +260,9 @@ scan-shift: $(SIM_BUILD)/chains.txt tb/scan_shift_tb.sv $(BENCH_MODELS)
 
 # the routed netlist, with its clock buffers taken out for the simulator, must hold the placed chains
 .PHONY: scan-shift-routed
-$(SIM_BUILD)/routed.v: $(ECO_RESULTS)/6_final.gds scripts/scan_chains.py
+$(SIM_BUILD)/routed.v: $(FINAL_RESULTS)/6_final.gds scripts/scan_chains.py
 	mkdir -p $(@D)
-	python3 scripts/scan_chains.py unbuffer $(ECO_RESULTS)/6_final.v $@
+	python3 scripts/scan_chains.py unbuffer $(FINAL_RESULTS)/6_final.v $@
 
 $(SIM_BUILD)/chains_routed.txt: $(SIM_BUILD)/routed.v $(SIM_BUILD)/chains.txt
 	python3 scripts/scan_chains.py lengths $< > $@.new

@@ -6,10 +6,6 @@ SUPPLY_ECO_LOGS = $(ROUTE_BUILD)/orfs/logs/ihp-sg13g2/bauxite_ltm/supply_eco
 SUPPLY_ECO_REPORTS = $(ROUTE_BUILD)/orfs/reports/ihp-sg13g2/bauxite_ltm/supply_eco
 DIGEST_INPUTS_supply_eco = eco/supply_eco.tcl
 
-# The layout that the views, the sign-off and the own checks read. The ECO leaves the netlist as it was,
-# byte for byte, so the simulations of the routed netlist in flow.mk read release 1.0's copy of it.
-FINAL_RESULTS = $(SUPPLY_ECO_RESULTS)
-
 .PHONY: release-1.0-check supply-eco
 release-1.0-check: $(ECO_RESULTS)/6_final.gds
 	cd $(ECO_RESULTS) && sha256sum --check --strict $(CURDIR)/eco/release_1v0.sha256
