@@ -34,6 +34,7 @@ global_route -start_incremental
 # the die, each a whole cycle from register to register. The code register stays, because its long
 # wire to the macro's data pins is part of their hold margin against the macro's late BIST clock.
 set moved {}
+set all_read_registers {}
 set new_leaves {}
 set reconnected 0
 set removed 0
@@ -61,6 +62,7 @@ foreach prefix [lsort $collars] {
   if {[llength $stage_registers] != 7 || [llength $read_registers] != 64 || $fail eq "NULL"} {
     utl::error FLW 981 "$prefix: [llength $stage_registers] stage and [llength $read_registers] read data registers found, 7 and 64 expected."
   }
+  set all_read_registers [concat $all_read_registers $read_registers]
 
   # the logic between the registers and the fail bit's data pin
   set candidates {}
@@ -78,7 +80,12 @@ foreach prefix [lsort $collars] {
     }
   }
 
-  # only cells whose every load is in the compare move; buffers that also drive the crossbar stay
+  # only cells whose every load is in the compare or a stage register move; buffers that also drive the
+  # crossbar stay. The stage registers count, because a scan chain runs through them: without them a
+  # first trial left GRID7's pattern decode, whose inverter also feeds code_stage1's scan input, 700 um
+  # from the moved registers.
+  set stage_names {}
+  foreach inst $stage_registers { dict set stage_names [$inst getName] 1 }
   set compare $candidates
   set changed 1
   while {$changed} {
@@ -87,7 +94,7 @@ foreach prefix [lsort $collars] {
       foreach load [[output_net $inst] getITerms] {
         if {[$load isOutputSignal]} continue
         set load_inst [$load getInst]
-        if {$load_inst eq $fail || [dict exists $compare [$load_inst getName]]} continue
+        if {[dict exists $stage_names [$load_inst getName]] || [dict exists $compare [$load_inst getName]]} continue
         set compare [dict remove $compare $name]
         set changed 1
         break
@@ -203,9 +210,15 @@ foreach prefix [lsort $collars] {
 }
 utl::info FLW 985 "[llength $moved] cells move, $reconnected compare inputs take their register's own net, [llength $new_leaves] clock leaf buffers are added and $removed removed."
 
-# a few rounds of averaging spread each compare cell between the cells that it connects
+# A few rounds of averaging spread each compare cell between the cells that it connects among the moved
+# cells and the read data registers. Cells elsewhere are left out of the average: the BIST controller's
+# clear and enable nets reach all ten collars, and with them in it a first trial pulled the fail bit's
+# next-state gate of GRID7 back to within 120 um of its old place beside the controller, 1.4 mm from its
+# register.
 set moved_names {}
 foreach inst $moved { dict set moved_names [$inst getName] 1 }
+set local_names $moved_names
+foreach inst $all_read_registers { dict set local_names [$inst getName] 1 }
 for {set round 0} {$round < 20} {incr round} {
   foreach inst $moved {
     if {[is_register $inst]} continue
@@ -218,7 +231,7 @@ for {set round 0} {$round < 20} {incr round} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
-        if {$other_inst eq $inst} continue
+        if {$other_inst eq $inst || ![dict exists $local_names [$other_inst getName]]} continue
         lassign [centre $other_inst] cx cy
         incr x $cx
         incr y $cy

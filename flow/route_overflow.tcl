@@ -6,6 +6,6 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
 }
-source $::env(FLOW_SCRIPTS)/route_layers.tcl
+source [file dirname [file normalize [info script]]]/route_layers.tcl
 pin_access
 global_route -congestion_report_file $::env(OVERFLOW_REPORT) -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
