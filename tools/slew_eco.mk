@@ -71,7 +71,7 @@ $(SLEW_ECO_RESULTS)/6_final.gds: $(SUPPLY_ECO_RESULTS)/6_final.gds $(SLEW_ECO_PA
 # incremental route may hide, in the variant's logs; release 1.1's and release 1.2's layouts.
 route_overflow = $(ROUTE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/route_overflow.tcl \
 	OVERFLOW_LAYOUT=$(2)/6_final.odb OVERFLOW_REPORT=$(ROUTE_BUILD)/route_overflow_$(1).rpt \
-	FLOW_SCRIPTS=$(FLOW_HOME)/scripts RUN_LOG_NAME_STEM=route_overflow > $(ROUTE_BUILD)/route_overflow_$(1).log 2>&1 \
+	RUN_LOG_NAME_STEM=route_overflow > $(ROUTE_BUILD)/route_overflow_$(1).log 2>&1 \
 	|| (tail -20 $(ROUTE_BUILD)/route_overflow_$(1).log; false); \
 	grep -A12 "^\[INFO GRT-0096\]" $(ROUTE_BUILD)/route_overflow_$(1).log | grep "^Total" \
 	|| (echo "no overflow table in $(ROUTE_BUILD)/route_overflow_$(1).log"; false)
