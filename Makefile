@@ -81,7 +81,8 @@ tap-currents:
 .PHONY: mask-changes mask-changes-bad mask-changes-1v1
 MASK_CHANGES_HELD = TopMetal1 TopVia1 TopMetal2 TopVia2
 mask_changes = $(PYTHON_EXE) scripts/mask_changes.py $(1) $(2) --top bauxite_ltm \
-	--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+	--map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	--layer-properties $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 mask-changes: $(FINAL_RESULTS)/6_final.gds $(SUPPLY_ECO_RESULTS)/6_final.gds
 	$(call mask_changes,$(SUPPLY_ECO_RESULTS)/6_final.gds,$(FINAL_RESULTS)/6_final.gds) --hold $(MASK_CHANGES_HELD)
 

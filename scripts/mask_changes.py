@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import collections
 import sys
 
@@ -20,6 +21,17 @@ def layer_names(path):
                 names[key] = f"{words[0]} drawing"
             elif key not in names:
                 names[key] = f"{words[0]} {'pin' if 'PIN' in purposes else purposes[0].lower()}"
+    return names
+
+
+def kit_layer_names(path, names):
+    """Names from the kit's KLayout layer properties for the layers that the flow's map leaves out, such as
+    the front-end layers of the cells."""
+    with open(path) as stream:
+        text = stream.read()
+    for layer, purpose, number, datatype in re.findall(
+            r"<name>(\w+)\.(\w+)</name>\s*<source>(\d+)/(\d+)(?:@\d+)?</source>", text):
+        names.setdefault((int(number), int(datatype)), f"{layer} {purpose}")
     return names
 
 
@@ -56,13 +68,15 @@ def main():
     parser.add_argument("old")
     parser.add_argument("new")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--map", required=True, help="the kit's layer map, for the layers' names")
+    parser.add_argument("--map", required=True, help="the flow's layer map, for the layers' names")
+    parser.add_argument("--layer-properties", required=True,
+                        help="the kit's KLayout layer properties, for the names of layers that the map lacks")
     rule = parser.add_mutually_exclusive_group(required=True)
     rule.add_argument("--allow", nargs="+", help="drawing layers that may change, by name; no other may")
     rule.add_argument("--hold", nargs="+", help="drawing layers that must not change, by name; any other may")
     arguments = parser.parse_args()
 
-    names = layer_names(arguments.map)
+    names = kit_layer_names(arguments.layer_properties, layer_names(arguments.map))
     old, new = db.Layout(), db.Layout()
     old.read(arguments.old)
     new.read(arguments.new)
@@ -139,7 +153,8 @@ def main():
         print(f"  {name:<22} {layer}/{datatype:<4} {area:12.3f}")
     print(f"layers whose labels differ: {', '.join(label_changes) or 'none'}")
 
-    masks = [name for name, _, _, _ in rows if name.endswith(" drawing")]
+    # a drawing layer is a mask, and so is a layer that neither file names, rather than being passed over
+    masks = [name for name, _, _, _ in rows if name.endswith(" drawing") or "/" in name]
     print(f"masks changed: {len(masks)} ({', '.join(name.split()[0] for name in masks) or 'none'})")
     if arguments.hold:
         unexpected = [name for name in masks if name.split()[0] in arguments.hold]
