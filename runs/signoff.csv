@@ -18,6 +18,26 @@ bauxite_ltm,setup_slack_ns,0.608474
 bauxite_ltm,synth_cells,33888
 bauxite_ltm,timed_endpoints,75223
 bauxite_ltm,wire_length_um,4.50932e+06
+bauxite_ltm_slew_eco,bench_refresh_cycles,11072
+bauxite_ltm_slew_eco,bench_refresh_end_ns,493123
+bauxite_ltm_slew_eco,bench_refresh_start_ns,399299
+bauxite_ltm_slew_eco,bench_stall_cycles,0
+bauxite_ltm_slew_eco,bench_stream_end_ns,399290
+bauxite_ltm_slew_eco,bench_stream_start_ns,8817
+bauxite_ltm_slew_eco,cell_area_um2,856751
+bauxite_ltm_slew_eco,cells_moved_beyond_resized,543
+bauxite_ltm_slew_eco,core_area_um2,4.13154e+06
+bauxite_ltm_slew_eco,die_area_um2,4.24465e+06
+bauxite_ltm_slew_eco,excepted_endpoints,24732
+bauxite_ltm_slew_eco,exceptions,35
+bauxite_ltm_slew_eco,hold_slack_ns,0.061355
+bauxite_ltm_slew_eco,max_delays_ns,8
+bauxite_ltm_slew_eco,period_ns,8.474
+bauxite_ltm_slew_eco,power_mw,59.1432
+bauxite_ltm_slew_eco,setup_slack_ns,0.88641
+bauxite_ltm_slew_eco,synth_cells,33888
+bauxite_ltm_slew_eco,timed_endpoints,75223
+bauxite_ltm_slew_eco,wire_length_um,4.77518e+06
 bauxite_ltm_supply_eco,bench_refresh_cycles,11072
 bauxite_ltm_supply_eco,bench_refresh_end_ns,493123
 bauxite_ltm_supply_eco,bench_refresh_start_ns,399299
