@@ -33,7 +33,7 @@ Review of the plan
      - Column passes with read-to-write distance 3 and 67 cell rows: at each change of word column a read of row 0 meets a write of row 64 in bank 0; a third pair offset by two rows meets a write in bank 0 every cycle when the distance is 6.
      - medium
      - Third-unit offset o with o mod 4 not in {0, d, -d}; each column sweep padded to a multiple of 4 cycles; the specification proves the schedule conflict-free for d = 6, o = 1.
-     - ``+test=heights`` (grid heights of every residue mod 4 and a single cell row); the crossbar's one-request-per-bank assertion in every RTL run of sign-off's bench and coverage (CI); the LANES 3 to 6 bench target (``make lanes``, not in CI). No spoil of the schedule itself was found that makes a bench run collide (see Where the assertions act)
+     - ``+test=heights`` (grid heights of every residue mod 4 and a single cell row, and two grids nine cells wide, 136 x 8 and 144 x 96, in which the third unit works in more than one sweep at LANES 3, 5 and 6); the crossbar's one-request-per-bank assertion in every RTL run of sign-off's bench and coverage (CI); the LANES 3 to 6 bench target (``make lanes``, not in CI). With the third unit's offset at 0 the heights, stall and workload runs fail at LANES 3, and with column sweeps not padded to a multiple of 4 the heights run fails; ``make review-assertions-bad`` repeats both with the heights run in CI. At LANES 5 and 6 both spoils fail the heights run of the simulator's own bench (scratch runs of ``make lanes`` on spoiled copies, not in CI). An offset of 2 is not a one-line spoil and is not run in CI
    * - R3
      - March C- on all ten macros at 118 MHz draws 84 mW and the eight-bank clear 76 mW, against 35 mW for the four-lane refresh that the grid is sized for.
      - medium
@@ -148,7 +148,7 @@ conflict; with the padding removed the same script found thousands.
      - Height 720: on lines 712 to 719 both pixel path read ports address row 44 in bank 0.
      - medium
      - The second port reads only when j1 differs from j0.
-     - the crossbar's one-request-per-bank assertion, which counts the pixel path ports, in every RTL run of sign-off's bench and coverage (CI); with the second port reading on a single row too it fails the stream, backpressure, frames, resets and bist runs (``make review-assertions-bad`` repeats the stream run in CI); the other runs bring no such collision, and no pixel comparison shows it
+     - the crossbar's one-request-per-bank assertion, which counts the pixel path ports, in every RTL run of sign-off's bench and coverage (CI); with the second port reading on a single row too it fails the stream, backpressure, frames, heights, resets and bist runs (``make review-assertions-bad`` repeats the stream run in CI); the other runs bring no such collision, and no pixel comparison shows it
    * - C5
      - A lone core reset returns an event toggle from 1 to 0, which the register bus takes as an event.
      - medium
@@ -276,7 +276,7 @@ them consistent.
      - LINE1 is shared by the two parts of the grid builder about 1 mm apart, and the specification gave no priority at LINE1. By the 16 j + 24 rule the two never meet with 16-line cell rows, but the specification did not say so.
      - low
      - The specification now gives the priority and the argument. The builder's own LINE1 accesses have priority in every cycle and come only in the last line of a cell row, and row j is written from line 16 j + 24, seven lines before the next last line, in at most 60 free cycles and a few more for each word that a bank port turns back.
-     - not tested: the line separation is not asserted, because the RTL is frozen. The RTL lets the row write read LINE1 only in a cycle without a builder access, so the two cannot meet in one cycle, and no LINE1 endpoint has less than 1.919 ns of setup slack at the slow corner (sign-off of commit c9d2bc3).
+     - an RTL assertion in the grid builder fails any run in which the row write wants LINE1 (every term of its fetch but the priority) in a cycle of the builder's own LINE1 accesses, in every RTL run of sign-off's bench and coverage (CI) and of ``make lanes``. It is an assertion and not a testbench check because sign-off's design check refuses a bench that reaches inside the design (seen failing on a bound check); the synthesized netlist with it is byte for byte the one without it. The heights case's 640 x 32 grid has rows of 20 words and a line 16 j + 31 after row 0's release; with the row write released only in last lines it fails the heights run on the check, which ``make review-assertions-bad`` needs (CI). With the priority alone taken out every run still passes, because no run makes the two meet. The frame end was probed only in scratch runs of the stream, heights and frames cases: with the flush started one cycle earlier, or the settle phase before it cut from ten cycles to one, the check did not fire, so the margin at a frame end is larger than the cases need and was not measured.
    * - P10
      - Stale phrases: "weight table with the grid builder at the west end", while its reader, the ratio lookup, lies at x = 1,080 to 1,280. "Column fetch" is not defined. "Near the pixel input pins (x = 320 to 410)" is 320 um from them. Which input bits are captured at x = 920 is not stated, nor the line SRAMs' x position.
      - low
@@ -301,17 +301,19 @@ netlist run holds them: gatesim, mutants and the memory BIST and scan runs on
 the routed netlist simulate cells.
 
 ``make review-assertions-bad`` spoils one RTL line for each assertion and
-needs the bench run that reaches the fault to fail on that assertion's
-message. It runs in CI. The same five spoils were also run once through
-sign-off's own bench (``signoff run --only design,bench`` on scratch copies of
-the configuration), where the RTL assertions failed the runs named in the
-tables; those scratch runs are not part of the repository.
+bench check below and needs the bench run that reaches the fault to fail on
+that check's message (a run that ends without ``BENCH PASS`` counts as
+failed, since a pixel mismatch ends the simulator with a zero exit code). It
+runs in CI. The first five spoils were also run once through sign-off's own
+bench (``signoff run --only design,bench`` on scratch copies of the
+configuration), where the RTL assertions failed the runs named in the table;
+those scratch runs are not part of the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - Spoil
-     - Assertion that fails the run
+     - Check that fails the run
      - Run in ``make review-assertions-bad``
    * - held pixel released at the start of the refresh (input stage)
      - no pixel into the grid builder or the pixel path during a refresh
@@ -328,15 +330,30 @@ tables; those scratch runs are not part of the repository.
    * - a BIST group of five macros (BIST controller)
      - at most four macros enabled in a cycle (top)
      - ``+test=bist``
+   * - the row write released only in the cycle before each cell write of a last line (grid builder)
+     - output pixel comparison
+     - ``+test=stream``
+   * - the third unit of a column pass at offset 0 (filter engine, finding R2)
+     - one request per bank a cycle (crossbar)
+     - ``+test=heights``
+   * - column sweeps not padded to a multiple of 4 cycles (filter engine, finding R2)
+     - one request per bank a cycle (crossbar)
+     - ``+test=heights``
+   * - the row write released only in the last line of a cell row (grid builder, finding P9)
+     - the row write never wants LINE1 in a cycle of the builder's accesses (grid builder)
+     - ``+test=heights``
 
 Weaknesses found while writing these spoils:
 
-- With the pixel path's priority over the row write to LINE1 taken out, all
-  twelve runs of sign-off's bench still pass: no run makes the two meet on one
-  bank. Finding P9's line separation is not asserted either.
-- Running the unpaired lane in step with pair 0 at LANES 3 gave no bank
-  conflict in ``+test=heights``, so no spoil of finding R2's schedule was found
-  that a bench run catches.
+- With the grid builder's priority over the row write at LINE1 taken out,
+  all twelve runs of sign-off's bench still pass, because no run makes the
+  two meet: the priority itself is not exercised by any run. Finding P9's
+  line separation is now checked in every RTL run, and a spoiled release of
+  the row write fails the heights run on that check.
+- The row write's restart after a dropped word (a fetched word that returns
+  while the output still waits for its bank grant) is never reached by any
+  run, so the line coverage misses it.
+- An offset of 2 for the third unit is not a one-line spoil and is not run.
 - With the fix of finding C4 undone, only the stream, backpressure, frames,
-  resets and bist runs collide; the earlier claim that every case has clamped
+  heights, resets and bist runs collide; the earlier claim that every case has clamped
   last lines was not true.

@@ -271,7 +271,11 @@ word that a pixel path read turns back at a bank port. Because heights are
 multiples of 8, the last cell row is 8 or 16 lines tall. When it is 8 lines
 tall, line 16 j + 24 of the row before it never comes, so that row waits for
 the flush. At a frame end the rows that still wait are written once the flush
-has started, in the cycles that the frame's last cells leave free.
+has started. The flush starts at the earliest ten cycles after the frame's
+last pixel, by when its last cell has reached LINE1, and the row write reads
+from the cycle after it. So in no cycle of a legal frame does the row write
+want LINE1 while the builder uses it, and the priority never acts; it is kept
+so that LINE1 has one owner in every cycle whatever the sizes.
 
 At most two finished rows wait at once, and only at the end of a frame whose
 last cell row is 8 lines tall. At a frame end the builder writes every
@@ -332,9 +336,15 @@ offset-1 unit). Two offset-0 units of one sweep have word columns of opposite
 parity. Reads of different sweeps never share a cycle, and neither do writes,
 because a sweep's writes end before the next sweep's writes begin. So no two
 accesses of one cycle use one bank. The rule is o mod 4 not in {0, d, -d}
-mod 4 for the third unit, and the padding keeps the residues fixed across
-sweeps; without it a grid whose height is congruent to d mod 4 would meet a
-read and a write in one bank at every change of word column.
+mod 4 for the third unit.
+
+The padding keeps the residues fixed across sweeps. Without it the residues
+move by GH mod 4 from one sweep to the next, and a write near the end of a
+sweep can meet a read near the start of a later sweep in one bank whenever GH
+is not a multiple of 4. Between units of one offset this needs GH congruent to
+d mod 4, and between the third unit and a pair an odd GH. A grid of one cell
+row meets in sweeps five to seven apart. The third unit works in more than one
+sweep only on grids wider than four cells.
 
 A pass starts only after the previous pass's last write, because a small grid
 would otherwise read words that are still being written. The crossbar asserts
@@ -607,6 +617,28 @@ pulled both units west with net weights made 0.4% more wire, raised the
 global route overflow from 5 to 13 tracks, and lowered the worst pixel input
 slack in the placer's estimate after global placement from 0.840 to
 0.773 ns (run record "Placement by data flow").
+
+Each BIST collar compares the registered read data at its macro, as the
+memory BIST section states. In releases 1.0 and 1.1 the placer put the ten
+fail bits and most of their compare cones in the middle of the die within
+900 um of the BIST controller (x = 2,034 to 2,917 um, y = 745 to 779 um),
+a median of 902 um from the read data registers, because a fail bit's own
+nets all run to the controller while the cone's inputs, the read data nets,
+run on to the crossbar anyway. Release 1.2's ECO moves each collar's seven
+stage registers (the fail bit, the read and code stages) and its compare
+cone beside the collar's 64 read data registers, on a clock leaf of their
+own, and the compare reads each data bit from its register's own net. The
+moved cells lie a median of 79 um from the read data registers' centroid,
+90% of them within 221 um; legalization moves no other cell, so a few lie
+further along the rows (run record "Release 1.2 slew ECO").
+
+Release 1.2 also bounds the transition of every net to 1.0 ns in every mode
+(``constraints/slew.sdc``, beside release 1.0's constraints, which stay as
+they were). That is about an eighth of the 8.474 ns period at the slow corner
+and below the cells' Liberty index point of 1.263 ns, so that no delay is
+read in the tables' coarse last step up to the library's own limit of
+2.507 ns. Release 1.1 had 922 data nets over 1.0 ns at the slow corner, the
+worst at 1.94 ns; release 1.2 has none.
 
 ``clk`` enters at the centre of the north channel. A root buffer at the pin
 drives a trunk with double width and spacing down the channel and east and
