@@ -10,14 +10,16 @@ ports and registers are given in the Bauxite-LTM specification and the
 Bauxite-LTM interface specification, and its layout in Bauxite-LTM physical
 design.
 
-These notes describe release 1.1, the metal-only ECO (the supply_eco variant
-in ``build/route``) on the layout of release 1.0. It changes the supply tap
-pins and the supply wiring over one SRAM, and no cell or signal wire, so the
-block's timing, power and netlist are release 1.0's. Unless a figure names
-another run, the figures below come from the whole sign-off run with
-``--record`` of commit 164fee0 on that layout, which ended with SIGNOFF PASS
-(run record "Release 1.1 supply ECO"). A rebuilt layout gives its own figures
-under the same names.
+These notes describe release 1.2, the physical ECO (the slew_eco variant in
+``build/route``) on the layout of release 1.1, which was the metal-only ECO
+on release 1.0. Release 1.2 keeps the ports, pins, outline, logic and supply
+grid of release 1.1; it moves the BIST collars' compare cells beside their
+macros, buffers and sizes the data nets to a maximum transition of 1.0 ns
+and adds ten clock leaf buffers, so its netlist, timing models and SPEF are
+its own. Unless a figure names another run, the figures below come from the
+whole sign-off run with ``--record`` of commit 1d135a4 on that layout, which
+ended with SIGNOFF PASS (run record "Release 1.2 slew ECO"). A rebuilt layout
+gives its own figures under the same names.
 
 Outline and placement
 ---------------------
@@ -44,12 +46,26 @@ register bus pins or its pixel pins away from the neighbours that they serve.
 Views
 ~~~~~
 
-``make views`` builds the hand-off views of release 1.1's layout, the
-metal-only supply ECO on release 1.0 (``make supply-eco``), into
-``build/views``. The abstract and the timing models are also kept in
-``views/``, copied there by ``make views-commit``. The modes are ``func``,
+``make views`` builds the hand-off views of one routed layout into one
+folder, by default those of release 1.2's layout, the physical ECO on
+release 1.1 (``make slew-eco``), into ``build/views``. ``FINAL_RESULTS``
+selects another layout folder and ``VIEWS_BUILD`` another build folder. The
+extraction then runs in the sign-off configuration that ``SIGNOFF_CONFIG``
+names, and the build stops unless that configuration's variant is the
+layout's. ``make views-1v0`` and ``make views-1v1`` build the views of
+releases 1.0 and 1.1 in this way, each with its own configuration
+(``signoff/bauxite_ltm.toml`` and ``signoff/bauxite_ltm_supply_eco.toml``),
+into ``build/views_1v0`` and ``build/views_1v1``. The modes are ``func``,
 ``shift`` and ``bist``, and the corners ``slow_1p08V_125C``,
 ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+
+The abstract and the timing models are committed. ``make views-commit``
+copies those of the release that these notes describe into ``views/``, and
+``make views-commit-1v0`` and ``make views-commit-1v1`` copy those of
+releases 1.0 and 1.1 into ``views/release_1v0`` and ``views/release_1v1``,
+so that a rebuild of either release can be compared with its own views. The
+timing models of the two releases are equal byte for byte, and their
+abstracts differ only in the twelve supply tap pins (section Supply taps).
 
 .. list-table::
    :header-rows: 1
@@ -60,12 +76,14 @@ metal-only supply ECO on release 1.0 (``make supply-eco``), into
      - abstract: outline, pins with their antenna data, obstructions
    * - ``views/bauxite_ltm_<mode>_<corner>.lib``
      - timing model of each mode and corner (nine files)
+   * - ``views/release_1v0/``, ``views/release_1v1/``
+     - the abstract and the nine timing models of releases 1.0 and 1.1
    * - ``build/views/bauxite_ltm.gds``
      - layout, merged with the SRAMs' own GDS
    * - ``build/views/bauxite_ltm.v``
-     - netlist without supply pins, fill and antenna cells left out
+     - netlist for timing and simulation, without supply pins, antenna diodes kept (section Netlists and parasitics)
    * - ``build/views/bauxite_ltm.pg.v``
-     - netlist with supply pins, fill and antenna cells kept, for LVS at the chip
+     - netlist for LVS, with supply pins, every cell that holds devices
    * - ``build/views/bauxite_ltm_<corner>.spef``
      - sign-off's extraction of the layout at each corner
    * - ``build/views/bauxite_ltm_<mode>.sdc``
@@ -77,10 +95,75 @@ The abstract is checked against the routed DEF, and the SRAMs in the GDS
 against the DEF and their own LEF, before either is copied
 (``scripts/check_abstract.py`` and ``scripts/check_gds_macros.py``).
 
-The netlist without supply pins leaves out the 31 antenna diodes, which the
-SPEF still names. A timer that reads the two together warns of their pins and
-leaves their load out, which moved the worst setup slack at the fast corner
-by about 1.4 ps in the check below.
+Netlists and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both netlists are written from the routed layout. Which cells each one
+leaves out follows from the kit's CDL and the cells' LEF:
+
+.. list-table:: Instances in release 1.2's layout and its netlists
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Routed DEF
+     - ``bauxite_ltm.pg.v``
+     - ``bauxite_ltm.v``
+   * - logic
+     - every other standard cell
+     - 45,045
+     - 45,045
+     - 45,045
+   * - antenna diodes
+     - ``sg13g2_antennanp``
+     - 31
+     - 31
+     - 31
+   * - decap
+     - ``sg13g2_decap_4``, ``sg13g2_decap_8``
+     - 0
+     - 0
+     - 0
+   * - fill
+     - ``sg13g2_fill_1``, ``sg13g2_fill_2``, ``sg13g2_fill_4``, ``sg13g2_fill_8``
+     - 511,560
+     - 0
+     - 0
+   * - SRAM macros
+     - GRID0 to GRID7, LINE0, LINE1
+     - 10
+     - 10
+     - 10
+   * - all
+     -
+     - 556,646
+     - 45,086
+     - 45,086
+
+The fill cells hold no device in the kit's CDL and are left out of both
+netlists. ``bauxite_ltm.pg.v`` keeps every other placed instance with its
+supply pins (``VDD`` and ``VSS``, and ``VDD!``, ``VDDARRAY!`` and ``VSS!`` on
+the SRAMs), so it holds every device of the GDS. LVS at the chip must read
+it with the block's GDS. ``bauxite_ltm.v`` also leaves out the cells without
+a signal pin, which are the decap cells, and keeps the antenna diodes. Its
+instance pins are then exactly those that the SPEF names, 164,008 at each
+corner, so it is the netlist to read with the SPEF. The kit's Liberty and
+Verilog model ``sg13g2_antennanp`` as a cell with one input and no function.
+The layout has no decap cell, so the two netlists hold the same instances.
+Releases 1.0 and 1.1 hold 44,070 logic cells and 31 diodes, 162,058 SPEF
+pins (``make views-1v0 views-1v1``); release 1.2 adds 980 cells and removes
+5, and keeps the same 31 diodes.
+
+``make views`` checks both netlists with ``scripts/check_handoff_netlists.py``
+(``make check-handoff-netlists``), which reads the routed DEF, the kit's cell
+and SRAM CDL and the SPEF of every corner. It fails on an instance of the DEF
+whose cell holds devices and that the LVS netlist lacks, on a supply pin that
+is not on the DEF's supply net, and on an instance pin that the timing
+netlist and a SPEF do not share or put on different nets.
+``make check-handoff-netlists-bad`` shows it failing on copies with one
+antenna diode taken out of either netlist, one diode's ``VDD`` pin left open,
+one pin added to and one taken out of the slow corner's SPEF, and a netlist
+cut short.
 
 Constraints
 ~~~~~~~~~~~
@@ -129,15 +212,15 @@ unconstrained, because ``scan_en`` is held low.
 
 ``make check-handoff-sdc`` reads each file alone, in a new timing session
 that loads only the hand-off netlist, the corner's SPEF and the kit's and
-SRAMs' Liberty of that corner. It fails on any error or warning while reading,
-on an object that matches nothing, on a line that is not an SDC command or
-names a path of this machine, on an ideal clock and on any gap of
-``check_setup`` other than those above. ``make check-handoff-sdc-bad`` shows
-it failing on four spoiled copies: a renamed port, a ``source`` line of a
-machine path, a port's output delays taken out and a port's input delays
-taken out.
+SRAMs' Liberty of that corner. It fails on any error or warning while reading
+the SPEF or the constraints, on an object that matches nothing, on a line
+that is not an SDC command or names a path of this machine, on an ideal clock
+and on any gap of ``check_setup`` other than those above.
+``make check-handoff-sdc-bad`` shows it failing on four spoiled copies: a
+renamed port, a ``source`` line of a machine path, a port's output delays
+taken out and a port's input delays taken out.
 
-.. list-table:: Worst slack of the hand-off SDCs read alone, release 1.1 layout (ns)
+.. list-table:: Worst slack of the hand-off SDCs read alone, release 1.2 layout (ns)
    :header-rows: 1
 
    * - Mode
@@ -148,49 +231,47 @@ taken out.
      - Hold at sign-off
    * - func
      - slow_1p08V_125C
-     - 0.6087
-     - 0.6085
-     - 0.1593
-     - 0.1581
+     - 0.8869
+     - 0.8864
+     - 0.1739
+     - 0.1738
    * - func
      - fast_1p32V_m40C
-     - 3.1333
-     - 3.1316
-     - 0.0513
-     - 0.0513
+     - 3.1041
+     - 3.1045
+     - 0.0614
+     - 0.0614
    * - shift
      - slow_1p08V_125C
-     - 1.1040
-     - 1.1041
-     - 0.1592
-     - 0.1581
+     - 1.1450
+     - 1.1458
+     - 0.1739
+     - 0.1737
    * - shift
      - fast_1p32V_m40C
-     - 5.5589
-     - 5.5590
-     - 0.0513
-     - 0.0513
+     - 5.5639
+     - 5.5641
+     - 0.0615
+     - 0.0614
    * - bist
      - slow_1p08V_125C
-     - 0.6087
-     - 0.6085
-     - 0.1593
-     - 0.1581
+     - 0.8869
+     - 0.8864
+     - 0.1739
+     - 0.1738
    * - bist
      - fast_1p32V_m40C
-     - 3.3517
-     - 3.3488
-     - 0.0513
-     - 0.0513
+     - 3.3230
+     - 3.3219
+     - 0.0614
+     - 0.0614
 
-The figures are ``make check-handoff-sdc``'s on the layout and sign-off run
-of commit 164fee0, which it names by the DEF's checksum. At the slow corner
-the differences, up to 1.2 ps, come from the two timers: a one-off run of
-OpenSTA on release 1.0's hand-off files gave exactly sign-off's figures for
-that layout. At the fast corner the worst
-setup path starts at ``px_in_valid``, whose budget counts from the common
-reference pin where sign-off chose a register for each corner, and the
-netlist's missing antenna diodes lighten its net.
+The figures are ``make check-handoff-sdc``'s on release 1.2's layout, with
+the timing netlist that keeps the antenna diodes, beside the sign-off run of
+commit 1d135a4 on that layout, which it names by the DEF's checksum. The
+differences, up to 1.1 ps, come from the two timers and from the reference
+pin of the port budgets, where sign-off chose a register for each corner.
+On release 1.1's layout the same check gave differences up to 1.5 ps.
 
 Pins
 ----
@@ -578,7 +659,7 @@ file. The reset pins also drive the test enable of every clock gate in scan
 mode, so each has a 0 ns input delay on its own clock, which puts these paths
 under the 8.0 ns bound.
 
-.. list-table:: Capture timing, release 1.1 layout (ns)
+.. list-table:: Capture timing, release 1.2 layout (ns)
    :header-rows: 1
 
    * - Corner
@@ -586,26 +667,24 @@ under the 8.0 ns bound.
      - Hold slack
      - Failing endpoints
    * - slow_1p08V_125C
-     - +1.104
-     - +0.159
+     - +1.145
+     - +0.174
      - 0
    * - fast_1p32V_m40C
-     - +5.559
-     - +0.051
+     - +5.564
+     - +0.061
      - 0
 
-The figures come from ``make capture-timing`` on the layout of commit 164fee0
+The figures come from ``make capture-timing`` on the layout of commit 1d135a4
 with the extraction of its sign-off run (``build/capture/capture_timing.txt``).
 Capture meets both, so it is not an open point.
 
 The worst setup path is the register bus crossing from
-``u_apb_if.address_word[2]`` to ``u_regs.read_data[2]`` under the 8.0 ns
+``u_apb_if.address_word[8]`` to ``u_regs.read_data[10]`` under the 8.0 ns
 bound, the same path as in shift; paths within one clock have more than 25 ns
-of slack at 50 ns. The worst hold paths run from the crossbar's write data
-registers into the SRAM data inputs, as in functional mode
-(``u_bank_xbar.g_bank[3].wdata_q[16]`` to GRID3's ``A_DIN[16]`` at the fast
-corner). The reset pins meet their bound with 4.19 ns to spare at the slow
-corner. The scan flops check their scan input whatever ``scan_en`` is, so the
+of slack at 50 ns. The worst hold path at the fast corner runs from the grid
+builder's LINE1 write enable register to LINE1's ``A_REN``. The asynchronous
+group (the reset pins) keeps 3.22 ns at the slow corner. The scan flops check their scan input whatever ``scan_en`` is, so the
 shift paths are timed in capture too. ``make capture-timing-bad`` shows the
 analysis failing on constraints with ``scan_en`` left free, with ``clk``
 removed and with a reference register that is not in the netlist.

@@ -355,6 +355,23 @@ puts a buffer behind any input port that timing repair left driving logic,
 repairs setup by sizing alone, puts a delay cell before each endpoint under
 0.05 ns of hold slack, and routes the touched nets again.
 
+Release 1.2's ECO
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a physical ECO on release 1.1's routed database, in the
+variant ``slew_eco`` (``make slew-eco``; run record "Release 1.2 slew ECO").
+A first step moves each BIST collar's compare cone, stage registers and fail
+bit beside its read data registers, with a new clock leaf buffer of their
+own, and routes the changed nets again; two repair rounds, each on
+sign-off's extraction of the layout before it, then buffer and size every
+data net over the release's maximum transition of 1.0 ns (less a margin of
+2% and 5%), size for setup and put delay cells before endpoints under
+0.06 ns of hold slack. Legalization locks every cell that a step does not
+move, add or resize. Routed afresh, release 1.2's layout has 2 tracks over
+the adjusted capacity in two gcell edges at the same hot spot as release
+1.0's route, above GRID5's north-east corner under the VDD TopMetal1 strap
+at x = 1,540.08 um, and its detailed route has no violation.
+
 Constraints
 -----------
 

@@ -32,6 +32,54 @@ Figures that rest on the SRAMs' fast view or on the macro access count are
 estimates, as the section on the macros explains. All of them are marked so
 below.
 
+Release 1.2
+-----------
+
+Release 1.2's physical ECO (run record "Release 1.2 slew ECO") adds 975
+cells net and moves 918, and changes no supply wire. The measurements were
+made again on its layout: the whole sign-off run with ``--record`` of commit
+1d135a4 and the own scripts on its files (``make grid-em tap-currents
+clock-trunk macro-power stream-window``). The tables below this section are
+release 1.1's; these are release 1.2's:
+
+.. list-table:: Release 1.2 at fast_1p32V_m40C (estimates where the macros count)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - refresh window, power with the macros counted
+     - 59.05 mW
+     - 59.14 mW
+   * - streaming window, power with the macros counted
+     - 30.94 mW
+     - 31.13 mW (29.64 as seen, less 0.18, plus 1.67)
+   * - static drop, refresh window, VDD and VSS
+     - 0.605% and 0.638%
+     - 0.607% (8.01 mV) and 0.638% (8.42 mV)
+   * - static drop, streaming window, VDD
+     - 0.493% (6.51 mV)
+     - 0.492% (6.49 mV)
+   * - worst supply element at 1.25 x power, share of the derated limit
+     - 63.5%, Metal5 at the VDD tap x = 3,460 um
+     - 63.6%, the same strap (3.05 mA on 4 um)
+   * - Metal1, Metal4, TopVia1, TopMetal1 worst share
+     - 56.7%, 51.7%, 42.7%, 35.8%
+     - 56.1%, 51.8%, 42.7%, 35.8%
+   * - busiest tap (VDD, x = 3,460 um, south), TopVia2 array share
+     - 12.9 mA, 53.6%
+     - 12.89 mA, 53.7%
+   * - clock trunk current, largest of three nets (limit 0.24 mA)
+     - 0.039 mA
+     - 0.0389 mA
+   * - macro supply pin shapes with a Via4 array
+     - 2,000 of 2,000
+     - 2,000 of 2,000
+
+The refresh window still draws the most, 1.90 times the streaming window.
+The drop map of this report (``runs/drop_map.png``) is release 1.1's; the
+worst node of each rail is the same clock leaf buffer in both releases.
+
 Windows and corner
 ------------------
 

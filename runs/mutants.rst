@@ -20,6 +20,9 @@ runs the twelve testbench runs on each.
    * - LANES 3, with the two new checks below
      - 26 of 30 (86.7%)
      - 17 of 20 (85%)
+   * - LANES 3, release 1.2's cases (heights with the 640 x 32 and nine-cells-wide grids) and the LINE1 assertion, commit 1d135a4
+     - 26 of 30 (86.7%), the same four survivors
+     - 17 of 20 (85%); survivors 105, 107 and 112
 
 Two survivors got better tests. A total gain whose rounded product has a
 single bit above bit 13 was never produced, so a saturation test that ignored
@@ -48,3 +51,10 @@ the cycles in which it could differ:
      - That branch is taken only for grids one cell wide (widths 8 and 16), where every horizontal weight is 0, so cell11 never reaches the illumination.
    * - ltm_bank_xbar: bank 0's request flop never reset
      - It differs only at the first clk edge after rst_n falls, where it makes a read of GRID0 word 0 whose data the wrapper's read register, held in reset, never takes.
+
+The control draw's three survivors (run record "Bench holes of release 1.1")
+have not been probed and have no better test yet: ``ltm_filter_engine``
+line 254 (``|line_valid[j]`` stuck at 0 in ``line_active``),
+``ltm_filter_lane`` line 63 (lane 0's ``arrive`` stuck at 1) and
+``ltm_pixel_out`` line 53 (``read_pointer`` never reset). They are listed
+as misses.

@@ -328,6 +328,78 @@ Runs
      - 0
      - 845,037
      - Release 1.1
+   * - bench on the released RTL with the LINE1 assertion and the 640 x 32 grid, --only design,bench,coverage,mutants
+     - bench, coverage and mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Bench holes of release 1.1 (12 of 12 runs, mutants 26 of 30 and 17 of 20)
+   * - slew ECO trial 1, leaves joined, no slew margin, --only timing and layout checks
+     - ECO on release 1.1
+     - not recorded (slack passed)
+     - 0
+     - not recorded (slack passed)
+     - not run
+     - 0
+     - not recorded
+     - Release 1.2 slew ECO (16 pins over 1.0 ns; clock slew 337 ps)
+   * - slew ECO trial 2, new leaves on any branch
+     - ECO on release 1.1
+     - 0.807
+     - 0
+     - 0.0517
+     - not run
+     - 0
+     - 856,800
+     - Release 1.2 slew ECO (a branch with 9 loads)
+   * - slew ECO trial 3, as committed but margins 0.05 ns and 2%
+     - ECO on release 1.1
+     - 0.659
+     - 0
+     - 0.0505
+     - not run
+     - 0
+     - 856,360
+     - Release 1.2 slew ECO (2 pins over 1.0 ns; hold under release 1.1's)
+   * - slew ECO trial 4, cone without scan-fed cells, averaging over all cells
+     - ECO on release 1.1
+     - 0.660
+     - 0
+     - 0.060
+     - not recorded
+     - 0
+     - 857,063
+     - Release 1.2 slew ECO
+   * - whole sign-off of release 1.1's configuration on release 1.1's layout
+     - whole sign-off
+     - 0.608
+     - 0
+     - 0.051
+     - fresh route 0
+     - 0
+     - 845,037
+     - Release 1.2 slew ECO (SIGNOFF PASS, 32 passed)
+   * - whole sign-off of release 1.0's configuration on release 1.0's layout
+     - whole sign-off
+     - 0.608
+     - 0
+     - 0.051
+     - grt 2
+     - 0
+     - 845,037
+     - Release 1.2 slew ECO (SIGNOFF PASS, 31 passed)
+   * - slew ECO, whole sign-off with --record, commit 1d135a4
+     - whole sign-off
+     - 0.886
+     - 0
+     - 0.061
+     - fresh route 2
+     - 0
+     - 856,751
+     - Release 1.2 slew ECO (SIGNOFF PASS, 31 passed)
 
 Trial runs 1 to 4 are of the development top described in the record, not
 of the design. Slack is with ideal clocks up to placement and with the built

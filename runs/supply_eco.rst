@@ -75,7 +75,7 @@ Metal4 is not in the kept layers: in a first run with it, ``frozen`` failed
 on the Metal4 pad of each new Via4 array
 (``layer/Metal4: 1 changes: VDD (via4_5_2810_1200_2_6_480_480 new at 15.745 437.305)``).
 The pads lie inside LINE1's pin shapes, so the merged Metal4 is unchanged.
-``make mask-changes`` shows it: it compares release 1.0's and release 1.1's
+``make mask-changes-1v1`` shows it (``make mask-changes`` before release 1.2): it compares release 1.0's and release 1.1's
 GDS, merged and flattened in windows round every change of the top cell.
 
 ::
