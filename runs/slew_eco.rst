@@ -91,6 +91,13 @@ cells that a round adds or resizes may move in legalization.
    [INFO FLW-0988] 1 hold delay cells added.
    [INFO FLW-0989] 242 nets are routed again.
 
+Rerouted nets that broke an antenna rule were mended by routing alone: the
+antenna repair put jumpers (a hop to a higher layer) on 41 and then 1 nets
+after the move step's detailed route (45 jumpers), on 11 nets after the
+first round and on 1 after the second, and the antenna check then found 0
+net and 0 pin violations each time. No diode was added; the layout keeps
+release 1.1's 31 antenna diodes.
+
 The flow's own final reports, netlist and GDS merge follow. The ECO takes
 about 15 minutes on 8 threads, three extractions included.
 
