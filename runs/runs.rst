@@ -400,6 +400,15 @@ Runs
      - 0
      - 856,751
      - Release 1.2 slew ECO (SIGNOFF PASS, 31 passed)
+   * - make signoff SIGNOFF_ARGS=--release from a clean checkout, commit 7b228b0
+     - releases 1.0 and 1.1 rebuilt and checked, slew ECO, whole sign-off with release bars and own checks
+     - 0.886
+     - 0
+     - 0.061
+     - fresh route 2
+     - 0
+     - 856,751
+     - Release 1.2
 
 Trial runs 1 to 4 are of the development top described in the record, not
 of the design. Slack is with ideal clocks up to placement and with the built
