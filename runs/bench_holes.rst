@@ -24,8 +24,7 @@ starts ten cycles or more after the last pixel, when the last cell has
 reached LINE1, and the row write reads from the cycle after. So in a legal
 frame the row write never wants LINE1 in a cycle of the builder's, and the
 priority never acts. They cannot be made to meet with a legal frame, so
-the check is the second of the issue's two ways: a check that fails any run
-in which they would meet.
+the bench gets a check that fails any run in which they would meet.
 
 - The check. An RTL assertion in the grid builder fails a run in any cycle
   in which the row write wants LINE1 (rows wait, the row is released, words
