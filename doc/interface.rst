@@ -135,7 +135,7 @@ Ports
      - out
      - 1
      - clk
-     - the run has ended, held until the next start or until bist_en falls
+     - the run has ended, held until the next start or until bist_en falls (low from the second clk edge after)
    * - bist_fail
      - out
      - 1
@@ -169,6 +169,9 @@ change or withdraw an input pixel that was not taken. Mode pins (``scan_mode``,
 ``scan_en``, ``bist_en``) change only while ``rst_n`` is asserted or the block
 is idle between frames.
 
+The counts in this document that relate the two clocks hold with ``clk`` at
+118 MHz or faster and ``apb_pclk`` at 50 MHz.
+
 Pixel streams
 -------------
 
@@ -192,22 +195,22 @@ unity gain while the grid is invalid.
    * - pixel at (FRAME_WIDTH - 1, FRAME_HEIGHT - 1)
      - ends the frame, complete; px_in_ready is low from the next cycle until the refresh ends
    * - pixel with px_in_sof in a running frame
-     - ends the frame early, EARLY_END is set; the pixel is held and becomes (0, 0) of the next frame after the refresh
+     - ends the frame early, EARLY_END is set; px_in_ready is low from the next cycle until the refresh ends, and the pixel is held and becomes (0, 0) of the next frame
    * - FRAME_TIMEOUT cycles with px_in_ready high and px_in_valid low in a running frame
-     - ends the frame, FRAME_TIMEOUT is set; the next frame starts with px_in_sof
+     - ends the frame, FRAME_TIMEOUT is set; px_in_ready is low from the next cycle until the refresh ends, and the next frame starts with px_in_sof
    * - px_in_eol at x < FRAME_WIDTH - 1
      - SHORT_LINE is set; the position still follows FRAME_WIDTH
    * - no px_in_eol at x = FRAME_WIDTH - 1
      - LONG_LINE is set; the next pixel is x = 0 of the next line
 
-The time from the pixel that ends a frame to the cycle in which
-``px_in_ready`` rises again is the refresh time. For the full 1920 x 1080 grid
-the refresh ends within 14,000 cycles of that pixel whatever ``px_out_ready``
-does. ``px_in_ready`` rises at the later of the refresh's end and the first
-cycle in which the pipeline can advance again, so only an output stall that
-outlasts the refresh shows in the refresh time. At full rate with
-``px_out_ready`` high, ``px_in_ready`` stays high from a frame's first pixel
-to its last.
+The time from the pixel or time-out that ends a frame to the cycle in which
+``px_in_ready`` rises again is the refresh time. At every frame size up to the
+full 1920 x 1080 grid the refresh ends within 14,000 cycles of the frame's end
+whatever ``px_out_ready`` does. ``px_in_ready`` rises at the later of the
+refresh's end and the first cycle in which the pipeline can advance again, so
+only an output stall that outlasts the refresh shows in the refresh time. At
+full rate with ``px_out_ready`` high, ``px_in_ready`` stays high from a
+frame's first pixel to its last.
 
 Register map
 ------------
@@ -383,8 +386,12 @@ Fields
 Unused bits read 0 and ignore writes. STATUS bits 0 to 6 follow the core
 through a synchronizer and lag it by up to four ``apb_pclk`` cycles, so
 software that writes COMMIT and then polls COMMIT_PENDING must allow for that
-lag. ``irq`` is high while any IRQ_STATUS bit is set with its enable. Writing
-1 to an IRQ_STATUS bit clears it; an event in the same cycle sets it again.
+lag. An event sets its IRQ_STATUS bit at most eight ``clk`` cycles and four
+``apb_pclk`` cycles after the transfer or time-out that causes it, or after
+``px_in_ready`` rises at the end of the refresh (REFRESH_DONE). ``irq`` is
+high while any IRQ_STATUS bit is set with its enable, from the next
+``apb_pclk`` edge. Writing 1 to an IRQ_STATUS bit clears it; an event in the
+same cycle sets it again.
 
 Transfers
 ~~~~~~~~~
@@ -392,8 +399,10 @@ Transfers
 Each access has a setup cycle (``apb_psel`` high, ``apb_penable`` low) and
 one or more access cycles (both high) ending with ``apb_pready``. A bus
 register ends its access in the first access cycle. A core register raises
-the request in the setup cycle and ends when the core's acknowledge has been
-synchronized, typically four to six ``apb_pclk`` cycles later.
+the request in the setup cycle, or once the acknowledge of the access before
+it has been seen low, and ends when the core's acknowledge has been
+synchronized, typically four to six ``apb_pclk`` cycles later. A core access
+that no core reset ends has at most twelve wait states.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +416,7 @@ synchronized, typically four to six ``apb_pclk`` cycles later.
    * - write to FRAME_SIZE with a width or height that is zero, not a multiple of 8, over 1920 or over 1080
      - apb_pslverr in the first access cycle, no effect
    * - core register while CORE_IN_RESET is set
-     - apb_pslverr, no effect
+     - apb_pslverr in the first access cycle, no effect
    * - any other access
      - completes without error
 
@@ -432,7 +441,7 @@ Where requests meet
    * - COMMIT during a frame
      - pending until the end of that frame's refresh and an empty pixel path, so every pixel of a frame uses one set of tables
    * - COMMIT between frames
-     - px_in_ready falls, the copy happens once the pixel path is empty, and px_in_ready rises again
+     - px_in_ready is low from before the COMMIT write ends on the bus until the copy, which happens once the pixel path is empty
    * - a frame size change
      - takes effect at the COMMIT copy, marks the grid invalid, and the next frame is taken at the new size with unity gain
    * - any access while the core is in reset
@@ -440,6 +449,6 @@ Where requests meet
    * - rst_n alone
      - the core enters reset at once: pixels in flight are lost, px_in_ready and px_out_valid go low, the tables return to their reset values, a pending COMMIT is dropped and the grid is invalid; after release the grid clear runs (1,020 cycles) before px_in_ready rises; the register bus keeps working, and a core access in progress ends with apb_pslverr and no effect
    * - apb_presetn alone
-     - bus registers (IRQ_STATUS, IRQ_ENABLE) return to their reset values and apb_pready, apb_pslverr and irq go low; streaming goes on with the active tables; a core write in flight is done completely or not at all
+     - bus registers (IRQ_STATUS, IRQ_ENABLE) return to their reset values and apb_pready, apb_pslverr and irq go low at once; streaming goes on with the active tables; a core write in flight is done completely or not at all
    * - bist_en high
-     - no pixel is accepted or presented; after bist_en falls the grid clear runs and the grid is invalid
+     - no pixel is accepted or presented, and px_in_ready and px_out_valid are low from the second clk edge after bist_en rises; after bist_en falls the grid clear runs and the grid is invalid

@@ -9,6 +9,9 @@ module bauxite_ltm_tb;
   localparam int SEND_PATIENCE = 60000;
   localparam int OUTPUT_PATIENCE = 60000;
   localparam int APB_PATIENCE = 200;
+  localparam int MOST_CORE_WAITS = 12;
+  localparam int STATUS_APB_CYCLES = 4;
+  localparam int EVENT_CLK_CYCLES = 8;
   localparam int MAX_ERRORS = 20;
 
   localparam logic [11:0] ID_ADDR = 12'h000;
@@ -39,7 +42,14 @@ module bauxite_ltm_tb;
   localparam int REFRESH_DONE = 8;
 
   // clocks and resets
-  real period_ns = 8.474;
+  function automatic real plusarg_period(input string name, input real default_ns);
+    real value;
+    if ($value$plusargs({name, "=%f"}, value)) return value;
+    return default_ns;
+  endfunction
+
+  real period_ns = plusarg_period("period_ns", 8.474);
+  real apb_period_ns = plusarg_period("apb_period_ns", 20.0);
   logic clk = 0;
   logic apb_pclk = 0;
   logic rst_n = 1;
@@ -111,6 +121,7 @@ module bauxite_ltm_tb;
   string test_name = "";
   int errors = 0;
   int outputs_seen = 0;
+  int most_waits = 0;
   longint cycle = 0;
 
   // workload figures, from the first frame end
@@ -122,18 +133,22 @@ module bauxite_ltm_tb;
   real figure_refresh_start = 0;
   real figure_refresh_end = 0;
 
+  // every edge is placed from time 0, so that a period of an odd number of picoseconds does not drift
+  longint clk_edges = 0;
+  longint apb_edges = 0;
+
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #(period_ns / 2.0) clk = ~clk;
+      clk_edges++;
+      #(clk_edges * period_ns / 2.0 - $realtime) clk = ~clk;
     end
   end
 
   // apb_pclk starts 3.3 ns late so that its edges never line up with clk
   initial begin
-    #3.3;
     forever begin
-      #10.0 apb_pclk = ~apb_pclk;
+      #(3.3 + apb_edges * apb_period_ns / 2.0 - $realtime) apb_pclk = ~apb_pclk;
+      apb_edges++;
     end
   end
 
@@ -152,6 +167,7 @@ module bauxite_ltm_tb;
       errors++;
       $display("ERROR: no frame end was measured, so the figures cannot be given");
     end
+    $display("longest register access without error: %0d wait states", most_waits);
     $display("%0d errors, %0d output pixels checked, run %s ended at %0.1f ns", errors, outputs_seen, test_name,
              $realtime);
     if (errors == 0) $display("BENCH PASS");
@@ -538,6 +554,10 @@ module bauxite_ltm_tb;
       apb_psel = 0;
       apb_penable = 0;
     end
+    if (!aborted && !error && waits > most_waits) most_waits = waits;
+    if (!aborted && !error && waits > MOST_CORE_WAITS)
+      fail($sformatf("%s of %h took %0d wait states, over %0d", write ? "write" : "read", address, waits,
+                     MOST_CORE_WAITS));
     apb_busy = 0;
   endtask
 
@@ -653,7 +673,7 @@ module bauxite_ltm_tb;
     #1.0;
     rst_n = 0;
     apb_presetn = 0;
-    #97.1 apb_presetn = 1;
+    #(4.855 * apb_period_ns) apb_presetn = 1;
     #3.2 rst_n = 1;
   endtask
 
@@ -899,7 +919,8 @@ module bauxite_ltm_tb;
   endtask
 
   task automatic expect_irq_status(input logic [31:0] expected);
-    repeat (8) @(posedge apb_pclk);
+    repeat (EVENT_CLK_CYCLES) @(posedge clk);
+    repeat (STATUS_APB_CYCLES) @(posedge apb_pclk);
     apb_check(IRQ_STATUS_ADDR, expected);
   endtask
 
@@ -1077,7 +1098,7 @@ module bauxite_ltm_tb;
     rst_n = 1;
     fork
       begin
-        #600;
+        #(30 * apb_period_ns);
         core_reset_window = 0;
       end
     join_none
@@ -1132,7 +1153,7 @@ module bauxite_ltm_tb;
         @(posedge apb_pclk iff (apb_psel && apb_penable));
         #(offset_ns);
         reset_fall = $realtime;
-        pulse_core_reset(20.0);
+        pulse_core_reset(apb_period_ns);
       end
     join
     if (write_end < reset_fall) fail($sformatf("the write to %h ended before the reset pulse", target));
@@ -1179,14 +1200,14 @@ module bauxite_ltm_tb;
       stream_frame(64, 32, 64);
       begin
         repeat (1000) @(posedge clk);
-        #1.7;
+        #(0.2 * period_ns);
         core_reset_window = 1;
         rst_n = 0;
         traffic_on = 0;
         $display("core reset in mid-frame at %0.1f ns", $realtime);
-        #1000.0;
+        #(50 * apb_period_ns);
         rst_n = 1;
-        #600.0;
+        #(30 * apb_period_ns);
         core_reset_window = 0;
       end
     join
@@ -1224,13 +1245,13 @@ module bauxite_ltm_tb;
           apb_access(1, 12'h214, 32'h0000_0123, data, error, waits, aborted);
           begin
             @(posedge apb_pclk iff (apb_psel && apb_penable));
-            #3.0 apb_presetn = 0;
+            #(0.15 * apb_period_ns) apb_presetn = 0;
             #0.1;
             if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || irq !== 1'b0)
               fail("apb_pready, apb_pslverr or irq is high during the register bus reset");
             @(posedge apb_pclk);
             @(posedge apb_pclk);
-            #3.0 apb_presetn = 1;
+            #(0.15 * apb_period_ns) apb_presetn = 1;
           end
         join
         if (!aborted) fail("the write ended before the register bus reset");
@@ -1252,14 +1273,14 @@ module bauxite_ltm_tb;
 
     // a register bus reset between accesses
     @(posedge apb_pclk);
-    #4.0 apb_presetn = 0;
-    #39.0 apb_presetn = 1;
+    #(0.2 * apb_period_ns) apb_presetn = 0;
+    #(1.95 * apb_period_ns) apb_presetn = 1;
     apb_check(ID_ADDR, ID_VALUE);
     apb_check(12'h10c, reset_value(12'h10c));
 
     // core reset during a table write, then a write and a readback at once
-    write_during_core_reset(5.0, 12'h130, 32'h0000_1555);
-    write_during_core_reset(19.8, 12'h150, 32'h0000_0777);
+    write_during_core_reset(0.25 * apb_period_ns, 12'h130, 32'h0000_1555);
+    write_during_core_reset(0.99 * apb_period_ns, 12'h150, 32'h0000_0777);
     wait_clear_done();
     set_size(64, 32);
     commit_and_wait();
@@ -1288,11 +1309,11 @@ module bauxite_ltm_tb;
 
     // core release, first through the synchronizer and then straight from the pin
     @(negedge clk) rst_n = 0;
-    #20.0;
+    repeat (2) @(negedge clk);
     release_core(functional_release);
     @(negedge clk) rst_n = 0;
     scan_mode = 1;
-    #20.0;
+    repeat (2) @(negedge clk);
     release_core(scan_release);
     $display("px_in_ready rose %0d cycles after rst_n, %0d in scan mode", functional_release, scan_release);
     if (scan_release >= functional_release)
@@ -1312,7 +1333,7 @@ module bauxite_ltm_tb;
     #0.1;
     if (apb_pready !== 1'b0 || irq !== 1'b0) fail("apb_pready or irq did not fall at once with apb_presetn");
     @(posedge apb_pclk);
-    #2.0 apb_presetn = 1;
+    #(0.1 * apb_period_ns) apb_presetn = 1;
     apb_access(0, IRQ_ENABLE_ADDR, 0, data, error, waits, aborted);
     if (aborted || error || waits != 0 || data !== 0)
       fail($sformatf("first read after the register bus reset in scan mode: %h, apb_pslverr %b, %0d wait states", data,
@@ -1334,7 +1355,7 @@ module bauxite_ltm_tb;
     // scan mode is left while the core is in reset
     @(negedge clk) rst_n = 0;
     scan_mode = 0;
-    #20.0;
+    repeat (2) @(negedge clk);
     release_core(functional_release);
   endtask
 
@@ -1409,7 +1430,9 @@ module bauxite_ltm_tb;
     if (with_fault) return;
     next_frame_gain = 64;
     while (px_in_ready !== 1'b1 && cycle - start < 4 * CLEAR_CYCLES) @(posedge clk);
-    if (cycle - start < CLEAR_CYCLES)
+    if (px_in_ready !== 1'b1)
+      fail($sformatf("px_in_ready did not rise within %0d cycles after bist_en fell", 4 * CLEAR_CYCLES));
+    else if (cycle - start < CLEAR_CYCLES)
       fail($sformatf("px_in_ready rose %0d cycles after bist_en fell, before the grid clear could end", cycle - start));
     else $display("px_in_ready rose %0d cycles after bist_en fell", cycle - start);
     stream_frame(64, 32, 64);
@@ -1427,7 +1450,7 @@ module bauxite_ltm_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     foreach (marked[i]) marked[i] = 0;
-    $display("run %s, clk period %0.3f ns", test_name, period_ns);
+    $display("run %s, clk period %0.3f ns, apb_pclk period %0.3f ns", test_name, period_ns, apb_period_ns);
     case (test_name)
       "stream", "frames", "heights", "commit", "stall", "workload": begin
         reset_all();

@@ -5,6 +5,14 @@ module reset_x_tb;
   localparam int RUN_CYCLES = 400;
   localparam int TIMEOUT_CYCLES = 200;
 
+  function automatic real plusarg_period(input string name, input real default_ns);
+    real value;
+    if ($value$plusargs({name, "=%f"}, value)) return value;
+    return default_ns;
+  endfunction
+
+  real         period_ns = plusarg_period("period_ns", 8.474);
+  real         apb_period_ns = plusarg_period("apb_period_ns", 20.0);
   logic        clk = 0;
   logic        apb_pclk = 0;
   logic        rst_n = 1;
@@ -31,8 +39,8 @@ module reset_x_tb;
   int   edges = 0;
   int   errors = 0;
 
-  always #4 clk = ~clk;
-  always #10 apb_pclk = ~apb_pclk;
+  always #(period_ns / 2.0) clk = ~clk;
+  always #(apb_period_ns / 2.0) apb_pclk = ~apb_pclk;
 
   bauxite_ltm dut (
     .clk(clk),
@@ -109,10 +117,11 @@ module reset_x_tb;
   // both resets asserted from time zero with the clocks running, then released apart
   initial begin
     $timeformat(-9, 1, " ns", 10);
+    $display("clk period %0.3f ns, apb_pclk period %0.3f ns", period_ns, apb_period_ns);
     rst_n = 0;
     apb_presetn = 0;
-    #97.1 apb_presetn = 1;
-    #23.2 rst_n = 1;
+    #(4.855 * apb_period_ns) apb_presetn = 1;
+    #(2.75 * period_ns) rst_n = 1;
     checking = 1;
 
     repeat (RUN_CYCLES / 4) @(posedge clk);

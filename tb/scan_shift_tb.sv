@@ -6,6 +6,13 @@ module scan_shift_tb;
   localparam int EXTRA = 240;
   localparam int MAX_SHIFTS = 4096;
 
+  function automatic real plusarg_period(input string name, input real default_ns);
+    real value;
+    if ($value$plusargs({name, "=%f"}, value)) return value;
+    return default_ns;
+  endfunction
+
+  real         shift_period_ns = plusarg_period("shift_period_ns", 50.0);
   logic        clk = 0;
   logic        apb_pclk = 0;
   logic        px_in_ready;
@@ -28,8 +35,9 @@ module scan_shift_tb;
   logic observed [CHAINS][MAX_SHIFTS];
   int   errors = 0;
 
-  always #5 clk = ~clk;
-  always #10 apb_pclk = ~apb_pclk;
+  // both clocks shift at the same rate
+  always #(shift_period_ns / 2.0) clk = ~clk;
+  always #(shift_period_ns / 2.0) apb_pclk = ~apb_pclk;
 
   // resets held released: in scan mode they come straight from the pins
   bauxite_ltm dut (
@@ -105,6 +113,7 @@ module scan_shift_tb;
   endfunction
 
   initial begin
+    $display("shift period %0.3f ns", shift_period_ns);
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1
           || length[chain] + EXTRA > MAX_SHIFTS)
