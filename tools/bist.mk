@@ -1,7 +1,8 @@
 # memory BIST on the routed netlist, with tb/bist_monitor.sv bound into the block and the macro models
 BIST_BUILD = build/bist_final
 BIST_NETLIST = $(BIST_BUILD)/routed.v
-BIST_SIM = $(POPPY) sim --top bauxite_ltm_tb --timescale 1ns/1ps -nospecify $(SIM_MODELS) tb/bist_monitor.sv
+BIST_SIM = $(POPPY) sim --top bauxite_ltm_tb --timescale 1ns/1ps -nospecify $(SIM_MODELS) tb/bist_monitor.sv \
+	+period_ns=$(BENCH_PERIOD_NS) +apb_period_ns=$(BENCH_APB_PERIOD_NS)
 BIST_INPUTS = $(BIST_NETLIST) tb/bist_monitor.sv tb/bauxite_ltm_tb.sv $(BENCH_MODELS)
 
 # each fault: macro instance, word, bit and stuck value, under the name that BIST_RESULT must give

@@ -224,6 +224,34 @@ $(LANES_BUILD)/refresh_cycles.txt: $(foreach count,$(LANES_SWEEP),$(LANES_BUILD)
 lanes: $(LANES_BUILD)/refresh_cycles.txt
 	cat $<
 
+# Every run of design.json on the RTL at one core period, three at a time, with the period last as sign-off
+# adds it. Each run must exit 0 and end with BENCH PASS.
+BENCH_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_APB_PERIOD_NS ?= 20.0
+BENCH_JOBS ?= 3
+BENCH_PERIOD_BUILD = build/bench_period_$(BENCH_PERIOD_NS)
+BENCH_SIM = $(POPPY) sim --threads 1 --build-threads 1 --top bauxite_ltm_tb --timescale 1ns/1ps -nospecify \
+	-v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v $(BENCH_MODELS) tb/bauxite_ltm_tb.sv $(RTL_FILES)
+
+.PHONY: bench-period
+bench-period: $(RTL_FILES) tb/bauxite_ltm_tb.sv $(BENCH_MODELS)
+	rm -rf $(BENCH_PERIOD_BUILD)
+	mkdir -p $(BENCH_PERIOD_BUILD)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+		> $(BENCH_PERIOD_BUILD)/plusargs.txt
+	tr -d '+' < $(BENCH_PERIOD_BUILD)/plusargs.txt | tr ' []' ',__' | paste -d ' ' - $(BENCH_PERIOD_BUILD)/plusargs.txt \
+		> $(BENCH_PERIOD_BUILD)/runs.txt
+	xargs -P $(BENCH_JOBS) -L 1 sh -c '$(BENCH_SIM) "$$@" +apb_period_ns=$(BENCH_APB_PERIOD_NS) \
+		+period_ns=$(BENCH_PERIOD_NS) > $(BENCH_PERIOD_BUILD)/$$0.log 2>&1; echo $$? > $(BENCH_PERIOD_BUILD)/$$0.rc' \
+		< $(BENCH_PERIOD_BUILD)/runs.txt
+	cd $(BENCH_PERIOD_BUILD) && failed=0 && runs=0 && while read -r name plusargs; do \
+		runs=$$((runs + 1)); \
+		if [ "$$(cat $$name.rc)" = 0 ] && [ "$$(tail -n 1 $$name.log)" = "BENCH PASS" ]; then result=pass; \
+		else result="FAIL, exit $$(cat $$name.rc), last line: $$(tail -n 1 $$name.log)"; failed=$$((failed + 1)); fi; \
+		echo "$$name: $$result"; \
+	done < runs.txt && { grep -h "^FIGURE" *.log || true; } && echo "$$runs runs at $(BENCH_PERIOD_NS) ns, $$failed failed" \
+		&& test $$runs -gt 0 && test $$failed -eq 0
+
 # the placed netlist for simulation
 SIM_BUILD = $(FLOW_BUILD)/sim
 SIM_MODELS = -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v $(BENCH_MODELS)
@@ -248,8 +276,9 @@ $(SIM_BUILD)/chains.txt: $(SIM_BUILD)/placed.v scripts/scan_chains.py
 # The placed netlist has no clock tree, and every flop is at most one clock gate from its port. With the kit's
 # zero-delay models a deeper clock path could let a flop take its neighbour's new value, so a netlist after
 # the clock tree needs its clock buffers checked before it is run here.
+SHIFT_PERIOD_NS ?= 50.0
 SCAN_SIM = $(POPPY) sim --top scan_shift_tb --timescale 1ns/1ps -nospecify $(SIM_MODELS) tb/scan_shift_tb.sv \
-	$$(awk '{printf "+length%d=%d +inverted%d=%d ", $$1, $$2, $$1, $$3}' $(SIM_BUILD)/chains.txt)
+	+shift_period_ns=$(SHIFT_PERIOD_NS) $$(awk '{printf "+length%d=%d +inverted%d=%d ", $$1, $$2, $$1, $$3}' $(SIM_BUILD)/chains.txt)
 
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-placed reset-x-bad
 scan-shift: $(SIM_BUILD)/chains.txt tb/scan_shift_tb.sv $(BENCH_MODELS)
@@ -287,7 +316,8 @@ scan-shift-bad: $(SIM_BUILD)/chains.txt tb/scan_shift_tb.sv $(BENCH_MODELS)
 
 # four-state run from both resets, with every control output known at every clock edge after release
 RESET_BUILD = build/reset_x
-RESET_SIM = $(POPPY) sim --top reset_x_tb --timescale 1ns/1ps -nospecify $(SIM_MODELS) tb/reset_x_tb.sv
+RESET_SIM = $(POPPY) sim --top reset_x_tb --timescale 1ns/1ps -nospecify $(SIM_MODELS) tb/reset_x_tb.sv \
+	+period_ns=$(BENCH_PERIOD_NS) +apb_period_ns=$(BENCH_APB_PERIOD_NS)
 
 reset-x: $(RTL_FILES) tb/reset_x_tb.sv $(BENCH_MODELS)
 	mkdir -p $(RESET_BUILD)
