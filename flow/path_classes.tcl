@@ -92,6 +92,7 @@ puts $channel [join [list mode $mode [format %.6f $mode_worst]] \t]
 #   macro write       into the SRAM input pins (address, data, mask, enables, BIST pins)
 #   BIST compare      read data registers to the collars' fail registers
 #   lane recurrence   y <= (weight * y + term) >> 6 in each filter lane
+#   lane control      from the filter engine's other registers (pass, addresses, holds) into the lanes
 #   pixel input       from the pixel input ports
 #   pixel output      to the pixel output ports
 #   register bus      launched or captured by apb_pclk, or through an apb_* port
@@ -112,6 +113,11 @@ set classes {
     {-from {registers u_filter_engine.u_lane[*].y[*]* u_filter_engine.u_lane[*].weight[*]*
             u_filter_engine.u_lane[*].term[*]*}
      -to {pins u_filter_engine.u_lane[*].y[*]*/D}}
+  }}
+  {"lane control" {func bist shift} {
+    {-from {registers u_filter_engine.* !u_filter_engine.u_lane[*].y[*]* !u_filter_engine.u_lane[*].weight[*]*
+            !u_filter_engine.u_lane[*].term[*]*}
+     -to {pins u_filter_engine.u_lane[*].*/D}}
   }}
   {"pixel input" {func bist shift} {
     {-from {inputs px_in_*}}
@@ -141,10 +147,14 @@ foreach port [all_inputs -no_clocks] {
   dict set data_inputs [get_full_name $port] 1
 }
 
-# Each pattern must match, so that a renamed instance fails here instead of leaving a class empty.
+# Each pattern must match, so that a renamed instance fails here instead of leaving a class empty. A
+# pattern that starts with ! takes its matches out of the others'.
 proc objects {kind patterns} {
   set found {}
+  set excluded {}
   foreach pattern $patterns {
+    set exclude [string match !* $pattern]
+    set pattern [string range $pattern $exclude end]
     switch $kind {
       registers {
         set matched [lmap cell [get_cells -quiet $pattern] {
@@ -167,7 +177,19 @@ proc objects {kind patterns} {
     if {![llength $matched]} {
       refuse "$kind $pattern matches nothing"
     }
-    lappend found {*}$matched
+    if {$exclude} {
+      foreach object $matched {
+        dict set excluded [get_full_name $object] 1
+      }
+    } else {
+      lappend found {*}$matched
+    }
+  }
+  if {[dict size $excluded]} {
+    set found [lmap object $found {
+      if {[dict exists $excluded [get_full_name $object]]} continue
+      set object
+    }]
   }
   return $found
 }
@@ -194,21 +216,132 @@ proc describe {end} {
     [get_full_name [get_property $end endpoint]] $path_slew $path_slew_pin
 }
 
+# queries of each class timed in this mode, with their objects
+set timed {}
+set all_queries {}
 foreach class $classes {
   lassign $class name modes queries
   if {$mode ni $modes} {
+    dict set timed $name untimed
+    continue
+  }
+  set resolved {}
+  foreach query $queries {
+    set arguments {}
+    foreach {option spec} $query {
+      lappend arguments $option [list [lindex $spec 0] [objects [lindex $spec 0] [lrange $spec 1 end]]]
+    }
+    lappend resolved $arguments
+    lappend all_queries $arguments
+  }
+  dict set timed $name $resolved
+}
+
+# The last class takes every path from a register or macro clocked by clk to another that no class
+# above takes. Its endpoints are split by the classes whose -to covers them, and each group is timed
+# from the registers that those classes do not start from, so that the class is exact.
+set core_clock clk
+set core_registers [all_registers -cells -clock $core_clock]
+set core_names {}
+foreach cell $core_registers {
+  dict set core_names [get_full_name $cell] 1
+}
+set to_names {}
+foreach arguments $all_queries {
+  set names {}
+  if {[dict exists $arguments -to]} {
+    lassign [dict get $arguments -to] kind list
+    if {$kind eq "clocks" && $core_clock in [lmap clock $list {get_name $clock}]} {
+      refuse "a class takes every path to $core_clock, so no path is left for other core logic"
+    }
+    foreach object $list {
+      if {$kind ne "clocks"} {
+        dict set names [get_full_name $object] 1
+      }
+    }
+  }
+  lappend to_names $names
+}
+set groups {}
+foreach pin [sta::endpoints] {
+  if {[$pin is_top_level_port]} continue
+  set instance [get_full_name [$pin instance]]
+  if {![dict exists $core_names $instance]} continue
+  set key {}
+  set index 0
+  foreach arguments $all_queries names $to_names {
+    if {![dict exists $arguments -to] || [dict exists $names [get_full_name $pin]] || [dict exists $names $instance]} {
+      lappend key $index
+    }
+    incr index
+  }
+  dict lappend groups $key $pin
+}
+set rest {}
+dict for {key pins} $groups {
+  set taken {}
+  set whole 0
+  foreach index $key {
+    set arguments [lindex $all_queries $index]
+    if {![dict exists $arguments -from]} {
+      set whole 1
+      break
+    }
+    lassign [dict get $arguments -from] kind list
+    if {$kind eq "clocks" && $core_clock in [lmap clock $list {get_name $clock}]} {
+      set whole 1
+      break
+    }
+    if {$kind in {registers cells}} {
+      foreach cell $list {
+        dict set taken [get_full_name $cell] 1
+      }
+    }
+  }
+  if {$whole} continue
+  set starts [lmap cell $core_registers {
+    if {[dict exists $taken [get_full_name $cell]]} continue
+    set cell
+  }]
+  if {[llength $starts]} {
+    lappend rest [list -from [list registers $starts] -to [list pins $pins]]
+  }
+}
+dict set timed "other core logic" $rest
+
+proc arguments_of {arguments} {
+  set flat {}
+  foreach {option objects} $arguments {
+    lappend flat $option [lindex $objects 1]
+  }
+  return $flat
+}
+
+# Each class's worst path, and its endpoints below the margin, each at its worst path in the class.
+# Every endpoint that fails must fail as badly in some class.
+set margin $::env(PATH_CLASSES_MARGIN)
+set class_ends {}
+set worst_paths {}
+dict for {name resolved} $timed {
+  if {$resolved eq "untimed"} {
     puts $channel [join [list class $name $mode "not timed in this mode"] \t]
     continue
   }
   set worst ""
-  foreach query $queries {
-    set arguments {}
-    foreach {option spec} $query {
-      lappend arguments $option [objects [lindex $spec 0] [lrange $spec 1 end]]
-    }
-    foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 {*}$arguments] {
+  set ends {}
+  foreach arguments $resolved {
+    set flat [arguments_of $arguments]
+    foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 {*}$flat] {
       if {$worst eq "" || [$end slack] * 1e9 < [lindex $worst 0]} {
         set worst [describe $end]
+      }
+    }
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max $margin {*}$flat] {
+      set pin [get_full_name [get_property $end endpoint]]
+      set slack [expr {[$end slack] * 1e9}]
+      if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+        dict set ends $pin $slack
       }
     }
   }
@@ -219,6 +352,194 @@ foreach class $classes {
   lassign $worst slack start finish path_slew path_slew_pin
   puts $channel [join [list class $name $mode [format %.6f $slack] $start $finish [format %.6f $path_slew] \
     $path_slew_pin] \t]
+  set failing 0
+  set total 0.0
+  dict for {pin value} $ends {
+    if {$value < 0} {
+      incr failing
+      set total [expr {$total + $value}]
+    }
+  }
+  puts $channel [join [list endpoints $name $mode $failing [dict size $ends] [format %.6f $total]] \t]
+  dict set class_ends $name $ends
+  dict set worst_paths $name [list $slack $start $finish]
+}
+foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_full_name [get_property $end endpoint]]
+  set slack [expr {[$end slack] * 1e9}]
+  set classified 0
+  dict for {name ends} $class_ends {
+    if {[dict exists $ends $pin] && [dict get $ends $pin] <= $slack + 1e-6} {
+      set classified 1
+    }
+  }
+  if {!$classified} {
+    refuse "$pin fails by [format %.4f $slack] ns on a path outside every class"
+  }
+}
+puts $channel [join [list period $mode $core_clock [format %.6f [get_property [get_clocks $core_clock] period]]] \t]
+
+# Worst path in full of each class below the margin, for the diagnosis: clock arrivals, the cells of
+# the data path, the distance that each net spans and the slack that a clock offset at either end would
+# take from the neighbouring paths.
+proc location {pin} {
+  set block [ord::get_db_block]
+  if {[$pin is_top_level_port]} {
+    set box [[$block findBTerm [get_full_name $pin]] getBBox]
+  } else {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  }
+  set scale [$block getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+}
+
+proc distance {from to} {
+  lassign [location $from] x1 y1
+  lassign [location $to] x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+proc neighbour_slack {option cell} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 $option $cell] {
+    set slack [expr {[$end slack] * 1e9}]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  if {$worst eq ""} {
+    return "no path"
+  }
+  lassign $worst slack start finish
+  format "%.3f ns (%s -> %s)" $slack $start $finish
+}
+
+if {[info exists ::env(PATH_CLASSES_DETAILS)]} {
+  set details [open $::env(PATH_CLASSES_DETAILS).new w]
+  set period [get_property [get_clocks $core_clock] period]
+  dict for {name worst} $worst_paths {
+    lassign $worst slack start finish
+    if {$slack >= $margin} continue
+    set start_pin [get_pins -quiet $start]
+    if {$start_pin eq ""} {
+      set launch [get_ports $start]
+      set start_pin [sta::get_port_pin $launch]
+    } else {
+      set launch [$start_pin instance]
+    }
+    set end_pin [get_pins -quiet $finish]
+    if {$end_pin eq ""} {
+      set capture [get_ports $finish]
+      set end_pin [sta::get_port_pin $capture]
+    } else {
+      set capture [$end_pin instance]
+    }
+    set ends [dict get $class_ends $name]
+    set failing 0
+    set total 0.0
+    dict for {pin value} $ends {
+      if {$value < 0} {
+        incr failing
+        set total [expr {$total + $value}]
+      }
+    }
+    puts $details "class $name, mode $mode: worst slack [format %.3f $slack] ns; $failing endpoints below 0 ns\
+      (TNS [format %.3f $total] ns), [dict size $ends] below $margin ns"
+    puts $details ""
+    set report ""
+    with_output_to_variable report {
+      report_checks -path_delay max -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 \
+        -from $::launch -to $::end_pin
+    }
+    if {$report eq ""} {
+      refuse "no report of the worst path of class $name"
+    }
+    # the timer's note that clk and apb_pclk share no common period concerns only the crossings
+    set report [join [lsearch -all -inline -not [split $report \n] {\[WARNING STA-1010\]*}] \n]
+    puts $details [string trim $report \n]
+    puts $details ""
+
+    # clock arrivals, read from the report: the first line at each end's own cell
+    set launch_arrival ""
+    set capture_arrival ""
+    set launch_name [get_full_name $launch]
+    set capture_name [get_full_name $capture]
+    set section launch
+    foreach line [split $report \n] {
+      if {[string match "*data arrival time*" $line]} {
+        set section capture
+      }
+      if {![regexp {(-?[0-9.]+) [\^v] (\S+)} $line -> time point]} continue
+      if {$section eq "launch" && $launch_arrival eq "" && [string first "$launch_name/" $point] == 0} {
+        set launch_arrival $time
+      }
+      if {$section eq "capture" && $capture_arrival eq "" && [string first "$capture_name/" $point] == 0} {
+        set capture_arrival [expr {$time - $period}]
+      }
+    }
+    if {[$start_pin is_top_level_port]} {
+      puts $details "launch: input port $launch_name, its budget counted from the mean clock arrival"
+    } elseif {$launch_arrival eq ""} {
+      refuse "no clock arrival at $launch_name in the report of class $name"
+    } else {
+      puts $details "launch clock arrival at $launch_name: $launch_arrival ns"
+    }
+    if {[$end_pin is_top_level_port]} {
+      puts $details "capture: output port $capture_name, its budget counted from the mean clock arrival"
+    } elseif {$capture_arrival eq ""} {
+      refuse "no clock arrival at $capture_name in the report of class $name"
+    } else {
+      puts $details "capture clock arrival at $capture_name: [format %.3f $capture_arrival] ns"
+    }
+    if {$launch_arrival ne "" && $capture_arrival ne ""} {
+      puts $details "launch minus capture arrival: [format %.3f [expr {$launch_arrival - $capture_arrival}]] ns"
+    }
+
+    # cells and spans of the data path
+    set cells {}
+    set stages 0
+    set span 0.0
+    set previous ""
+    set rows {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -from $launch -to $end_pin] {
+      foreach point [get_property $end points] {
+        set pin [$point pin]
+        if {[sta::is_clock $pin]} continue
+        set name_of_pin [get_full_name $pin]
+        if {$previous ne "" && [$pin is_load]} {
+          set hop [distance $previous $pin]
+          set span [expr {$span + $hop}]
+          lappend rows [format "  %8.1f  %s -> %s" $hop [get_full_name $previous] $name_of_pin]
+        }
+        if {[$pin is_driver]} {
+          set previous $pin
+          if {![$pin is_top_level_port]} {
+            incr stages
+            dict incr cells [get_property [$pin instance] ref_name]
+          }
+        }
+      }
+    }
+    puts $details "data path: $stages cell outputs, [join [lmap {cell count} [lsort -stride 2 -index 1 -integer -decreasing $cells] {
+      string cat "$count $cell"}] {, }]"
+    lassign [location $start_pin] x1 y1
+    lassign [location $end_pin] x2 y2
+    puts $details [format "start at (%.1f, %.1f) um, end at (%.1f, %.1f) um, %.1f um apart; the nets span %.1f um" \
+      $x1 $y1 $x2 $y2 [expr {abs($x1 - $x2) + abs($y1 - $y2)}] $span]
+    puts $details "  span (um)  driver -> load (Manhattan distance between the cells' centres)"
+    puts $details [join $rows \n]
+
+    # room for a clock offset
+    if {![$end_pin is_top_level_port]} {
+      puts $details "worst setup slack of the paths from the capture cell $capture_name: [neighbour_slack -from $capture]"
+    }
+    if {![$start_pin is_top_level_port]} {
+      puts $details "worst setup slack of the paths into the launch cell $launch_name: [neighbour_slack -to $launch]"
+    }
+    puts $details ""
+  }
+  close $details
+  file rename -force $::env(PATH_CLASSES_DETAILS).new $::env(PATH_CLASSES_DETAILS)
 }
 
 # Data nets are those whose driver is outside every clock network. A net's slew is the largest at

@@ -3,9 +3,11 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import sys
 
-FIELDS = {"mode": {3}, "class": {4, 8}, "net": {9}, "largest": {9}, "data_nets": {3}}
+FIELDS = {"mode": {3}, "class": {4, 8}, "endpoints": {6}, "period": {4}, "net": {9}, "largest": {9},
+          "data_nets": {3}}
 
 
 class Refused(Exception):
@@ -15,13 +17,13 @@ class Refused(Exception):
 def read_mode(path):
     if not os.path.isfile(path):
         raise Refused(f"{path} is missing")
-    found = {"classes": {}, "nets": []}
+    found = {"classes": {}, "endpoints": {}, "nets": []}
     for number, line in enumerate(open(path).read().splitlines(), 1):
         fields = line.split("\t")
         kind = fields[0]
         if kind not in FIELDS or len(fields) not in FIELDS[kind]:
             raise Refused(f"{path}:{number}: cannot parse '{line}'")
-        line_mode = fields[2] if kind == "class" else fields[1]
+        line_mode = fields[2] if kind in ("class", "endpoints") else fields[1]
         if kind != "mode" and line_mode != found.get("mode"):
             raise Refused(f"{path}:{number}: a line of mode {line_mode} in the session of {found.get('mode')}")
         try:
@@ -37,6 +39,12 @@ def read_mode(path):
                     found["classes"][name] = fields[3]
                 else:
                     raise Refused(f"{path}:{number}: cannot parse '{line}'")
+            elif kind == "endpoints":
+                found["endpoints"][fields[1]] = {"failing": int(fields[3]), "marginal": int(fields[4]),
+                                                 "tns": float(fields[5])}
+            elif kind == "period":
+                found["clock"] = fields[2]
+                found["period"] = float(fields[3])
             elif kind == "data_nets":
                 found["data_nets"] = int(fields[2])
             else:
@@ -48,10 +56,33 @@ def read_mode(path):
                     found["nets"].append(net)
         except ValueError:
             raise Refused(f"{path}:{number}: cannot parse '{line}'")
-    for key in ("mode", "largest", "data_nets"):
+    for key in ("mode", "period", "largest", "data_nets"):
         if key not in found:
             raise Refused(f"{path} has no {key} line, so the session did not finish")
+    for name, path in found["classes"].items():
+        if isinstance(path, dict) and name not in found["endpoints"]:
+            raise Refused(f"{path} has no endpoint count for class {name}")
     return found
+
+
+def read_sessions(paths, modes):
+    runs = {}
+    for path in paths:
+        run = read_mode(path)
+        if run["mode"] in runs:
+            raise Refused(f"mode {run['mode']} is given twice")
+        runs[run["mode"]] = run
+    if sorted(runs) != sorted(modes):
+        raise Refused(f"the sessions give modes {sorted(runs)}, and {sorted(modes)} are wanted")
+    return runs
+
+
+def signoff_period(signoff_dir, clock):
+    data = json.load(open(os.path.join(signoff_dir, "report.json")))
+    key = f"period_{clock}_ns"
+    if key not in data.get("figures", {}):
+        raise Refused(f"{signoff_dir}/report.json has no figure {key}")
+    return float(data["figures"][key])
 
 
 def signoff_slacks(signoff_dir, layout, corner, modes):
@@ -71,7 +102,39 @@ def signoff_slacks(signoff_dir, layout, corner, modes):
     return slacks
 
 
+def check_copy(original, copy, clock, period):
+    pattern = re.compile(rf"^create_clock -name {re.escape(clock)} -period (\S+) (.*)$")
+    old = open(original).read().splitlines()
+    new = open(copy).read().splitlines()
+    if len(old) != len(new):
+        raise Refused(f"{copy} has {len(new)} lines and {original} {len(old)}")
+    defined = [line for line in new if pattern.match(line)]
+    if len(defined) != 1:
+        raise Refused(f"{copy} defines clock {clock} {len(defined)} times")
+    if float(pattern.match(defined[0]).group(1)) != period:
+        raise Refused(f"{copy} gives clock {clock} the period {pattern.match(defined[0]).group(1)}, not {period:g}")
+    for number, (before, after) in enumerate(zip(old, new), 1):
+        if before == after:
+            continue
+        changed = pattern.match(before), pattern.match(after)
+        if not all(changed) or changed[0].group(2) != changed[1].group(2):
+            raise Refused(f"{copy}:{number} differs from {original} in more than the period of {clock}: '{after}'")
+    print(f"{copy}: {original} with {clock} at {period:g} ns")
+
+
 def main():
+    if sys.argv[1:2] == ["--check-copy"]:
+        parser = argparse.ArgumentParser()
+        parser.add_argument("--check-copy", nargs=2, metavar=("ORIGINAL", "COPY"), required=True)
+        parser.add_argument("--clock", required=True)
+        parser.add_argument("--period", type=float, required=True)
+        arguments = parser.parse_args()
+        try:
+            check_copy(*arguments.check_copy, arguments.clock, arguments.period)
+        except (OSError, ValueError, Refused) as error:
+            print(f"FAIL: {error}")
+            return 2
+        return 0
     parser = argparse.ArgumentParser()
     parser.add_argument("mode_files", nargs="+")
     parser.add_argument("--modes", nargs="+", required=True)
@@ -83,6 +146,9 @@ def main():
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
     parser.add_argument("--report", required=True)
     parser.add_argument("--nets", required=True)
+    parser.add_argument("--margin", type=float, default=0.15)
+    parser.add_argument("--beside", nargs="+", default=[])
+    parser.add_argument("--generator", default="make path-classes")
     arguments = parser.parse_args()
     try:
         return write(arguments)
@@ -92,15 +158,11 @@ def main():
 
 
 def write(arguments):
-    runs = {}
-    for path in arguments.mode_files:
-        run = read_mode(path)
-        if run["mode"] in runs:
-            raise Refused(f"mode {run['mode']} is given twice")
-        runs[run["mode"]] = run
-    if sorted(runs) != sorted(arguments.modes):
-        raise Refused(f"the sessions give modes {sorted(runs)}, and {sorted(arguments.modes)} are wanted")
+    runs = read_sessions(arguments.mode_files, arguments.modes)
     modes = arguments.modes
+    clock = runs[modes[0]]["clock"]
+    period = runs[modes[0]]["period"]
+    beside = read_sessions(arguments.beside, modes) if arguments.beside else {}
     names = list(runs[modes[0]]["classes"])
     for mode in modes:
         if list(runs[mode]["classes"]) != names:
@@ -136,18 +198,32 @@ def write(arguments):
     low = limits[0]
     over = sorted((net for net in nets.values() if net["slew"] > low), key=lambda net: (-net["slew"], net["net"]))
 
+    # A run at another period than sign-off's has nothing to agree with. The sessions beside it, at sign-off's
+    # period, must agree instead.
     comparison = []
+    compared = runs
     if arguments.signoff:
         reference = signoff_slacks(arguments.signoff, arguments.layout, arguments.corner, modes)
+        reference_period = signoff_period(arguments.signoff, clock)
+        if abs(period - reference_period) > 1e-6:
+            if not beside:
+                raise Refused(f"{clock} is at {period:g} ns here and at {reference_period:g} ns at sign-off, "
+                              "and no sessions at sign-off's period are given beside")
+            compared = beside
+        if abs(compared[modes[0]]["period"] - reference_period) > 1e-6:
+            raise Refused(f"the sessions beside have {clock} at {compared[modes[0]]['period']:g} ns, "
+                          f"and sign-off has {reference_period:g} ns")
         for mode in modes:
-            difference = (runs[mode]["worst"] - reference[mode]) * 1000
-            comparison.append((mode, runs[mode]["worst"], reference[mode], difference))
+            difference = (compared[mode]["worst"] - reference[mode]) * 1000
+            comparison.append((mode, compared[mode]["worst"], reference[mode], difference))
             if abs(difference) > arguments.tolerance_ps:
-                failures.append(f"mode {mode}: worst setup slack {runs[mode]['worst']:.4f} ns, sign-off "
-                                f"{reference[mode]:.4f} ns, {difference:+.1f} ps apart")
+                failures.append(f"mode {mode}: worst setup slack {compared[mode]['worst']:.4f} ns, sign-off "
+                                f"{reference[mode]:.4f} ns, {difference:+.1f} ps apart"
+                                + (f" (in the sessions at {reference_period:g} ns beside)" if compared is beside else ""))
 
-    lines = ["Generated by make path-classes; do not edit.", "",
-             f"Worst setup slack of each path class at {arguments.corner}, over the modes {', '.join(modes)}.",
+    lines = [f"Generated by {arguments.generator}; do not edit.", "",
+             f"Worst setup slack of each path class at {arguments.corner}, over the modes {', '.join(modes)}, "
+             f"with {clock} at {period:g} ns.",
              f"Layout {arguments.layout}", f"Parasitics {arguments.spef}", ""]
     width = max(len(name) for name, *rest in rows)
     lines.append(f"{'class':<{width}}  {'slack (ns)':>10}  {'mode':<11}  start  ->  end  (worst slew in ns at pin)")
@@ -163,8 +239,29 @@ def write(arguments):
             cells.append(f"{path['slack']:>10.4f}" if isinstance(path, dict)
                          else f"{'no path' if path == 'no path' else 'not timed':>10}")
         lines.append(f"{name:<{width}}" + "".join(f"  {cell}" for cell in cells))
+    elsewhere = f"{beside[modes[0]]['period']:g} ns" if beside else ""
+    lines += ["", f"Endpoints of each class below 0 ns and below {arguments.margin:g} ns, each at its worst path in "
+              "the class, and the total negative slack (TNS), in the class's worst mode", ""]
+    lines.append(f"{'class':<{width}}  {'slack (ns)':>10}" + (f"  {'at ' + elsewhere:>12}" if beside else "")
+                 + f"  {'below 0':>7}  {'below ' + format(arguments.margin, 'g'):>10}  {'TNS (ns)':>9}  mode")
+    for name, worst, tied, timed in rows:
+        counts = runs[tied[0]]["endpoints"][name]
+        other = ""
+        if beside:
+            found = [beside[mode]["classes"][name] for mode in modes if isinstance(beside[mode]["classes"].get(name), dict)]
+            other = f"  {min(path['slack'] for path in found):>12.4f}" if found else f"  {'no path':>12}"
+        lines.append(f"{name:<{width}}  {worst['slack']:>10.4f}{other}  {counts['failing']:>7}  {counts['marginal']:>10}  "
+                     f"{counts['tns']:>9.3f}  {tied[0]}")
     lines += ["", "Worst setup slack of each mode", ""]
-    if comparison:
+    if comparison and compared is beside:
+        lines.append(f"{'mode':<6}  {'this run (ns)':>13}  {'at ' + elsewhere + ' (ns)':>16}  {'sign-off (ns)':>13}  "
+                     f"{'difference (ps)':>15}")
+        for mode, own, reference, difference in comparison:
+            lines.append(f"{mode:<6}  {runs[mode]['worst']:>13.4f}  {own:>16.4f}  {reference:>13.4f}  {difference:>+15.2f}")
+        lines.append(f"No sign-off run timed this layout with {clock} at {period:g} ns, so this run is compared with "
+                     f"none. The sessions at {elsewhere} beside it ({os.path.dirname(arguments.beside[0])}) are "
+                     f"compared with sign-off's figures from {arguments.signoff}/report.json, which read this layout.")
+    elif comparison:
         lines.append(f"{'mode':<6}  {'this run (ns)':>13}  {'sign-off (ns)':>13}  {'difference (ps)':>15}")
         for mode, own, reference, difference in comparison:
             lines.append(f"{mode:<6}  {own:>13.4f}  {reference:>13.4f}  {difference:>+15.2f}")

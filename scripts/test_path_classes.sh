@@ -1,7 +1,9 @@
 #!/bin/bash
 # The path class report must refuse a missing SPEF, a class whose pattern matches nothing, a mode whose
-# constraints raise a warning, and session files that are missing, cut off, without a path for a class or
-# away from sign-off. The inputs come from the PATH_CLASSES_* variables that make path-classes uses.
+# constraints raise a warning, a failing endpoint outside every class, a constraint copy that changes more
+# than the clock period, and session files that are missing, cut off, without a path for a class, away
+# from sign-off or at another period with nothing at sign-off's beside them. The inputs come from the
+# PATH_CLASSES_* variables that make path-classes uses, and the sessions must be at sign-off's period.
 set -u
 work=$1
 shift
@@ -63,6 +65,23 @@ session renamed_class "$work/renamed_class.tcl" constraints/func.sdc 1 \
 spoil constraints/func.sdc "$work/warned.sdc" '$a set_load 0.020 [get_ports px_out_vaild]'
 session warned flow/path_classes.tcl "$work/warned.sdc" 1 "^FAIL: func: $work/warned.sdc: .*px_out_vaild"
 
+# Without its last class, the failing paths of the pixel path at 7.407 ns belong to no class.
+spoil constraints/func.sdc "$work/grade.sdc" 's/^create_clock -name clk -period 8.474 /create_clock -name clk -period 7.407 /'
+spoil flow/path_classes.tcl "$work/unclassified.tcl" '/^dict set timed "other core logic" \$rest$/d'
+session unclassified "$work/unclassified.tcl" "$work/grade.sdc" 1 "^FAIL: func: .* fails by -[0-9.]* ns on a path outside every class$"
+
+# constraint copies
+copy() {
+  local name=$1 copied=$2 period=$3 wanted=$4 pattern=$5
+  python3 scripts/path_classes.py --check-copy constraints/func.sdc "$copied" --clock clk --period "$period" \
+    > "$work/$name.log" 2>&1
+  check "$name" $? "$wanted" "$pattern"
+}
+copy grade_copy "$work/grade.sdc" 7.407 0 "^$work/grade.sdc: constraints/func.sdc with clk at 7.407 ns$"
+spoil "$work/grade.sdc" "$work/budget.sdc" 's/-max 3.8 \$pixel_inputs/-max 3.2 $pixel_inputs/'
+copy budget_copy "$work/budget.sdc" 7.407 2 "^FAIL: $work/budget.sdc:[0-9]* differs from constraints/func.sdc in more than"
+copy unchanged_copy constraints/func.sdc 7.407 2 "^FAIL: constraints/func.sdc gives clock clk the period 8.474, not 7.407$"
+
 # the sessions' files
 merge good 0 "^nets over 1 ns: " "${sessions[@]}"
 merge missing_mode 2 "^FAIL: $work/absent.tsv is missing$" "${sessions[0]}" "${sessions[1]}" "$work/absent.tsv"
@@ -81,6 +100,14 @@ merge unparsed 2 "^FAIL: $work/unparsed.tsv:[0-9]*: cannot parse" "$work/unparse
 
 spoil "${sessions[0]}" "$work/shifted.tsv" 's/^mode\tfunc\t.*$/mode\tfunc\t0.700000/'
 merge shifted 1 "^FAIL: mode func: worst setup slack 0.7000 ns, sign-off " "$work/shifted.tsv" "${sessions[1]}" "${sessions[2]}"
+
+for index in 0 1; do
+  spoil "${sessions[$index]}" "$work/faster_$index.tsv" 's/^\(period\t[a-z]*\tclk\t\)8\.474000$/\17.407000/'
+done
+merge faster 2 "^FAIL: clk is at 7.407 ns here and at 8.474 ns at sign-off, and no sessions" \
+  "$work"/faster_{0,1}.tsv "${sessions[2]}"
+merge faster_beside 0 "^No sign-off run timed this layout with clk at 7.407 ns" \
+  "$work"/faster_{0,1}.tsv "${sessions[2]}" --beside "${sessions[@]}"
 
 if [ $missed -ne 0 ]; then
   echo "$missed cases missed"
