@@ -175,3 +175,35 @@ Not checked
   have no common period. The crossings are bounded by ``set_max_delay
   -ignore_clock_latency``, and the register bus slack is the same at both
   periods.
+
+Synthesis at the grade's period
+-------------------------------
+
+``make grade-synthesis-trial`` synthesizes the released RTL with the
+release's script and settings against a copy of the flow constraints with
+``clk`` at 7.407 ns (checked to differ in nothing else), and times both
+netlists at 7.407 ns with ideal clocks and no wires
+(``flow/netlist_classes.tcl``). The trial netlist is not used by any flow
+stage.
+
+================  ==================  ===============
+Netlist class     released (ns)       trial (ns)
+================  ==================  ===============
+lane term         +1.350              +2.002
+lane recurrence   +1.800              +2.230
+gain product      +0.786              +1.797
+divider           +0.976              +1.737
+interpolation     +0.888              +1.795
+macro read        +0.214              +0.214
+================  ==================  ===============
+
+The trial has 32,234 cells with buffers and ties aside (released: 31,924)
+and 2,022,946 um2 of cell area (2,021,643), and synthesis's own estimate of
+the layout meets 7.407 ns with 0.08 ns to spare (the released netlist's
+estimate met 8.474 ns with 0.02 ns). The routed layout of release 1.2 lost
+1.53 ns on the lane term and 0.95 ns on the gain product against the
+released netlist's figures here, to wires, clock skew and repair; the
+trial's gains of 0.65 and 1.01 ns would put those classes at about +0.47
+and +0.84 ns if a new layout lost as much. The macro read does not move,
+because its time is the SRAM's own. These are estimates without a layout of
+the trial netlist.
