@@ -252,6 +252,32 @@ bench-period: $(RTL_FILES) tb/bauxite_ltm_tb.sv $(BENCH_MODELS)
 	done < runs.txt && { grep -h "^FIGURE" *.log || true; } && echo "$$runs runs at $(BENCH_PERIOD_NS) ns, $$failed failed" \
 		&& test $$runs -gt 0 && test $$failed -eq 0
 
+# The released RTL synthesized against the 135 MHz grade's period (clk at 7.407 ns in a checked copy of the
+# flow constraints), and the worst slack of each netlist class of that netlist and of the released one at
+# that period, with ideal clocks and no wires (flow/netlist_classes.tcl).
+GRADE_PERIOD_NS = 7.407
+GRADE_TRIAL = build/grade_trial
+.PHONY: grade-synthesis-trial
+grade-synthesis-trial: $(FLOW_BUILD)/synth/bauxite_ltm.v
+	rm -rf $(GRADE_TRIAL)
+	mkdir -p $(GRADE_TRIAL)
+	sed -e 's/^create_clock -name clk -period [0-9.]* /create_clock -name clk -period $(GRADE_PERIOD_NS) /' \
+		constraints/flow.sdc > $(GRADE_TRIAL)/flow.sdc
+	python3 scripts/path_classes.py --check-copy constraints/flow.sdc $(GRADE_TRIAL)/flow.sdc --clock clk \
+		--period $(GRADE_PERIOD_NS)
+	$(GATESYN) tools/synth.tcl $(GRADE_TRIAL)/synth $(GRADE_TRIAL)/flow.sdc $(LANES) $(RTL_FILES) \
+		> $(GRADE_TRIAL)/synth.log 2>&1 || (tail -20 $(GRADE_TRIAL)/synth.log; false)
+	grep -E "FLOW-040" $(FLOW_BUILD)/synth/synth.log $(GRADE_TRIAL)/synth.log
+	for netlist in released:$(FLOW_BUILD)/synth/bauxite_ltm.v trial:$(GRADE_TRIAL)/synth/bauxite_ltm.v; do \
+		NETLIST_CLASSES_NETLIST=$${netlist#*:} NETLIST_CLASSES_SDC=$(GRADE_TRIAL)/flow.sdc \
+		NETLIST_CLASSES_OUT=$(GRADE_TRIAL)/$${netlist%%:*}.tsv \
+		openroad -no_splash -threads 1 -exit flow/netlist_classes.tcl > $(GRADE_TRIAL)/$${netlist%%:*}.log 2>&1 \
+		|| { grep "^FAIL\|^Error" $(GRADE_TRIAL)/$${netlist%%:*}.log; exit 1; }; \
+	done
+	paste $(GRADE_TRIAL)/released.tsv $(GRADE_TRIAL)/trial.tsv | awk -F '\t' '$$1 == "period" {next} \
+		{printf "%-16s released %7s  trial %7s\n", $$1, $$2, $$6}' | tee $(GRADE_TRIAL)/classes.txt
+	cat $(GRADE_TRIAL)/synth/unit_cells.txt
+
 # the placed netlist for simulation
 SIM_BUILD = $(FLOW_BUILD)/sim
 SIM_MODELS = -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v $(BENCH_MODELS)
