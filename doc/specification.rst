@@ -95,7 +95,11 @@ A frame ends in one of three ways:
   14,000 cycles left free for it.
 
 In DRAIN the controller forces the pipeline to advance until the frame's last
-pixel has left the interpolation stage, whatever the output does. It then asks
+pixel has left the interpolation stage, whatever the output does. The forced
+advances start in the fourth cycle after the frame's last pixel and depend on
+neither the input nor ``px_out_ready``, so the interpolation stage is always
+empty when the controller first checks it, and the controller never waits
+there. It then asks
 the grid builder to write its finished rows, starts the refresh, and waits for
 its end. If the frame was complete, the grid becomes valid. An early or
 timed-out frame leaves the grid's validity as it was, so only a complete frame
@@ -257,7 +261,12 @@ longer reads the old row j, which is when the pixel path's window stage has
 reached line 16 j + 24 (its lowest row index j0 is then above j) or the frame's
 reads are finished. The row write reads LINE1 and writes 60 words to the two
 banks of row j. Pixel path reads have priority at the bank ports, and a row
-write waits a cycle when it meets one.
+write waits a cycle when it meets one. In a legal frame they never meet.
+While row j is written, between line 16 j + 24 and the next last line, the
+pixel path reads only rows j + 1 and j + 2, which lie in other banks, and the
+rows that wait for the flush are written after the frame's last grid read. So
+the row write's output never waits for its grant, and no fetched word is
+dropped and fetched again.
 
 The builder's own LINE1 accesses (the read of the row above and the cell
 writes) have priority over the row write, which reads LINE1 only in a cycle
@@ -347,7 +356,11 @@ row meets in sweeps five to seven apart. The third unit works in more than one
 sweep only on grids wider than four cells.
 
 A pass starts only after the previous pass's last write, because a small grid
-would otherwise read words that are still being written. The crossbar asserts
+would otherwise read words that are still being written. The engine finds that
+write by looking along its schedule delay line up to each lane's write tap.
+With three or four lanes every lane of a row pass writes from the last tap, so
+no tap lies beyond a write tap, and only the longer delay line of five or six
+lanes has taps after the write tap of lanes 0 to 3. The crossbar asserts
 that no grid bank is asked for twice in one cycle, in every run.
 
 Refresh cycle count
@@ -432,8 +445,12 @@ reset does not clear. ``apb_pready`` stays low until the core answers.
 Tables are written into shadow registers in the core domain. Setting COMMIT
 copies all shadows into the active tables at once. The copy happens when the
 block is between frames (WAIT_SOF, or the end of DRAIN) and the pixel path is
-empty. A COMMIT seen in WAIT_SOF drops ``px_in_ready`` until the copy is done,
-and a COMMIT seen during a frame waits until the end of that frame's refresh,
+empty. A COMMIT seen in WAIT_SOF drops ``px_in_ready`` until the copy is done. That
+copy also waits for an empty pixel path, which takes as long as
+``px_out_ready`` holds back the previous frame's last pixels. A pending COMMIT
+is cleared only by its copy or by a core reset, which resets the frame
+controller too, so the wait always ends with the copy. A COMMIT seen during a
+frame waits until the end of that frame's refresh,
 so a frame always runs with one set of tables from its first pixel to its
 last. A status bit shows a COMMIT that is still pending. A COMMIT that changes
 FRAME_WIDTH or FRAME_HEIGHT marks the grid invalid.

@@ -545,6 +545,29 @@ def case_commit():
     case.settle()
     case.read_tables(SATURATE)
     case.expect_irq(model.REFRESH_DONE)
+
+    # COMMIT between frames while the output, stalled from the frame's last pixel, still holds the
+    # pixels in flight: the refresh of this grid ends about 80 cycles after the frame, so the COMMIT
+    # reaches the block in WAIT_SOF, and the copy waits for the pixel path to empty. The frame runs
+    # with SOFT and ends in mid-grey pixels, which BOOST would scale to other values, so that a copy
+    # made while they wait before the gain stages shows in them
+    case.program(SOFT)
+    case.commit()
+    case.settle()
+    case.program(BOOST)
+    stalled = image_words(width, height, 411)
+    grey = model.join_rgb(1200, 1000, 800)
+    for n in range(pixels - 16, pixels):
+        stalled[n] = stalled[n] & ~model.DATA_MASK | grey
+    case.send(stalled)
+    case.stall(3000)
+    case.wait(1000)
+    case.commit()
+    case.settle()
+    case.read_tables(BOOST)
+    case.send(image_words(width, height, 412))
+    case.settle()
+    case.expect_irq(model.REFRESH_DONE)
     case.finish()
     return case
 

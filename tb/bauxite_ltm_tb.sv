@@ -1266,7 +1266,108 @@ module bauxite_ltm_tb;
     stream_frame(64, 32, 64);
     drain_outputs();
     wait_ready(REFRESH_LIMIT, waited);
+    reset_with_output_held();
     scan_mode_resets();
+  endtask
+
+  // offers a pixel for at most limit cycles and leaves it offered if it was not taken
+  task automatic offer_within(input logic [37:0] pixel, input int limit, output bit taken);
+    @(negedge clk);
+    px_in_valid = 1;
+    px_in_sof = pixel[36];
+    px_in_eol = pixel[37];
+    px_in_data = pixel[35:0];
+    taken = 0;
+    for (int i = 0; i < limit && !taken; i++) begin
+      @(posedge clk);
+      taken = px_in_ready === 1'b1 && rst_n;
+    end
+  endtask
+
+  // core register writes back to back from the release of rst_n, each to its own weight entry: those
+  // that end with apb_pslverr leave their entry alone, and the first that completes takes effect
+  task automatic writes_after_core_reset(input int delay);
+    logic [31:0] unused;
+    bit error, aborted;
+    int waits, first;
+    logic [11:0] address;
+    first = -1;
+    repeat (delay) @(posedge apb_pclk);
+    for (int k = 0; k < 24 && first < 0; k++) begin
+      apb_access(1, 12'h100 + 12'(4 * k), 32'h0000_2a00 | k, unused, error, waits, aborted);
+      if (aborted) fail($sformatf("write %0d after the core reset did not end", k));
+      if (!error) first = k;
+    end
+    if (first < 0) fail("24 core register writes after the core reset all ended with apb_pslverr");
+    else if (first == 0) fail("the write set up as rst_n rose completed, before CORE_IN_RESET could fall");
+    else begin
+      for (int k = 0; k < first; k++) begin
+        address = 12'h100 + 12'(4 * k);
+        apb_check(address, reset_value(address));
+      end
+      address = 12'h100 + 12'(4 * first);
+      apb_check(address, 32'h0000_2a00 | first);
+      apb_write(address, reset_value(address));
+      $display("core reset: %0d writes ended with apb_pslverr, then write %0d completed (started %0d apb_pclk late)",
+               first, first, delay);
+    end
+  endtask
+
+  // core reset while the stalled output holds pixels; a pixel without px_in_sof and register writes
+  // wait from the first cycle after it
+  task automatic reset_with_output_held();
+    int accepted, cycles;
+    bit taken;
+    apb_write(IRQ_STATUS_ADDR, 32'hffff_ffff);
+    next_frame_gain = 64;
+    stall_until = cycle + 1000000;
+    accepted = 0;
+    taken = 1;
+    while (taken && accepted < 64 * 32) begin
+      offer_within({accepted % 64 == 63, accepted == 0, random_data()}, 40, taken);
+      if (taken) accepted++;
+    end
+    if (px_out_valid !== 1'b1 || px_in_ready !== 1'b0)
+      fail("with px_out_ready low the pipeline did not fill and hold px_in_ready low");
+    $display("core reset with the output stalled after %0d pixels of the frame", accepted);
+    #1.7 rst_n = 0;
+    #200.0;
+    stall_until = 0;
+    @(posedge apb_pclk);
+    #3.0 rst_n = 1;
+    fork
+      writes_after_core_reset(0);
+      begin
+        cycles = 0;
+        while (!(px_in_ready === 1'b1 && px_in_valid) && cycles < 4 * CLEAR_CYCLES) begin
+          @(posedge clk);
+          cycles++;
+        end
+        if (px_in_ready !== 1'b1)
+          fail($sformatf("a pixel offered from rst_n's release was not taken in %0d cycles", cycles));
+        else if (cycles < CLEAR_CYCLES)
+          fail($sformatf("a pixel offered from rst_n's release was taken after %0d cycles, before the grid clear ended",
+                         cycles));
+        else $display("a pixel offered from rst_n's release was taken after %0d cycles", cycles);
+        stop_source();
+      end
+    join
+    expect_irq_status(1 << NO_SOF);
+    apb_write(IRQ_STATUS_ADDR, 1 << NO_SOF);
+
+    // the same writes starting one apb_pclk cycle later, so that one of the two runs sets up an access
+    // in the first cycle after CORE_IN_RESET falls
+    @(negedge clk) rst_n = 0;
+    #20.0;
+    @(posedge apb_pclk);
+    #3.0 rst_n = 1;
+    writes_after_core_reset(1);
+    wait_clear_done();
+    set_size(64, 32);
+    commit_and_wait();
+    stream_frame(64, 32, 64);
+    drain_outputs();
+    wait_ready(REFRESH_LIMIT, cycles);
   endtask
 
   // rst_n rises between clk edges, then clk cycles are counted until px_in_ready rises
