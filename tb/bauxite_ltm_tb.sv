@@ -1442,6 +1442,198 @@ module bauxite_ltm_tb;
     drain_outputs();
   endtask
 
+  // COMMIT races at the end of a grid clear and of a refresh
+  string race_case = "";
+  int race_errors = 0;
+
+  // the first error inside a race case ends the run, because the pixels after it test nothing
+  always @(posedge clk)
+    if (race_case != "" && errors > race_errors) begin
+      fail(race_case);
+      finish_run();
+    end
+
+  // with the reset gamma table, every detail segment at one offset makes the total gain that offset
+  task automatic load_flat_detail(input int offset);
+    for (int k = 0; k < 8; k++)
+      apb_write(12'h300 + 12'(8 * k), (offset << 16) | (2048 * k));
+  endtask
+
+  // size, tables and COMMIT are written while the grid clear runs, then a px_in_sof pixel waits
+  task automatic commit_in_clear(input string cause, input longint clear_start, input int width, input int height,
+                                 input int gain);
+    logic [31:0] status;
+    int waited;
+    int margin;
+    race_errors = errors;
+    race_case = $sformatf("case: COMMIT written during the grid clear after %s, first frame of %0d x %0d", cause,
+                          width, height);
+    set_size(width, height);
+    load_flat_detail(gain);
+    apb_write(CTRL_ADDR, 1);
+    margin = CLEAR_CYCLES - int'(cycle - clear_start);
+    if (margin <= 0 || px_in_ready !== 1'b0)
+      fail($sformatf("the COMMIT write after %s ended %0d cycles into the grid clear, too late for the case", cause,
+                     cycle - clear_start));
+    else $display("COMMIT after %s ended on the bus %0d cycles before the grid clear can end", cause, margin);
+    fork
+      stream_frame(width, height, 64);
+      begin
+        wait (frame_state == IN_FRAME);
+        repeat (STATUS_APB_CYCLES + 2) @(posedge apb_pclk);
+        apb_read(STATUS_ADDR, status);
+        if (status[COMMIT_PENDING])
+          fail("COMMIT_PENDING is still set in the first frame, whose px_in_sof pixel came after the COMMIT write");
+      end
+    join
+    drain_outputs();
+    wait_ready(REFRESH_LIMIT, waited);
+    expect_irq_status(1 << REFRESH_DONE);
+    apb_write(IRQ_STATUS_ADDR, 32'hffff_ffff);
+
+    race_case = $sformatf("case: COMMIT written during the grid clear after %s, second frame at gain %0d", cause,
+                          gain);
+    stream_frame(width, height, gain);
+    drain_outputs();
+    wait_ready(REFRESH_LIMIT, waited);
+    expect_irq_status(1 << REFRESH_DONE);
+    apb_write(IRQ_STATUS_ADDR, 32'hffff_ffff);
+    race_case = "";
+  endtask
+
+  // a COMMIT swept across the end of a refresh while the next frame's px_in_sof pixel waits
+  localparam int SWEEP_STEPS = 40;
+
+  task automatic commit_sweep(input int width, input int height, input int first_gain);
+    logic [31:0] status;
+    longint start_cycle;
+    longint frame_end;
+    int bus_cycles;
+    int rise;
+    int waited;
+    int old_gain;
+    int new_gain;
+    int first_offset;
+    int last_offset;
+    int after_count;
+    int before_count;
+    int during_count;
+    int during_new;
+
+    // bus time of a COMMIT, and refresh time with nothing pending
+    load_flat_detail(first_gain);
+    start_cycle = cycle;
+    apb_write(CTRL_ADDR, 1);
+    bus_cycles = int'(cycle - start_cycle);
+    wait_status_clear(32'h1d, 20);
+    old_gain = first_gain;
+    stream_frame(width, height, old_gain);
+    frame_end = refresh_start_cycle;
+    while (px_in_ready !== 1'b1 && cycle - frame_end < REFRESH_LIMIT) @(posedge clk);
+    rise = int'(cycle - frame_end);
+    drain_outputs();
+    settle();
+    $display("COMMIT sweep: a COMMIT write takes %0d cycles, px_in_ready rises %0d cycles after the frame end",
+             bus_cycles, rise);
+
+    first_offset = 0;
+    last_offset = 0;
+    after_count = 0;
+    before_count = 0;
+    during_count = 0;
+    during_new = 0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      real call_time;
+      real end_time;
+      real sof_time;
+      longint end_cycle;
+      bit ended;
+      bit pending;
+      int delay;
+      int offset;
+      new_gain = old_gain == 72 ? 88 : 72;
+      delay = rise - bus_cycles - 16 + step;
+      load_flat_detail(new_gain);
+      stream_frame(width, height, old_gain);
+      frame_end = refresh_start_cycle;
+      ended = 0;
+      race_errors = errors;
+      race_case = $sformatf("case: COMMIT sweep step %0d, the frame waiting at px_in_sof", step);
+      fork
+        begin
+          while (cycle < frame_end + delay) @(posedge clk);
+          call_time = $realtime;
+          apb_write(CTRL_ADDR, 1);
+          end_time = $realtime;
+          end_cycle = cycle;
+          next_frame_gain = new_gain;
+          ended = 1;
+        end
+        begin
+          // a black px_in_sof pixel looks the same with either table set
+          offer_pixel({2'b01, 36'd0});
+          sof_time = $realtime;
+          stop_source();
+          wait (ended);
+          repeat (STATUS_APB_CYCLES + 2) @(posedge apb_pclk);
+          apb_read(STATUS_ADDR, status);
+          pending = status[COMMIT_PENDING];
+          if (sof_time > end_time && pending)
+            fail("a px_in_sof pixel taken after the COMMIT write ended on the bus started a frame with the old tables");
+          if (sof_time < call_time && !pending)
+            fail("a px_in_sof pixel taken before the COMMIT write began started a frame with the new tables");
+          frame_gain = pending ? old_gain : new_gain;
+          for (int i = 1; i < width * height; i++)
+            offer_pixel({i % width == width - 1, 1'b0, random_data()});
+          stop_source();
+        end
+      join
+
+      offset = int'(end_cycle - frame_end) - rise;
+      if (step == 0 || offset < first_offset) first_offset = offset;
+      if (step == 0 || offset > last_offset) last_offset = offset;
+      if (sof_time > end_time) after_count++;
+      else if (sof_time < call_time) before_count++;
+      else begin
+        during_count++;
+        if (!pending) during_new++;
+      end
+      drain_outputs();
+      wait_ready(REFRESH_LIMIT, waited);
+      wait_status_clear(32'h1d, 20);
+      race_case = "";
+      old_gain = new_gain;
+    end
+    $display("COMMIT sweep: %0d writes ended from %0d to %0d cycles after that rise", SWEEP_STEPS, first_offset,
+             last_offset);
+    $display("COMMIT sweep: px_in_sof taken after the write %0d times, before it %0d, during it %0d (%0d new tables)",
+             after_count, before_count, during_count, during_new);
+  endtask
+
+  task automatic test_commit_race();
+    longint clear_start;
+    int polls;
+    use_case_output = 0;
+    apb_write(IRQ_STATUS_ADDR, 32'hffff_ffff);
+
+    // core reset alone, between frames
+    @(negedge clk) rst_n = 0;
+    repeat (4) @(negedge clk);
+    rst_n = 1;
+    clear_start = cycle;
+    wait_core_out_of_reset(polls);
+    commit_in_clear("a core reset", clear_start, 40, 8, 80);
+
+    // bist_en pulsed while the pixel path is empty
+    @(negedge clk) bist_en = 1;
+    repeat (4) @(negedge clk);
+    bist_en = 0;
+    clear_start = cycle;
+    commit_in_clear("bist_en fell", clear_start, 16, 8, 96);
+
+    commit_sweep(16, 8, 72);
+  endtask
+
   // run selection
   int watchdog_cycles = 400000;
 
@@ -1456,6 +1648,7 @@ module bauxite_ltm_tb;
         reset_all();
         wait_core_out_of_reset(polls);
         run_case(test_name);
+        if (test_name == "commit") test_commit_race();
       end
       "backpressure": begin
         reset_all();
