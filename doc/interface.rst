@@ -441,7 +441,7 @@ Where requests meet
    * - COMMIT during a frame
      - pending until the end of that frame's refresh and an empty pixel path, so every pixel of a frame uses one set of tables
    * - COMMIT between frames
-     - px_in_ready is low from before the COMMIT write ends on the bus until the copy, which happens once the pixel path is empty
+     - px_in_ready is low from before the COMMIT write ends on the bus until the copy, which happens once the pixel path is empty; this holds also for a COMMIT written during the grid clear after a core reset or after bist_en falls, so px_in_ready first rises after the copy. A frame whose px_in_sof pixel is accepted after the COMMIT write has ended on the bus uses the size and tables of the copy, one accepted before the write begins uses the previous ones, one accepted while the write is on the bus may use either, and every pixel of a frame uses the same set
    * - a frame size change
      - takes effect at the COMMIT copy, marks the grid invalid, and the next frame is taken at the new size with unity gain
    * - any access while the core is in reset
