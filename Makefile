@@ -144,7 +144,7 @@ worst-paths:
 # layout with the extraction that the ECO starts from, which has no slack figures to agree with. The
 # session files are removed first, so that a run never reports the figures of another layout.
 PATH_CLASSES_CORNER ?= slow_1p08V_125C
-PATH_CLASSES_LAYOUT ?= $(ROUTED_DEF)
+PATH_CLASSES_LAYOUT ?= $(patsubst $(CURDIR)/%,%,$(ROUTED_DEF))
 PATH_CLASSES_SIGNOFF ?= $(SIGNOFF_DIR)
 PATH_CLASSES_SPEF ?= $(PATH_CLASSES_SIGNOFF)/parasitics/$(PATH_CLASSES_CORNER).spef
 PATH_CLASSES_DIR ?= build/path_classes
@@ -220,7 +220,7 @@ path-classes-7407: path-classes-8474
 
 .PHONY: path-classes-1v1
 path-classes-1v1: $(SLEW_ECO_PARASITICS)/report.json
-	$(MAKE) --no-print-directory path-classes PATH_CLASSES_LAYOUT=$(SUPPLY_ECO_RESULTS)/6_final.def PATH_CLASSES_SIGNOFF= \
+	$(MAKE) --no-print-directory path-classes PATH_CLASSES_LAYOUT=$(patsubst $(CURDIR)/%,%,$(SUPPLY_ECO_RESULTS))/6_final.def PATH_CLASSES_SIGNOFF= \
 		PATH_CLASSES_SPEF=$(SLEW_ECO_PARASITICS)/parasitics/$(PATH_CLASSES_CORNER).spef PATH_CLASSES_DIR=build/path_classes_1v1
 
 # a missing SPEF, a class pattern that matches nothing, an SDC line that the timer warns about, and
