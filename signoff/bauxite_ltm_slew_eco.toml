@@ -180,12 +180,12 @@ synth = "build/flow/synth/bauxite_ltm.v"
 def = "$route/orfs/results/ihp-sg13g2/bauxite_ltm/$variant/$stage.def"
 gds = "$route/orfs/results/ihp-sg13g2/bauxite_ltm/$variant/6_final.gds"
 
-# the hand-off abstract and timing models, committed by make views-commit from the layout that this
+# the hand-off abstract and timing models, committed by make views-commit-1v2 from the layout that this
 # configuration signs off
 [[rebuilt]]
-committed = "views/*.lef"
-built = "build/views/*.lef"
+committed = "views/release_1v2/*.lef"
+built = "build/views_1v2/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
+committed = "views/release_1v2/*.lib"
+built = "build/views_1v2/*.lib"
