@@ -151,21 +151,23 @@ views-commit: $(VIEWS_BUILD)/bauxite_ltm.lef $(VIEWS_MODELS)
 	mkdir -p $(VIEWS_COMMIT)
 	cp $^ $(VIEWS_COMMIT)/
 
-# releases 1.0 and 1.1, each with its own layout and sign-off configuration
+# releases 1.0 to 1.2, each with its own layout and sign-off configuration
 RELEASE_VIEWS_BUILD ?= build
 RELEASE_1v0_RESULTS = $(ECO_RESULTS)
 RELEASE_1v0_CONFIG = signoff/bauxite_ltm.toml
 RELEASE_1v1_RESULTS = $(SUPPLY_ECO_RESULTS)
 RELEASE_1v1_CONFIG = signoff/bauxite_ltm_supply_eco.toml
+RELEASE_1v2_RESULTS = $(SLEW_ECO_RESULTS)
+RELEASE_1v2_CONFIG = signoff/bauxite_ltm_slew_eco.toml
 release_views = $(MAKE) --no-print-directory $(1) FINAL_RESULTS=$(RELEASE_$(2)_RESULTS) \
 	SIGNOFF_CONFIG=$(RELEASE_$(2)_CONFIG) VIEWS_BUILD=$(RELEASE_VIEWS_BUILD)/views_$(2) \
 	VIEWS_COMMIT=views/release_$(2)
 
-.PHONY: views-1v0 views-1v1 views-commit-1v0 views-commit-1v1
-views-1v0 views-1v1: views-%:
+.PHONY: views-1v0 views-1v1 views-1v2 views-commit-1v0 views-commit-1v1 views-commit-1v2
+views-1v0 views-1v1 views-1v2: views-%:
 	$(call release_views,views,$*)
 
-views-commit-1v0 views-commit-1v1: views-commit-%:
+views-commit-1v0 views-commit-1v1 views-commit-1v2: views-commit-%:
 	$(call release_views,views-commit,$*)
 
 check-abstract: views/bauxite_ltm.lef $(VIEWS_STAGE)
