@@ -100,7 +100,7 @@ mask-changes-bad: $(FINAL_RESULTS)/6_final.gds $(SUPPLY_ECO_RESULTS)/6_final.gds
 MACRO_POWER_LOG ?= $(SIGNOFF_DIR)/activity/run.log
 .PHONY: macro-power
 macro-power:
-	python3 scripts/macro_power.py --def $(ROUTED_DEF) --bench-log $(MACRO_POWER_LOG)
+	python3 scripts/macro_power.py --def $(ROUTED_DEF) --bench-log $(MACRO_POWER_LOG) --stream $(STREAM_FRAME)
 	scripts/test_macro_power.sh $(ROUTED_DEF) $(MACRO_POWER_LOG)
 
 # every stage from synthesis to the hand-off views, the whole sign-off on the result and every own
@@ -112,18 +112,73 @@ signoff:
 # The streaming window on the release's layout at the power corner, in a power and IR run of its own. Its
 # configuration is a copy of the release's with the SRAM additions of [power] taken out, because those are
 # the refresh window's; make macro-power gives the streaming window's count, which is added afterwards.
+# The window is the workload's last frame, the one scaled with a valid grid, which no FIGURE line gives:
+# macro_power.py derives it from the bench log of an earlier run at the same period (STREAM_LOG), and the
+# run's own log must give the same. STREAM_FRAME=first runs the first frame, at unity gain.
 STREAM_BUILD = build/stream
+STREAM_FRAME = gained
+POWER_CORES = 2
+STREAM_LOG = $(SIGNOFF_DIR)/activity/run.log
+stream_window = python3 scripts/macro_power.py --def $(ROUTED_DEF) --design $(4) --stream $(STREAM_FRAME) \
+		--bench-log $(3) --print-window > $(2)/window.txt || (cat $(2)/window.txt; false); \
+	sed -e '/^macro_mw\./d' -e "s/^from_ns = .*/from_ns = $$(cut -d ' ' -f 1 $(2)/window.txt)/" \
+		-e "s/^to_ns = .*/to_ns = $$(cut -d ' ' -f 2 $(2)/window.txt)/" $(1) > $(2)/stream.toml; \
+	test $$(grep -c '^macro_mw\.' $(1)) -eq 2; \
+	test $$(grep -c '^macro_mw\.' $(2)/stream.toml) -eq 0; \
+	test $$(grep -c '^\(from\|to\)_ns = [0-9]*$$' $(2)/stream.toml) -eq 2; \
+	signoff run $(2)/stream.toml --only power,ir -j $(POWER_CORES) --out $(2)/run > $(2)/run.log 2>&1 || (tail -20 $(2)/run.log; false); \
+	tail -n 4 $(2)/run.log; \
+	python3 scripts/macro_power.py --def $(ROUTED_DEF) --design $(4) --stream $(STREAM_FRAME) \
+		--bench-log $(2)/run/activity/run.log --print-window | cmp - $(2)/window.txt; \
+	python3 scripts/macro_power.py --def $(ROUTED_DEF) --design $(4) --stream $(STREAM_FRAME) \
+		--bench-log $(2)/run/activity/run.log
 .PHONY: stream-window
 stream-window: $(FINAL_RESULTS)/6_final.gds
 	rm -rf $(STREAM_BUILD)
 	mkdir -p $(STREAM_BUILD)
-	sed -e '/^macro_mw\./d' $(SIGNOFF_CONFIG) > $(STREAM_BUILD)/bauxite_ltm_stream.toml
-	test $$(grep -c '^macro_mw\.' $(SIGNOFF_CONFIG)) -eq 2
-	! grep -q '^macro_mw\.' $(STREAM_BUILD)/bauxite_ltm_stream.toml
-	signoff run $(STREAM_BUILD)/bauxite_ltm_stream.toml --only power,ir -D window_from=stream_start_ns \
-		-D window_to=stream_end_ns --out $(STREAM_BUILD)/run > $(STREAM_BUILD)/run.log 2>&1 || (tail -20 $(STREAM_BUILD)/run.log; false)
-	tail -n 4 $(STREAM_BUILD)/run.log
-	python3 scripts/macro_power.py --def $(ROUTED_DEF) --bench-log $(STREAM_BUILD)/run/activity/run.log
+	set -e; $(call stream_window,$(SIGNOFF_CONFIG),$(STREAM_BUILD),$(STREAM_LOG),design.json)
+
+# Power of the 135 MHz speed grade, estimated on the release's layout: copies of the design description
+# and the func constraints with clk at the grade's period, so that the bench runs the workload and the
+# power step times it at that period. A first run of the refresh window without the SRAM additions gives
+# the macros' power as the power step sees it, and the additions of the grade's configuration bring them
+# to their count at that period. The refresh and streaming windows then have power and IR runs of their
+# own, and the supply, tap and clock trunk checks read the refresh window's, the one that draws more.
+GRADE_BUILD = build/grade_power
+GRADE_PERIOD = 7.407
+.PHONY: grade-power
+grade-power: $(FINAL_RESULTS)/6_final.gds
+	rm -rf $(GRADE_BUILD)
+	mkdir -p $(GRADE_BUILD)/seen $(GRADE_BUILD)/refresh $(GRADE_BUILD)/stream
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+		[clock.update(period_ns=float(sys.argv[1]), target_ns=float(sys.argv[1])) for clock in design["clocks"] if clock["port"] == "clk"]; \
+		json.dump(design, sys.stdout, indent=2)' $(GRADE_PERIOD) > $(GRADE_BUILD)/design.json
+	grep -q '"period_ns": $(GRADE_PERIOD),' $(GRADE_BUILD)/design.json
+	sed -e 's/^\(create_clock -name clk -period\) [0-9.]* /\1 $(GRADE_PERIOD) /' constraints/func.sdc > $(GRADE_BUILD)/func.sdc
+	grep -q '^create_clock -name clk -period $(GRADE_PERIOD) ' $(GRADE_BUILD)/func.sdc
+	sed -e 's|^design = .*|design = "$(GRADE_BUILD)/design.json"|' -e 's|"constraints/func.sdc"|"$(GRADE_BUILD)/func.sdc"|' \
+		$(SIGNOFF_CONFIG) > $(GRADE_BUILD)/grade_base.toml
+	test $$(grep -c '$(GRADE_BUILD)/' $(GRADE_BUILD)/grade_base.toml) -eq 2
+	sed -e '/^macro_mw\./d' $(GRADE_BUILD)/grade_base.toml > $(GRADE_BUILD)/seen.toml
+	signoff run $(GRADE_BUILD)/seen.toml --only power -j $(POWER_CORES) --out $(GRADE_BUILD)/seen/run > $(GRADE_BUILD)/seen/run.log 2>&1 \
+		|| (tail -20 $(GRADE_BUILD)/seen/run.log; false)
+	tail -n 3 $(GRADE_BUILD)/seen/run.log
+	python3 scripts/macro_power.py --def $(ROUTED_DEF) --design $(GRADE_BUILD)/design.json --stream gained \
+		--bench-log $(GRADE_BUILD)/seen/run/activity/run.log --seen $(GRADE_BUILD)/seen/run/power/instances.tsv \
+		> $(GRADE_BUILD)/seen/macro_power.txt || (cat $(GRADE_BUILD)/seen/macro_power.txt; false)
+	grep '^macro_mw\.' $(GRADE_BUILD)/seen/macro_power.txt
+	awk 'NR == FNR { if ($$1 ~ /^macro_mw\./) value[$$1] = $$3; next } $$1 in value { $$3 = value[$$1]; found++ } 1; \
+		END { if (found != 2) exit 1 }' $(GRADE_BUILD)/seen/macro_power.txt $(GRADE_BUILD)/grade_base.toml > $(GRADE_BUILD)/grade.toml
+	signoff run $(GRADE_BUILD)/grade.toml --only power,ir -j $(POWER_CORES) --out $(GRADE_BUILD)/refresh/run > $(GRADE_BUILD)/refresh/run.log 2>&1 \
+		|| (tail -20 $(GRADE_BUILD)/refresh/run.log; false)
+	tail -n 4 $(GRADE_BUILD)/refresh/run.log
+	set -e; $(call stream_window,$(GRADE_BUILD)/grade.toml,$(GRADE_BUILD)/stream,$(GRADE_BUILD)/refresh/run/activity/run.log,$(GRADE_BUILD)/design.json)
+	python3 scripts/macro_power.py --def $(ROUTED_DEF) --design $(GRADE_BUILD)/design.json --stream gained \
+		--bench-log $(GRADE_BUILD)/refresh/run/activity/run.log
+	python3 scripts/grid_em.py $(GRADE_BUILD)/refresh/run --corner $(POWER_CORNER) --def $(ROUTED_DEF)
+	python3 scripts/tap_currents.py $(GRADE_BUILD)/refresh/run --def $(ROUTED_DEF) --supply $(POWER_SUPPLY_V)
+	python3 scripts/clock_trunk.py $(ROUTED_DEF) $(GRADE_BUILD)/refresh/run/parasitics/$(POWER_CORNER).spef \
+		--supply $(POWER_SUPPLY_V) --corner $(POWER_CORNER) --period $(GRADE_PERIOD)
 
 # pin table of the integration notes from the routed DEF, and its refusal of spoiled DEFs
 .PHONY: pin-table pin-table-bad

@@ -80,6 +80,39 @@ The refresh window still draws the most, 1.90 times the streaming window.
 The drop map of this report (``runs/drop_map.png``) is release 1.1's; the
 worst node of each rail is the same clock leaf buffer in both releases.
 
+Workload with tone-mapping tables
+---------------------------------
+
+The workload case now loads the TONE tables before its first frame and ends
+with a 16-line frame that is scaled by a valid grid, which is the streaming
+window from here on (run record "Workload with tone-mapping tables, and power
+at 135 MHz"). The first frame and the refresh after it are as before, with
+the COMMIT copy's cycle added to the refresh. These figures replace release
+1.2's window figures above:
+
+.. list-table:: Both windows on release 1.2's layout with the new workload, fast_1p32V_m40C (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2, old workload
+     - New workload
+   * - refresh window, power with the macros counted
+     - 59.14 mW
+     - 59.13 mW (``build/power_tone``)
+   * - streaming window, power with the macros counted
+     - 31.13 mW (unity gain)
+     - 31.62 mW (30.43 as seen, less 0.17, plus 1.36; ``build/stream_tone``)
+   * - static drop, refresh window, VDD and VSS
+     - 0.607% and 0.638%
+     - 0.607% (8.02 mV) and 0.638% (8.42 mV)
+   * - static drop, streaming window, VDD
+     - 0.492% (6.49 mV)
+     - 0.501% (6.61 mV)
+
+The refresh window draws 1.87 times the streaming window, so it stays the
+configured window. The supply, tap and clock trunk figures above were not
+measured again, because the refresh window's power moved by 0.01 mW.
+
 Windows and corner
 ------------------
 

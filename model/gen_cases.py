@@ -582,14 +582,33 @@ def case_stall():
     return case
 
 
+# The bench takes both power windows from the first frame, so it stays 24 lines at the reset size, ended
+# early so that the whole grid is refreshed. An early end leaves the grid invalid, and that frame runs at
+# unity gain whatever the tables. The COMMIT pending at its end brings in 16-line frames of another image:
+# the first one completes and makes the grid valid, and the second is scaled with the TONE gains. The
+# bench holds 131,072 input pixels, which leaves no room for 24 lines in all three.
+GAINED_LINES = 16
+
+
 def case_workload():
     case = Case("workload")
     width, lines = 1920, 24
+    # drawn a line taller, as before, so that the first frame's pixels do not change
     image = test_image(width, lines + 1, 601, busy=True)
+    gained = frame_words(test_image(width, GAINED_LINES, 601, busy=True), width)
+    case.program(TONE)
+    case.commit()
+    case.settle()
+
     case.send(frame_words(image[:width * lines], width))
-    case.send(frame_words(image[width * lines:], width))
-    case.wait_out()
+    case.size(width, GAINED_LINES)
+    case.commit()
     case.wait(model.SETTLE_CYCLES)
+    case.send(gained)
+    case.send(gained)
+    case.wait_out()
+    case.settle()
+    case.expect_grid(True)
     case.expect_irq(model.EARLY_END | model.REFRESH_DONE, clear=False)
     case.finish()
     return case

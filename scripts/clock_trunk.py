@@ -154,6 +154,7 @@ def main():
     parser.add_argument("spef_file")
     parser.add_argument("--supply", type=float, required=True, help="the corner's supply in volts")
     parser.add_argument("--corner", required=True, help="the corner's name, such as typ_1p20V_25C")
+    parser.add_argument("--period", type=float, default=PERIOD_NS, help=f"clk period in ns (default {PERIOD_NS})")
     parser.add_argument("--lef", default=TECH_LEF)
     parser.add_argument("--liberty", action="append", default=[])
     arguments = parser.parse_args()
@@ -197,7 +198,7 @@ def main():
     for name, net in nets.items():
         wire = totals[name]
         pins = sum(loads[(masters[instance], pin)] for instance, pin in net["pins"] if instance != "PIN")
-        current = POWER_FACTOR * (wire + pins) * arguments.supply / PERIOD_NS
+        current = POWER_FACTOR * (wire + pins) * arguments.supply / arguments.period
         limits = {layer: layers[layer]["limit"] * min(size) for layer, size in sizes[name].items()}
         limit = min(limits.values())
         weakest = sorted(layer for layer, value in limits.items() if value == limit)
@@ -211,7 +212,7 @@ def main():
         cuts = [f"{layer} {min(size)}" for layer, size in sorted(sizes[name].items()) if layers[layer]["type"] == "CUT"]
         print(f"    widths {', '.join(metals)}; fewest cuts {', '.join(cuts)}")
 
-    print(f"{len(nets)} nets with rule {RULE}, {POWER_FACTOR} x C x {arguments.supply:g} V / {PERIOD_NS} ns"
+    print(f"{len(nets)} nets with rule {RULE}, {POWER_FACTOR} x C x {arguments.supply:g} V / {arguments.period:g} ns"
           f" at {arguments.corner}, limits {100 * DERATING:.0f}% of the LEF's DC figures, each element taken to carry"
           f" the whole net current")
     print(f"read {arguments.spef_file} and the pin capacitances of {', '.join(map(os.path.basename, liberty_files))}")

@@ -79,7 +79,72 @@ def read_case(ops_path, in_path):
         words = [line.strip() for line in stream if line.strip() and not line.startswith("//")]
     if len(words) <= pixels or not int(words[pixels], 16) >> 36 & 1:
         raise InputError(f"{in_path}: pixel {pixels} does not carry px_in_sof")
-    return lines
+    return lines, ops
+
+
+def read_gained(ops, ops_path):
+    # after the first frame: a new FRAME_SIZE, then two complete frames of that size at full rate
+    sends = [index for index, text in enumerate(ops) if int(text[0:2], 16) in (OP_SEND, OP_SEND_GAPS)]
+    size = None
+    for text in ops[sends[0] + 1:sends[1] if len(sends) > 1 else len(ops)]:
+        if int(text[0:2], 16) == OP_WRITE and int(text[2:10], 16) == FRAME_SIZE_ADDRESS:
+            value = int(text[10:18], 16)
+            size = (value & 0x7FF, value >> 16 & 0x7FF)
+    if size is None or len(sends) != 3:
+        raise InputError(f"{ops_path} has no FRAME_SIZE write after the first frame and two frames at that size")
+    for index in sends[1:]:
+        if int(ops[index][0:2], 16) != OP_SEND or int(ops[index][2:10], 16) != size[0] * size[1]:
+            raise InputError(f"{ops_path}: operation {index} does not send one {size[0]} x {size[1]} frame "
+                             f"at full rate")
+    return size
+
+
+def read_bench_period(path):
+    with open(path) as stream:
+        for line in stream:
+            found = re.match(r"run workload, clk period ([\d.]+) ns", line)
+            if found:
+                return float(found.group(1))
+    raise InputError(f"{path} does not give the workload run's clk period")
+
+
+def read_refreshes(path):
+    refreshes = {}
+    with open(path) as stream:
+        for line in stream:
+            found = re.match(r"refresh after frame (\d+) \((\w+), (\d+) x (\d+)\): (\d+) cycles", line)
+            if found:
+                refreshes[int(found.group(1))] = (found.group(2), int(found.group(3)), int(found.group(4)),
+                                                  int(found.group(5)))
+    return refreshes
+
+
+def gained_window(figures, refreshes, size, period, path):
+    # The frame that completes first enters with its second pixel at the end of the first refresh and
+    # the gained frame with its first pixel at the end of the second one, all at full rate.
+    pixels = size[0] * size[1]
+    if refreshes.get(2, ())[:3] != ("complete",) + size:
+        raise InputError(f"{path} has no refresh after a complete {size[0]} x {size[1]} frame 2")
+    start = figures["refresh_end_ns"] + (pixels - 2 + refreshes[2][3]) * period
+    return start, start + (pixels - 1) * period
+
+
+def read_seen(path):
+    if not os.path.isfile(path):
+        raise InputError(f"no power report {path}")
+    seen = {}
+    with open(path) as stream:
+        header = stream.readline().split()
+        if header[:2] != ["instance", "cell"] or "total_w" not in header:
+            raise InputError(f"{path} has no instance, cell and total_w columns")
+        for line in stream:
+            words = line.split()
+            if len(words) == len(header) and words[1] in (GRID_CELL, LINE_CELL):
+                seen[words[0]] = float(words[header.index("total_w")]) * 1e3
+    wanted = {instance for instance, _ in MACROS.values()}
+    if set(seen) != wanted:
+        raise InputError(f"{path}: SRAM macros {sorted(set(seen))} differ from {sorted(wanted)}")
+    return seen
 
 
 def read_lanes(path):
@@ -331,16 +396,17 @@ def count_accesses(width, height, lines, lanes):
     word_columns = math.ceil(grid_width / 2)
     tally = Tally()
 
-    # pixel path: both window rows of every word column, once a line
+    # pixel path: both window rows of every word column, once a line; a single row is read once
     for line in range(lines):
-        for row in window_rows(line, grid_height):
+        for row in set(window_rows(line, grid_height)):
             for column in range(word_columns):
                 tally.add("stream", "pixel path", f"GRID{bank(row, column)}", "read")
 
-    # the first word of line 0 is read before the frame, and each line reads the next line's first word
-    for row in window_rows(0, grid_height):
+    # the first word of line 0 is read before the frame, and each line but a complete frame's last reads
+    # the next line's first word
+    for row in set(window_rows(0, grid_height)):
         tally.add("stream", "pixel path", f"GRID{bank(row, 0)}", "read", -1)
-    for row in window_rows(lines, grid_height):
+    for row in set(window_rows(lines, grid_height)) if lines < height else ():
         tally.add("stream", "pixel path", f"GRID{bank(row, 0)}", "read")
 
     # LINE0 running sums: a cell row's first line writes only, its last line reads only
@@ -363,7 +429,7 @@ def count_accesses(width, height, lines, lanes):
         row_write(tally, window, row, word_columns)
 
     # the next frame's first word, read before px_in_ready rises
-    for row in window_rows(0, grid_height):
+    for row in set(window_rows(0, grid_height)):
         tally.add("refresh", "pixel path", f"GRID{bank(row, 0)}", "read")
 
     # row passes: every word of every row read and written back, twice
@@ -402,6 +468,16 @@ def main(argv=None):
                         help="workload case, without its .ops.hex and .in.hex endings")
     parser.add_argument("--top", default=os.path.join(ROOT, "rtl", "bauxite_ltm.sv"),
                         help="top level that the bench log was run with, for LANES")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design description whose clk period the bench log was run at (default design.json)")
+    parser.add_argument("--stream", choices=("first", "gained"), default="first",
+                        help="streaming window: the first frame, as the bench's FIGURE lines give it (default), "
+                             "or the frame scaled with a valid grid at the end of the workload")
+    parser.add_argument("--print-window", action="store_true",
+                        help="print only the streaming window's start and end in ns")
+    parser.add_argument("--seen", metavar="INSTANCES_TSV",
+                        help="power step's instance report of the refresh window, to print the [power] "
+                             "additions that bring each macro to its count at the fast view")
     parser.add_argument("--details", action="store_true", help="also print the counts by source")
     arguments = parser.parse_args(argv)
 
@@ -415,35 +491,58 @@ def main(argv=None):
                  for cell in (GRID_CELL, LINE_CELL) for corner in CORNERS}
         instances = read_macros(arguments.def_path)
         figures = read_figures(arguments.bench_log)
-        lines = read_case(arguments.case + ".ops.hex", arguments.case + ".in.hex")
+        lines, ops = read_case(arguments.case + ".ops.hex", arguments.case + ".in.hex")
         lanes = read_lanes(arguments.top)
-        period = read_period(os.path.join(ROOT, "design.json"))
+        period = read_period(arguments.design)
+        bench_period = read_bench_period(arguments.bench_log)
+        if abs(bench_period - period) > 0.0005:
+            raise InputError(f"{arguments.bench_log} ran clk at {bench_period} ns, {arguments.design} gives {period} ns")
+        windows = {"stream": (figures["stream_start_ns"], figures["stream_end_ns"]),
+                   "refresh": (figures["refresh_start_ns"], figures["refresh_end_ns"])}
+        stream_size = (RESET_WIDTH, RESET_HEIGHT)
+        stream_lines = lines
+        if arguments.stream == "gained":
+            stream_size = read_gained(ops, arguments.case + ".ops.hex")
+            stream_lines = stream_size[1]
+            windows["stream"] = gained_window(figures, read_refreshes(arguments.bench_log), stream_size, period,
+                                              arguments.bench_log)
+        seen = read_seen(arguments.seen) if arguments.seen else None
     except (InputError, OSError, ValueError) as error:
         print(f"macro_power: {error}")
         return 2
 
-    windows = {"stream": (figures["stream_start_ns"], figures["stream_end_ns"]),
-               "refresh": (figures["refresh_start_ns"], figures["refresh_end_ns"])}
     if any(end <= start for start, end in windows.values()):
         print(f"macro_power: {arguments.bench_log} gives an empty window")
         return 2
 
     # the window runs from the first pixel's edge to the last one's, floored to whole ns
     stream_cycles = (windows["stream"][1] - windows["stream"][0]) / period
-    if abs(stream_cycles - (lines * RESET_WIDTH - 1)) > 1:
+    stream_pixels = stream_lines * stream_size[0]
+    if abs(stream_cycles - (stream_pixels - 1)) > 1:
         print(f"macro_power: the streaming window is {stream_cycles:.1f} cycles, not the "
-              f"{lines * RESET_WIDTH - 1} of {lines} lines at full rate")
+              f"{stream_pixels - 1} of {stream_lines} lines at full rate")
         return 2
+    if arguments.print_window:
+        print(f"{windows['stream'][0]:.0f} {windows['stream'][1]:.0f}")
+        return 0
 
     tally = count_accesses(RESET_WIDTH, RESET_HEIGHT, lines, lanes)
+    if arguments.stream == "gained":
+        gained = count_accesses(stream_size[0], stream_size[1], stream_lines, lanes)
+        tally.counts = collections.Counter({key: number for key, number in tally.counts.items() if key[0] != "stream"})
+        tally.counts.update({key: number for key, number in gained.counts.items() if key[0] == "stream"})
     print(f"workload: {lines} lines of {RESET_WIDTH} at full rate, ended early, then the refresh of the "
-          f"{math.ceil(RESET_WIDTH / 16)} x {math.ceil(RESET_HEIGHT / 16)} grid with {lanes} lanes")
+          f"{math.ceil(RESET_WIDTH / 16)} x {math.ceil(RESET_HEIGHT / 16)} grid with {lanes} lanes, at {period} ns")
+    if arguments.stream == "gained":
+        print(f"streaming window: the last frame, {stream_size[0]} x {stream_size[1]} at full rate and scaled "
+              f"with a valid grid")
     for corner in CORNERS:
         text = ", ".join(f"{cell} read {views[cell, corner]['read_pj']:.4f} pJ write "
                          f"{views[cell, corner]['write_pj']:.4f} pJ leakage "
                          f"{views[cell, corner]['leakage_mw'] * 1e3:.4f} uW" for cell in (GRID_CELL, LINE_CELL))
         print(f"view {corner}: {text}")
 
+    counted = {}
     for window in WINDOWS:
         start, end = windows[window]
         length = end - start
@@ -462,6 +561,7 @@ def main(argv=None):
                 totals[corner] += power
                 totals[cell, corner] += power
                 powers.append(power)
+            counted[window, instance] = powers[-1]
             totals["reads"] += reads
             totals["writes"] += writes
             print(f"{macro:6} {instance:22} {reads:6d} {writes:6d} "
@@ -475,6 +575,17 @@ def main(argv=None):
             for source in tally.sources(window):
                 print(f"  {source}: {tally.by_source(window, source, 'read')} reads, "
                       f"{tally.by_source(window, source, 'write')} writes")
+
+    # the additions are the mean of counted less seen over each cell's instances, as [power] takes one a cell
+    if seen:
+        print()
+        print(f"refresh window at {CORNERS[-1]}, counted less seen by the power step ({arguments.seen}):")
+        for cell in (GRID_CELL, LINE_CELL):
+            names = [instance for instance, master in MACROS.values() if master == cell]
+            for instance in names:
+                print(f"  {instance:22} counted {counted['refresh', instance]:.3f} mW, seen {seen[instance]:.3f} mW")
+            addition = sum(counted["refresh", name] - seen[name] for name in names) / len(names)
+            print(f"macro_mw.{cell} = {addition:.2f}")
     return 0
 
 

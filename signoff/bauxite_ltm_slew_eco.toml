@@ -123,7 +123,7 @@ reason = "the slave takes an access in its setup cycle and answers with register
 
 # the layout of release 1.2, the physical ECO on release 1.1 (make slew-eco)
 [vars]
-# the refresh window draws more than the streaming one (59.05 against 30.94 mW at the fast corner,
+# the refresh window draws more than the streaming one (59.13 against 31.62 mW at the fast corner,
 # macros counted), so it is the configured window; make stream-window runs the other
 window_from = "refresh_start_ns"
 window_to = "refresh_end_ns"
