@@ -7,8 +7,9 @@ the cases of the second table. The plan changed with their fixes, and the
 changed plan was reviewed again by a reviewer who had only the requirements
 and the specification (third table). The later change that places the input
 stage and the grid builder east of the line SRAMs was reviewed the same way
-(fourth table). Each finding is a failing case that was worked through the
-plan. The tables give the fix that the specification now carries, or the
+(fourth table), and so was the plan of the 135 MHz speed grade before its
+design work (fifth table). Each finding is a failing case that was worked
+through the plan. The tables give the fix that the specification now carries, or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs.
 
@@ -288,6 +289,64 @@ them consistent.
      - The specification gives the port budgets with their minimum delays, 0 ns on every port.
      - sign-off of commit c9d2bc3, hold at the fast corner in func and the same in shift: ``px_in_data`` 0.088 ns at worst (bit 20 to ``input_rgb[20]``), ``px_in_eol`` 0.210 ns, ``px_in_valid`` 0.276 ns, and output hold on ``px_in_ready`` 0.632 ns.
 
+Review of the 135 MHz grade's plan
+----------------------------------
+
+The plan of the 135 MHz speed grade (Bauxite-LTM 135 MHz speed grade plan)
+was reviewed before any design work of the grade by a reviewer who had only
+the requirements, that plan, the specification and the interface
+specification. The reviewer recomputed the slack table, the synthesis
+trial's sums, the port budgets and port-register skew at 7.407 ns, the
+macro clock offset's effect on both sides, the refresh against the
+14,000-cycle limit, 1080p60's frame and line timing at 135 MHz, the register
+bus crossings at the new clock ratio, and the power, drop and current
+figures, and found those consistent. The plan carries the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - 1080p30 at 135 MHz has 4,000 cycles a line, 2,080 of them blanking, more than FRAME_TIMEOUT's reset value of 2,048: with reset registers every frame times out after line 0 and its later lines are dropped with NO_SOF.
+     - medium
+     - The grade keeps the reset value, which the bench's reset values hold. Software that feeds 1080p30 at 135 MHz programs FRAME_TIMEOUT from 2,704 (30% over the blanking) to 2,860 (so that a time-out and the full-grid refresh end within 14,000 cycles); the interface specification's register table says so.
+     - none: no run has 4,000-cycle lines at 135 MHz; ``+test=frames`` checks the time-out at a programmed value of 300
+   * - G2
+     - The plan's macro read budget of 0.36 ns used 6.47 ns: with its own 6.54 ns the budget is 7.407 - 6.54 x 1.05 - 0.25 = 0.29 ns, less than the register's setup of 0.31 ns, and the macro read class has no RTL fallback.
+     - low
+     - The budget is corrected, and the macro's clock offset is at least 0.21 ns (about 0.30 ns planned) in the tree report at the slow corner with its derates.
+     - the grade's tree report and sign-off's slack; ``make path-classes`` at 7.407 ns on the grade's layout
+   * - G3
+     - A placement region west of x = 810 um for the input stage's control moves it about 1,230 um from the interpolator, the grid builder's east part, the filter engine and the stage gates, adding about 0.4 ns to each of those paths, whose slack the plan did not give.
+     - medium
+     - The control stays where the placer puts it, and the pixel input gains 0.15 to 0.2 ns by a later clock at the control's registers (paths from them have +3.7 ns; the port rule allows 0.5 ns). The region is only a fallback, once the control's paths to the middle have a class of their own and show over +0.55 ns.
+     - ``make path-classes`` at 7.407 ns on the grade's first placement and layout
+   * - G4
+     - Balancing the gated branches could clock the launch gates earlier: the detail unit's ``level`` registers would lose 0.178 ns of their +0.26 ns on their inputs, under +0.15 ns, and the engine's gated registers would lose 0.19 ns with no slack figure given.
+     - low
+     - Skew on the gated branches is removed only by delaying the capture gates (the lanes' datapath gates, the scale unit's gate); the launch gates keep their latency, read from the tree report.
+     - the grade's tree report and path classes
+   * - G5
+     - With release 1.2's [power] macro additions (2.86 and 0.02 mW) the grade's sign-off would read about 3.2 mW (4.7%) short of its 135 MHz power, and a drop of 0.695% for 0.729%.
+     - low
+     - The grade's configuration takes the 135 MHz additions (3.26 and 0.02 mW) from the macro power script at 7.407 ns.
+     - ``make grade-power`` and the grade's sign-off configuration
+   * - G6
+     - If the collars' compare cells are moved after the scan stitch, the 70 collar flops stay chained where global placement put them (a median of 902 um from their read data registers in releases 1.0 and 1.1), about 126 mm of extra scan wire in the band that is short of tracks.
+     - low
+     - The collar step runs in the hook after the first global placement, ahead of the scan stitch.
+     - the grade's floorplan and scan target check and route overflow
+
+The reviewer also found that the interface specification's rule that its
+two-clock counts hold with ``clk`` at 118 MHz or faster was too wide: the
+core reset's guard on the register bus keeps 2.2 ns of margin at 135 MHz and
+loses it above about 150 MHz. The rule now reads 118 to 135 MHz.
+
 Where the assertions act
 ------------------------
 
@@ -352,7 +411,9 @@ Weaknesses found while writing these spoils:
   the row write fails the heights run on that check.
 - The row write's restart after a dropped word (a fetched word that returns
   while the output still waits for its bank grant) is never reached by any
-  run, so the line coverage misses it.
+  run, so the line coverage misses it. No legal frame reaches it, for the
+  reason that the specification's grid builder section gives (run record
+  "Bench holes of release 1.2").
 - An offset of 2 for the third unit is not a one-line spoil and is not run.
 - With the fix of finding C4 undone, only the stream, backpressure, frames,
   heights, resets and bist runs collide; the earlier claim that every case has clamped

@@ -170,7 +170,7 @@ change or withdraw an input pixel that was not taken. Mode pins (``scan_mode``,
 is idle between frames.
 
 The counts in this document that relate the two clocks hold with ``clk`` at
-118 MHz or faster and ``apb_pclk`` at 50 MHz.
+118 to 135 MHz and ``apb_pclk`` at 50 MHz.
 
 Pixel streams
 -------------
@@ -363,7 +363,7 @@ Fields
      - height in lines
    * - FRAME_TIMEOUT
      - 15:0
-     - idle cycles that end a running frame; 0 disables the time-out
+     - idle cycles that end a running frame; 0 disables the time-out. The reset value of 2,048 covers the line blanking of 1080p30 at 118 MHz and of 1080p60 at 135 MHz; 1080p30 at 135 MHz has 2,080 cycles of line blanking and needs a value from 2,704 to 2,860
    * - BIST_RESULT
      - 9:0
      - fail bit of GRID0 to GRID7 (bits 0 to 7), LINE0 (8) and LINE1 (9)

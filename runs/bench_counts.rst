@@ -144,7 +144,8 @@ and irq lags, the bound of twelve wait states, the first access cycle of an
 error while CORE_IN_RESET is set, px_in_ready low across the end of a
 COMMIT write, apb_presetn acting at once, and the pin latencies of bist_en
 and bist_done. A sentence under Ports says that counts relating the two
-clocks hold with clk at 118 MHz or faster and apb_pclk at 50 MHz.
+clocks hold with clk at 118 to 135 MHz and apb_pclk at 50 MHz (at faster
+core clocks the core reset's guard on the register bus loses its margin).
 
 Bounds that only guard against a hang, each well above the stated figure:
 SEND_PATIENCE and OUTPUT_PATIENCE (60,000 cycles against a refresh of at most
