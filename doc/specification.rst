@@ -398,9 +398,11 @@ rows of 60 words, about 130 cycles), and for each pass the drain of its last
 writes before the barrier (at most 9 cycles, and 2 more for lanes 4 and 5).
 That is at most about 180 cycles, so the refresh of the full grid takes at
 most about 8,340 cycles with four lanes and 11,140 with three, against the
-limit of 14,000. The workload run measures it: 11,072, 8,270, 6,736 and
-5,712 cycles at LANES 3, 4, 5 and 6 (the lane sweep of the testbench's
-workload run), about 112 cycles over the table.
+limit of 14,000. The workload run measures it: 11,073, 8,271, 6,737 and
+5,713 cycles at LANES 3, 4, 5 and 6 (the lane sweep of the testbench's
+workload run), about 113 cycles over the table. The count includes the
+COMMIT copy that the workload case makes at the end of that refresh, one
+cycle; before the case committed tables there it was 11,072 at LANES 3.
 
 Pixel path
 ----------
