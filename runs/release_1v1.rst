@@ -12,8 +12,8 @@ only documents and run records.
 Runs from a clean checkout
 --------------------------
 
-Each run cloned the repository into a new folder under ``/var/cache`` and
-linked ``build/`` to an empty folder beside it, so that no result of an
+Each run cloned the repository into a new folder and linked ``build/`` to
+an empty build folder of its own, so that no result of an
 earlier build was read.
 
 .. list-table::

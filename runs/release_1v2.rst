@@ -13,8 +13,8 @@ layout. Later commits change only documents and run records.
 Runs from a clean checkout
 --------------------------
 
-Each run cloned the repository into a new folder under ``/var/cache`` and
-linked ``build/`` to an empty folder beside it (CI's run kept its build in
+Each run cloned the repository into a new folder and linked ``build/`` to
+an empty build folder of its own (CI's run kept its build in
 the clone), so that no result of an earlier build was read.
 
 .. list-table::
