@@ -171,9 +171,9 @@ $(ECO_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/6_final.gds $(ROUTE_DIGESTS)/eco.sh
 	$(ROUTE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(ROUTE_ORFS) FLOW_VARIANT=eco do-gds
 
-# The layout that the views, the sign-off and the own checks read: release 1.2's, the ECO of
-# tools/slew_eco.mk on release 1.1's layout of tools/supply_eco.mk.
-FINAL_RESULTS = $(ROUTE_BUILD)/orfs/results/ihp-sg13g2/bauxite_ltm/slew_eco
+# The layout that the views, the sign-off and the own checks read: release 1.3's, the ECO of
+# tools/commit_eco.mk on release 1.2's layout of tools/slew_eco.mk.
+FINAL_RESULTS = $(ROUTE_BUILD)/orfs/results/ihp-sg13g2/bauxite_ltm/commit_eco
 
 # the workload run at each lane count, from a copy of the top with its LANES default changed, because the
 # testbench may not override parameters

@@ -68,15 +68,18 @@ $(SLEW_ECO_RESULTS)/6_final.gds: $(SUPPLY_ECO_RESULTS)/6_final.gds $(SLEW_ECO_PA
 	$(ROUTE_ORFS) FLOW_VARIANT=slew_eco do-gds
 
 # A fresh global route of a finished layout (flow/route_overflow.tcl), for the overflow that an
-# incremental route may hide, in the variant's logs; release 1.1's and release 1.2's layouts.
+# incremental route may hide, in the variant's logs; the layouts of releases 1.1 to 1.3.
 route_overflow = $(ROUTE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/route_overflow.tcl \
 	OVERFLOW_LAYOUT=$(2)/6_final.odb OVERFLOW_REPORT=$(ROUTE_BUILD)/route_overflow_$(1).rpt \
 	RUN_LOG_NAME_STEM=route_overflow > $(ROUTE_BUILD)/route_overflow_$(1).log 2>&1 \
 	|| (tail -20 $(ROUTE_BUILD)/route_overflow_$(1).log; false); \
 	grep -A12 "^\[INFO GRT-0096\]" $(ROUTE_BUILD)/route_overflow_$(1).log | grep "^Total" \
 	|| (echo "no overflow table in $(ROUTE_BUILD)/route_overflow_$(1).log"; false)
-.PHONY: route-overflow route-overflow-1v1
-route-overflow: $(SLEW_ECO_RESULTS)/6_final.gds
+.PHONY: route-overflow route-overflow-1v1 route-overflow-1v2
+route-overflow: $(COMMIT_ECO_RESULTS)/6_final.gds
+	$(call route_overflow,commit_eco,$(COMMIT_ECO_RESULTS))
+
+route-overflow-1v2: $(SLEW_ECO_RESULTS)/6_final.gds
 	$(call route_overflow,slew_eco,$(SLEW_ECO_RESULTS))
 
 route-overflow-1v1: $(SUPPLY_ECO_RESULTS)/6_final.gds
