@@ -1,16 +1,17 @@
 #!/bin/bash
-# Rebuilds the layouts of releases 1.0 and 1.1 and shows that each is the released one, applies the
-# release 1.2 ECO, builds the views of its layout, runs the whole sign-off of the ECO's configuration and
+# Rebuilds the layouts of releases 1.0 to 1.2 and shows that each is the released one, applies the
+# release 1.3 ECO, builds the views of its layout, runs the whole sign-off of the ECO's configuration and
 # then every own check of the project on the ECO's layout. The build must succeed; after it every step runs, and the
 # script fails if any step failed.
 set -u
 cd "$(dirname "$0")/.."
 jobs=${MAKE_JOBS:-1}
-config=${SIGNOFF_CONFIG:-signoff/bauxite_ltm_slew_eco.toml}
+config=${SIGNOFF_CONFIG:-signoff/bauxite_ltm_commit_eco.toml}
 
 start=$SECONDS
-echo "== build: releases 1.0 and 1.1 with their checksums, the release 1.2 ECO and the views"
-if ! make -j "$jobs" eco release-1.0-check supply-eco release-1.1-check slew-eco views; then
+echo "== build: releases 1.0 to 1.2 with their checksums, the release 1.3 ECO and the views"
+if ! make -j "$jobs" eco release-1.0-check supply-eco release-1.1-check slew-eco release-1.2-check commit-eco \
+    views; then
   echo "FAIL build ($((SECONDS - start)) s)"
   echo "SIGNOFF STEPS FAILED: the build did not finish"
   exit 1
@@ -42,7 +43,7 @@ signoff_verdict() {
 }
 
 step "sign-off" signoff_verdict
-step "equivalence of the final netlist with the RTL" make equivalence-final
+step "equivalence of the final netlist with the patched RTL" make equivalence-commit-eco
 step "scan shift through every chain of the routed netlist" make scan-shift-routed
 step "scan shift on spoiled chains" make scan-shift-bad
 step "four-state reset on the routed netlist" make reset-x-routed
@@ -59,9 +60,9 @@ step "floorplan and scan targets on the routed layout" make check-floorplan-rout
 step "abstract against the routed layout" make check-abstract
 step "hand-off constraints read alone on the hand-off netlist" make check-handoff-sdc
 step "scan capture timing" make capture-timing
-step "setup slack by path class and data slews, on releases 1.1 and 1.2" make path-classes-1v1 path-classes
+step "setup slack by path class and data slews, on releases 1.2 and 1.3" make path-classes-1v2 path-classes
 step "drawn layers changed by the ECO" make mask-changes
-step "global route overflow of releases 1.1 and 1.2 routed afresh" make route-overflow-1v1 route-overflow
+step "global route overflow of releases 1.2 and 1.3 routed afresh" make route-overflow-1v2 route-overflow
 step "streaming window at the power corner" make stream-window
 step "floorplan and scan targets on the placed layout, and on a spoiled one" make check-floorplan
 step "own checks on spoiled inputs" make own-checks-bad check-abstract-bad check-gds-macros-bad bist-routed-bad \
