@@ -18,6 +18,25 @@ bauxite_ltm,setup_slack_ns,0.608474
 bauxite_ltm,synth_cells,33888
 bauxite_ltm,timed_endpoints,75223
 bauxite_ltm,wire_length_um,4.50932e+06
+bauxite_ltm_commit_eco,bench_refresh_cycles,11073
+bauxite_ltm_commit_eco,bench_refresh_end_ns,496284
+bauxite_ltm_commit_eco,bench_refresh_start_ns,402451
+bauxite_ltm_commit_eco,bench_stall_cycles,0
+bauxite_ltm_commit_eco,bench_stream_end_ns,401646
+bauxite_ltm_commit_eco,bench_stream_start_ns,11172
+bauxite_ltm_commit_eco,cell_area_um2,857491
+bauxite_ltm_commit_eco,core_area_um2,4.13154e+06
+bauxite_ltm_commit_eco,die_area_um2,4.24465e+06
+bauxite_ltm_commit_eco,excepted_endpoints,24732
+bauxite_ltm_commit_eco,exceptions,35
+bauxite_ltm_commit_eco,hold_slack_ns,0.061355
+bauxite_ltm_commit_eco,max_delays_ns,8
+bauxite_ltm_commit_eco,period_ns,8.474
+bauxite_ltm_commit_eco,power_mw,59.1351
+bauxite_ltm_commit_eco,setup_slack_ns,0.886411
+bauxite_ltm_commit_eco,synth_cells,34031
+bauxite_ltm_commit_eco,timed_endpoints,75223
+bauxite_ltm_commit_eco,wire_length_um,4.78085e+06
 bauxite_ltm_slew_eco,bench_refresh_cycles,11072
 bauxite_ltm_slew_eco,bench_refresh_end_ns,493123
 bauxite_ltm_slew_eco,bench_refresh_start_ns,399299
