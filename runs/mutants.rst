@@ -26,6 +26,9 @@ runs the twelve testbench runs on each.
    * - LANES 3, the commit case's COMMIT in WAIT_SOF and the resets run of run record "Bench holes of release 1.2" (``--only mutants``)
      - 26 of 30 (86.7%), the same four survivors
      - 17 of 20 (85%), the same three survivors
+   * - LANES 3, release 1.3's patched RTL with the cases and checks of release 1.3 (the workload's TONE frame, the commit run's COMMIT during the grid clear), whole sign-off of commit a93082e
+     - 26 of 30 (86.7%), the same four survivors
+     - 18 of 20 (90%); survivors 105 and 107; 112 (``read_pointer`` never reset) set aside by sign-off's rule as a change of the order of words only, and redrawn
 
 Two survivors got better tests. A total gain whose rounded product has a
 single bit above bit 13 was never produced, so a saturation test that ignored
@@ -57,7 +60,10 @@ the cycles in which it could differ:
 
 The control draw's three survivors were probed in the same way (run record
 "Bench holes of release 1.2"). None can change an output at LANES 3, so no
-test can catch them, and they stay listed as survivors:
+test can catch them. In release 1.3's whole sign-off, 105 and 107 survive
+and stay listed; sign-off set 112 aside by its rule for a change of the
+order of words only, without a proof, and drew another mutant in its place,
+which the bench caught:
 
 .. list-table::
    :header-rows: 1
