@@ -148,38 +148,44 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of the lock, the design description, the testbench, coverage and mutants (release 1.2's configuration), the review assertions on spoiled RTL, the flow through placement with its checks, equivalence, early sign-off and the floorplan target check; installs the Debian packages it calls when they are missing |
-| `make signoff` | release 1.0 from synthesis to its eco stage and the check of its checksums, the ECO of release 1.1 and the check of its checksums, the ECO of release 1.2, the hand-off views, the whole `signoff run` of release 1.2's configuration, and every own check below on its layout and on spoiled inputs; fails if any fails (`SIGNOFF_ARGS=--release` adds the release bars) |
+| `bash .ci/run` | the test command: release 1.3's patched RTL copy, sign-off of the lock, the design description, the testbench, coverage and mutants (release 1.3's configuration), the review assertions on spoiled RTL, the flow through placement with its checks, equivalence, early sign-off and the floorplan target check; installs the Debian packages it calls when they are missing |
+| `make signoff` | release 1.0 from synthesis to its eco stage and the check of its checksums, the ECOs of releases 1.1 and 1.2 and the checks of their checksums, the ECO of release 1.3, the hand-off views, the whole `signoff run` of release 1.3's configuration, and every own check below on its layout and on spoiled inputs; fails if any fails (`SIGNOFF_ARGS=--release` adds the release bars) |
 | `make place` | synthesis, floorplan, scan, placement and placement timing repair, into `build/flow/` |
 | `make timing` | placed timing of each mode at both corners |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check-floorplan` | the floorplan and scan target check, and its test on a spoiled input |
 | `make lanes` | the testbench's workload and grid-heights runs at LANES 3, 4, 5 and 6, with the refresh cycles of each |
+| `make bench-period BENCH_PERIOD_NS=7.407` | the twelve runs of the testbench on the RTL at a given core period (default the design description's), three at a time |
 | `make scan-shift scan-shift-bad` | the scan shift simulation through every chain of the placed netlist, and its run on spoiled chains |
 | `make reset-x reset-x-placed reset-x-routed reset-x-bad` | the four-state reset simulation of the RTL and the placed and routed netlists, and its run on a spoiled RTL |
 | `make final` | clock trees, global and detailed routing, fill, final reports and GDS, into `build/route/` |
 | `make eco` | release 1.0's last repair stage on the routed design (port buffers, setup by sizing, hold delay cells) on sign-off's extraction, with its own final reports and GDS |
 | `make release-1.0-check supply-eco` | the checksums of release 1.0's eco-stage DEF and netlist, and the metal-only ECO of release 1.1 on that database (`eco/supply_eco.tcl`), the layout that sign-off reads |
 | `make release-1.1-check slew-eco` | the checksums of release 1.1's DEF and netlist (`eco/release_1v1.sha256`), and the physical ECO of release 1.2 on that database (`eco/slew_eco_move.tcl`, then two rounds of `eco/slew_eco_repair.tcl`, each on sign-off's extraction of the layout before it) |
-| `make mask-changes mask-changes-bad mask-changes-1v1` | the drawn layers that differ between release 1.1's and release 1.2's GDS with the supply grid's top layers held, its run with Metal2 held too, and the same comparison of releases 1.0 and 1.1 with only Metal5 and Via4 allowed |
-| `make path-classes path-classes-1v1 path-classes-bad` | the worst setup slack of each path class and the slews of the data nets at the slow corner, on release 1.2's layout with its sign-off run's parasitics and on release 1.1's with the extraction that the ECO starts from, and its runs on spoiled inputs |
-| `make route-overflow route-overflow-1v1` | a fresh global route of release 1.2's and release 1.1's finished layouts, signal wires taken off in the session, for the overflow that an incremental route may hide |
+| `make release-1.2-check commit-eco` | the checksums of release 1.2's DEF and netlist (`eco/release_1v2.sha256`), and the functional ECO of release 1.3 on that database: `eco/commit_eco.patch` applied to a copy of the RTL (`make commit-eco-rtl`), its synthesis, and `eco/commit_eco.tcl` |
+| `make equivalence-commit-eco equivalence-commit-eco-bad` | equivalence of release 1.3's final netlist with the patched RTL, and the same netlist not proven equal to the released RTL |
+| `make mask-changes mask-changes-bad mask-changes-1v2 mask-changes-1v1` | the drawn layers that differ between release 1.2's and release 1.3's GDS with the supply grid's top layers held, its run with Metal2 held too, the same for releases 1.1 and 1.2, and releases 1.0 and 1.1 with only Metal5 and Via4 allowed |
+| `make path-classes path-classes-1v2 path-classes-1v1 path-classes-bad` | the worst setup slack of each path class, its endpoints under 0 and +0.15 ns, and the slews of the data nets at the slow corner, on the release's layout with its sign-off run's parasitics, on releases 1.2 and 1.1 with the extraction that the next ECO starts from, and its runs on spoiled inputs |
+| `make path-classes-7407` | the same on release 1.2's layout and sign-off run with `clk` at 7.407 ns in checked copies of the func and bist constraints, beside the same sessions at 8.474 ns, into `runs/path_classes_7407.rpt` and `runs/grade_paths_7407.rpt` |
+| `make grade-synthesis-trial` | the released RTL synthesized against 7.407 ns, and the classes of both netlists at that period with ideal clocks and no wires |
+| `make grade-power` | the power of both windows with the bench and func constraints at 7.407 ns on the release's layout, and the supply, tap and clock trunk checks at that power |
+| `make route-overflow route-overflow-1v2 route-overflow-1v1` | a fresh global route of the finished layouts of releases 1.3, 1.2 and 1.1, signal wires taken off in the session, for the overflow that an incremental route may hide |
 | `make views views-commit` | the hand-off views of the release's layout into `build/views/`, with the check of both netlists against the DEF, the kit's CDL and the SPEFs, and the copy of its abstract and timing models to `views/` |
-| `make views-1v0 views-1v1 views-commit-1v0 views-commit-1v1` | the same for releases 1.0 and 1.1, into `build/views_1v0/` and `build/views_1v1/`, and their copies to `views/release_1v0/` and `views/release_1v1/` |
+| `make views-1v0 views-1v1 views-1v2 views-commit-1v0 views-commit-1v1 views-commit-1v2` | the same for releases 1.0 to 1.2, into `build/views_1v0/` to `build/views_1v2/`, and their copies to `views/release_1v0/` to `views/release_1v2/` |
 | `make check-handoff-netlists check-handoff-netlists-bad` | the LVS and timing netlists against the DEF, the kit's CDL and every corner's SPEF, and its runs on spoiled copies |
-| `make equivalence-final` | equivalence of the final netlist with the RTL |
+| `make equivalence-final` | equivalence of the final netlist with the released RTL (for releases 1.0 to 1.2) |
 | `make bist-routed bist-routed-faults bist-routed-bad` | the memory BIST on the routed netlist, clean and with stuck bits, and its runs on bad inputs |
 | `make route-picture drop-map worst-paths pin-table` | the layout picture, the drop map, the worst paths and the integration notes' pin table, from the layout and the sign-off run |
 | `make scan-shift-routed` | the scan shift simulation on the routed netlist, its clock buffers taken out |
 | `make utilization check-floorplan-routed check-abstract` | utilization, the floorplan targets and the abstract against the routed layout |
 | `make grid-em tap-currents clock-trunk macro-power` | supply current of every power wire and via and a Via4 array on every macro supply pin, each tap's current against its TopVia2 array, clock trunk current and the macros' power from their access counts, at the sign-off run's power corner |
-| `make stream-window` | a power and IR run of the streaming window on the release's layout at the power corner, and the macros' count for it |
+| `make stream-window` | a power and IR run of the streaming window (the workload's frame scaled by the TONE tables) on the release's layout at the power corner, and the macros' count for it |
 | `make check-handoff-sdc check-handoff-sdc-bad` | each mode's hand-off SDC read alone on the hand-off netlist, SPEF and Liberty at the slow and fast corners, and its runs on spoiled copies |
 | `make capture-timing capture-timing-bad` | scan capture timing on the routed layout at the slow and fast corners, and its runs on spoiled constraints |
 | `make review-assertions-bad` | the design review's RTL assertions, each failing its bench run on a spoiled RTL line |
 | `make own-checks-bad check-abstract-bad check-gds-macros-bad pin-table-bad` | the own checks on spoiled inputs |
-| `signoff run signoff/bauxite_ltm_slew_eco.toml` | the whole sign-off of release 1.2, after `make slew-eco views`, into `build/signoff/bauxite_ltm_slew_eco/`; with `--record` it writes its rows of `runs/signoff.csv`. `signoff/bauxite_ltm_supply_eco.toml` is release 1.1's configuration (after `make supply-eco views-1v1`) and `signoff/bauxite_ltm.toml` release 1.0's (after `make eco views-1v0`) |
+| `signoff run signoff/bauxite_ltm_commit_eco.toml` | the whole sign-off of release 1.3, after `make commit-eco views`, into `build/signoff/bauxite_ltm_commit_eco/`; with `--record` it writes its rows of `runs/signoff.csv`. `signoff/bauxite_ltm_slew_eco.toml` is release 1.2's configuration (after `make slew-eco views-1v2`), `signoff/bauxite_ltm_supply_eco.toml` release 1.1's (after `make supply-eco views-1v1`) and `signoff/bauxite_ltm.toml` release 1.0's (after `make eco views-1v0`); with this commit's testbench they fail the items that `signoff/pending` lists |
 | `python3 -m unittest` | the reference model's own checks |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the model |
 
