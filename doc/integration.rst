@@ -10,16 +10,20 @@ ports and registers are given in the Bauxite-LTM specification and the
 Bauxite-LTM interface specification, and its layout in Bauxite-LTM physical
 design.
 
-These notes describe release 1.2, the physical ECO (the slew_eco variant in
-``build/route``) on the layout of release 1.1, which was the metal-only ECO
-on release 1.0. Release 1.2 keeps the ports, pins, outline, logic and supply
-grid of release 1.1; it moves the BIST collars' compare cells beside their
-macros, buffers and sizes the data nets to a maximum transition of 1.0 ns
-and adds ten clock leaf buffers, so its netlist, timing models and SPEF are
-its own. Unless a figure names another run, the figures below come from the
-whole sign-off run with ``--record`` of commit 1d135a4 on that layout, which
-ended with SIGNOFF PASS (run record "Release 1.2 slew ECO"). A rebuilt layout
-gives its own figures under the same names.
+These notes describe release 1.3, the functional ECO (the commit_eco variant
+in ``build/route``) on the layout of release 1.2, which was a physical ECO on
+release 1.1. Release 1.3 keeps the ports, pins, outline and supply grid of
+release 1.2. It changes one register's next state, so that ``px_in_ready``
+stays low while a COMMIT waits when the grid clear ends after a core reset or
+after BIST, as the Bauxite-LTM interface specification states; it adds 88
+cells and removes 3 beside the input stage, and moves no other cell (run
+record "Release 1.3 COMMIT ECO"). Its netlist, timing models and SPEF are its
+own. Unless a figure names another run, the figures below come from the
+whole sign-off run with ``--record`` of release 1.2's layout (commit 1d135a4,
+run record "Release 1.2 slew ECO"); release 1.3's whole sign-off run of
+commit a93082e gave the same worst setup and hold slack, power and drop
+(run record "Release 1.3"). A rebuilt layout gives its own figures under the
+same names.
 
 Outline and placement
 ---------------------
@@ -47,15 +51,16 @@ Views
 ~~~~~
 
 ``make views`` builds the hand-off views of one routed layout into one
-folder, by default those of release 1.2's layout, the physical ECO on
-release 1.1 (``make slew-eco``), into ``build/views``. ``FINAL_RESULTS``
+folder, by default those of release 1.3's layout, the functional ECO on
+release 1.2 (``make commit-eco``), into ``build/views``. ``FINAL_RESULTS``
 selects another layout folder and ``VIEWS_BUILD`` another build folder. The
 extraction then runs in the sign-off configuration that ``SIGNOFF_CONFIG``
 names, and the build stops unless that configuration's variant is the
-layout's. ``make views-1v0`` and ``make views-1v1`` build the views of
-releases 1.0 and 1.1 in this way, each with its own configuration
-(``signoff/bauxite_ltm.toml`` and ``signoff/bauxite_ltm_supply_eco.toml``),
-into ``build/views_1v0`` and ``build/views_1v1``. The modes are ``func``,
+layout's. ``make views-1v0``, ``views-1v1`` and ``views-1v2`` build the
+views of releases 1.0 to 1.2 in this way, each with its own configuration
+(``signoff/bauxite_ltm.toml``, ``signoff/bauxite_ltm_supply_eco.toml`` and
+``signoff/bauxite_ltm_slew_eco.toml``), into ``build/views_1v0`` to
+``build/views_1v2``. The modes are ``func``,
 ``shift`` and ``bist``, and the corners ``slow_1p08V_125C``,
 ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 

@@ -372,10 +372,26 @@ the adjusted capacity in two gcell edges at the same hot spot as release
 1.0's route, above GRID5's north-east corner under the VDD TopMetal1 strap
 at x = 1,540.08 um, and its detailed route has no violation.
 
+Release 1.3's ECO
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 is a functional ECO on release 1.2's routed database, in the
+variant ``commit_eco`` (``make commit-eco``; run record "Release 1.3 COMMIT
+ECO"). The patched RTL is synthesized with the release's script, and the
+fan-in cone of the ``px_in_ready`` register's data pin in that netlist
+(83 cells, cut at register outputs, ports and the data pins of registers
+whose next state is unchanged) is copied into the database beside the input
+stage, where it reads 33 of release 1.2's nets. Three cells of the old cone
+that then drive nothing are removed, five buffers keep the fanout of the
+nets that the copy also loads within 8, and five of the copied cells on the
+worst path take a stronger drive. Every other cell is locked, 153 nets are
+routed again, and the detailed route and the antenna check have no
+violation.
+
 Constraints
 -----------
 
-``constraints/func.sdc``, ``shift.sdc`` and ``bist.sdc`` are the sign-off
+``constraints/func.sdc, ``shift.sdc`` and ``bist.sdc`` are the sign-off
 modes. Each holds ``scan_mode``, ``scan_en`` and ``bist_en`` by case analysis,
 sets the port budgets against the mean clock arrival, bounds the crossings
 between clk and apb_pclk and both reset inputs at 8.0 ns, and drops hold
