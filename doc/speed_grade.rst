@@ -124,7 +124,11 @@ repair on those two paths, so the trial's gains alone put them at about
 +0.47 and +0.84 ns. The macro read does not move with synthesis, because its
 time is the macro's own.
 
-No RTL change is called for.
+No RTL change is called for. The lane recurrence stays one cycle, the pixel
+path's latency and the refresh are release 1.3's, and the full-grid refresh
+at LANES 3 stays at 11,073 cycles (the workload run, at 8.474 and 7.407 ns
+alike), within the 14,000-cycle limit. At 135 MHz that limit is 103.7 us of
+vertical blanking.
 
 Frame time-out. The reset value of FRAME_TIMEOUT, 2,048 cycles, is longer
 than the line blanking of 1080p60 at 135 MHz (80 cycles) but shorter than
@@ -133,11 +137,7 @@ The grade keeps the reset value, so that the bench's reset values hold, and
 software that feeds 1080p30 at 135 MHz programs FRAME_TIMEOUT between 2,704
 (30% over the blanking) and 2,860 (so that a time-out and the full-grid
 refresh of about 11,140 cycles still end within 14,000 cycles). The
-interface specification's register table says so. The lane recurrence stays one cycle, the pixel
-path's latency and the refresh are release 1.2's, and the full-grid refresh
-at LANES 3 stays at 11,072 cycles (the workload run, at 8.474 and 7.407 ns
-alike), within the 14,000-cycle limit. At 135 MHz that limit is 103.7 us of
-vertical blanking.
+interface specification's register table says so.
 
 Held in reserve, each only if the grade's first placement leaves its class
 under +0.15 ns after the fixes above:
@@ -152,7 +152,7 @@ under +0.15 ns after the fixes above:
    * - other core logic
      - a register stage between the gain product and the RGB scaling, with one more FIFO entry so that the output stall's round trip is still covered
      - one more cycle from input to output pixel; the interface specification fixes no pixel latency, and the bench relies on none (run record "Bench clock periods and checked counts")
-     - unchanged (11,072 cycles): the stage lies after interpolation, which is all that DRAIN waits for
+     - unchanged (11,073 cycles): the stage lies after interpolation, which is all that DRAIN waits for
    * - lane control
      - a register copy of ``pass`` in each lane, loaded in the cycle the engine's own is, so that the decode starts beside the lane
      - none
