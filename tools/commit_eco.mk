@@ -64,8 +64,9 @@ $(COMMIT_ECO_PARASITICS)/report.json: $(SLEW_ECO_RESULTS)/6_final.gds
 		|| (echo "the extraction in $(COMMIT_ECO_PARASITICS) did not read $(SLEW_ECO_RESULTS)/6_final.def"; false)
 
 # The ECO's script on release 1.2's database, then the flow's own extraction, reports, netlist and GDS
-# merge on its result.
-commit-eco: $(COMMIT_ECO_RESULTS)/6_final.gds
+# merge on its result; the design description of the patched RTL comes with it, because the views'
+# extraction and the sign-off run read it.
+commit-eco: $(COMMIT_ECO_RESULTS)/6_final.gds $(COMMIT_ECO_DESIGN)
 
 $(COMMIT_ECO_RESULTS)/6_final.gds: $(SLEW_ECO_RESULTS)/6_final.gds $(COMMIT_ECO_SYNTH)/bauxite_ltm.v \
 		$(COMMIT_ECO_PARASITICS)/report.json $(COMMIT_ECO_DIGESTS)/commit_eco.sha256
