@@ -115,3 +115,8 @@ equivalence-commit-eco-bad: $(COMMIT_ECO_RESULTS)/6_final.gds
 		|| (echo "the checker does not name px_in_ready alone as the point that differs"; false)
 	grep -m 3 "suspect: commit_eco_cell_" $(COMMIT_ECO_EQCHECK)_bad/eqcheck.log
 	@echo "the released RTL does not pass against the ECO's netlist, and the checker points at px_in_ready"
+
+# release 1.3's layout routed afresh, as route-overflow-1v2 does release 1.2's
+.PHONY: route-overflow
+route-overflow: $(COMMIT_ECO_RESULTS)/6_final.gds
+	$(call route_overflow,commit_eco,$(COMMIT_ECO_RESULTS))

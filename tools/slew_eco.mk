@@ -75,10 +75,7 @@ route_overflow = $(ROUTE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/r
 	|| (tail -20 $(ROUTE_BUILD)/route_overflow_$(1).log; false); \
 	grep -A12 "^\[INFO GRT-0096\]" $(ROUTE_BUILD)/route_overflow_$(1).log | grep "^Total" \
 	|| (echo "no overflow table in $(ROUTE_BUILD)/route_overflow_$(1).log"; false)
-.PHONY: route-overflow route-overflow-1v1 route-overflow-1v2
-route-overflow: $(COMMIT_ECO_RESULTS)/6_final.gds
-	$(call route_overflow,commit_eco,$(COMMIT_ECO_RESULTS))
-
+.PHONY: route-overflow-1v1 route-overflow-1v2
 route-overflow-1v2: $(SLEW_ECO_RESULTS)/6_final.gds
 	$(call route_overflow,slew_eco,$(SLEW_ECO_RESULTS))
 
