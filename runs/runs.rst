@@ -409,6 +409,42 @@ Runs
      - 0
      - 856,751
      - Release 1.2
+   * - release 1.2's layout timed at 7.407 ns, the 135 MHz grade's period (make path-classes-7407), commit 4749937
+     - timing only, no new layout
+     - -0.181
+     - -3.821 over the three failing classes
+     - 0.061 (unchanged)
+     - fresh route 2
+     - 0
+     - 856,751
+     - Release 1.2 timed at 7.407 ns
+   * - commit ECO, release 1.3's layout (make commit-eco), --only runs
+     - functional ECO on release 1.2, routed
+     - 0.886
+     - 0
+     - 0.061
+     - incremental, 153 nets
+     - 0
+     - 857,491
+     - Release 1.3 COMMIT ECO
+   * - commit ECO, whole sign-off with --record, commit a93082e
+     - whole sign-off
+     - 0.886
+     - 0
+     - 0.061
+     - fresh route 0
+     - 0
+     - 857,491
+     - Release 1.3 (SIGNOFF PASS, 31 passed)
+   * - make signoff SIGNOFF_ARGS=--release, commit 3cd5d1a (in the build folder of a first clean run of 0963bda)
+     - releases 1.0 to 1.2 rebuilt and checked, commit ECO, whole sign-off with release bars (SIGNOFF PASS) and own checks (23 of 24; the overflow route's rule mended in 541bcc7)
+     - 0.886
+     - 0
+     - 0.061
+     - fresh route 0
+     - 0
+     - 857,491
+     - Release 1.3
 
 Trial runs 1 to 4 are of the development top described in the record, not
 of the design. Slack is with ideal clocks up to placement and with the built
