@@ -107,7 +107,7 @@ Causes and fixes
      - clock tree
    * - pixel input
      - ``px_in_valid`` to ``u_pixel_in.phase_count[3]``: the input stage's control lies at x = 2,043 um, 2,071 um from the west pins, and the two input wires take 0.67 ns; 11 control stages take 2.1 ns
-     - The input stage's control registers are clocked 0.15 to 0.2 ns after the clock's mean arrival, by a buffer on their leaf after the tree; the paths that start there have +3.7 ns, and the port rule allows 0.5 ns. A placement region near the west pins is the fallback, once the control's paths to the middle of the die have been timed with it (below)
+     - The input stage's control registers are clocked 0.15 to 0.2 ns after the clock's mean arrival, by a buffer on their leaf after the tree; the paths that start there have +3.7 ns, and the port rule allows 0.5 ns. A placement region near the west pins is the fallback, once the control's paths to the middle of the die have been timed with it (below). On release 1.3's layout, where the ECO's copied cone of ``px_in_ready`` lies apart from the input stage, the class is -0.128 ns at 7.407 ns; the grade builds that cone with the input stage from synthesis, and its first placement shows whether the offset must reach 0.28 ns
      - clock tree
 
 Synthesis. Release 1.2 was synthesized against 8.474 ns, where a ripple
@@ -358,8 +358,11 @@ Open points
   trial without wires. Only the grade's own layout shows them.
 - Hold under the moved macro clocks was not timed.
 - The timing baseline is release 1.2's layout, which does not have release
-  1.3's fix of the input stage. The fix adds a few gates to the
-  ``px_in_ready`` register's input, which no failing class runs through.
+  1.3's fix of the input stage. On release 1.3's layout the fix's copied
+  cone sets the pixel input class at -0.128 ns at 7.407 ns (+0.939 ns at
+  8.474 ns); the other classes are release 1.2's within 8 ps (run record
+  "Release 1.2 timed at 7.407 ns", section Release 1.3's layout at
+  7.407 ns).
 - No bench run has 1080p30 lines at 135 MHz (4,000-cycle lines with a
   programmed FRAME_TIMEOUT); the frames case checks the time-out at a
   programmed value of 300.

@@ -207,3 +207,27 @@ trial's gains of 0.65 and 1.01 ns would put those classes at about +0.47
 and +0.84 ns if a new layout lost as much. The macro read does not move,
 because its time is the SRAM's own. These are estimates without a layout of
 the trial netlist.
+
+Release 1.3's layout at 7.407 ns
+--------------------------------
+
+Release 1.3's functional ECO moved the pixel input class's worst path. The
+same sessions on release 1.3's layout and its sign-off run's parasitics
+(``make path-classes PATH_CLASSES_PERIOD=7.407
+PATH_CLASSES_DIR=build/path_classes_13_7407`` beside the sessions at
+8.474 ns, report ``runs/path_classes_1v3_7407.rpt``) give every class as on
+release 1.2 within 8 ps but these:
+
+================  =========  =========  =======  ==========
+Class             8.474 ns   7.407 ns   below 0  below 0.15
+================  =========  =========  =======  ==========
+pixel input       +0.939     -0.128     2        5
+macro write       +4.020     +2.953     0        0
+================  =========  =========  =======  ==========
+
+The pixel input's worst path now runs from ``px_in_valid`` through the
+ECO's copied cone (``commit_eco_cell_0``) to the ``px_in_ready`` register,
+which the copy placed beside its other loads. On a layout of the grade, made
+from synthesis of the patched RTL, the placer puts that cone with the rest of
+the input stage, so this figure bounds the class rather than predicts it.
+
