@@ -108,7 +108,7 @@ of releases 1.0 to 1.2 stay in their run records.
 | APB 50 MHz (20 ns) and crossings within 8.0 ns | slack and constrained pass in func and bist | a93082e, whole `signoff run` |
 | scan shift 20 MHz (50 ns) | slack passes in shift | a93082e, whole `signoff run` |
 | hold at fast_1p32V_m40C, 0.05 ns uncertainty | WNS +0.061 ns in every mode | a93082e, whole `signoff run` |
-| worst path of each mode | setup and hold paths in `runs/worst_paths.rpt`; worst setup slack of each path class and the data slews in `runs/path_classes.rpt` (release 1.2) and `runs/path_classes_7407.rpt` (release 1.2 at 7.407 ns) | a93082e, whole `signoff run`; `make worst-paths path-classes path-classes-7407` |
+| worst path of each mode | setup and hold paths in `runs/worst_paths.rpt`; worst setup slack of each path class, its endpoints and the data slews in `runs/path_classes.rpt` (release 1.3) and `runs/path_classes_1v2.rpt` (release 1.2), and at 7.407 ns in `runs/path_classes_7407.rpt` (release 1.2) and `runs/path_classes_1v3_7407.rpt` (release 1.3) | a93082e, whole `signoff run`; 3cd5d1a, Release 1.3 (`make worst-paths path-classes path-classes-1v2`); `make path-classes-7407`, Release 1.2 timed at 7.407 ns |
 | port budgets and skew at port registers | clocks, constrained and sdc pass; port register skew 0.153 ns | a93082e, whole `signoff run` |
 | slew, capacitance, fanout and port buffers; data slews at most 1.0 ns (release 1.2's maximum transition, `max_slew_ns`) | electrical passes | a93082e, whole `signoff run` |
 | full-grid refresh at most 14,000 cycles (bench_refresh_cycles) | 11,073 cycles at LANES 3 (with the workload case's COMMIT copy at the end of the refresh) | a93082e, whole `signoff run` |
