@@ -44,8 +44,9 @@ scan              +27.300    +27.300               0        0           0
 other core logic  +0.900     -0.167                18       60          -1.265
 ================  =========  =========  =========  =======  ==========  ========
 
-The forecast figures are the work order's. All three named classes land
-within 5 ps of them. Other core logic was not forecast. At 8.474 ns its
+The forecast figures were estimated from release 1.2's worst paths before
+this run (each class's slack less the 1.067 ns of the shorter period, with
+the pixel input's rounded). All three land within 5 ps of them. Other core logic was not forecast. At 8.474 ns its
 worst path (+0.900 ns) sat only 13 ps behind lane control, so it fails by
 about the same amount. The three failing classes count 49 failing
 endpoints and -3.82 ns of TNS between them. Classes fed only through ``set_max_delay`` (register bus) or
