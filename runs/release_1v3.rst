@@ -97,6 +97,10 @@ build folder of its own.
      - ``.ci/run`` with ``HOME`` an empty folder, on 7 cores beside the release run
      - 9 passed, 0 failed
      - 8 min 35 s
+   * - 58b5ec5
+     - ``.ci/run`` with ``HOME`` an empty folder
+     - 9 passed, 0 failed
+     - 7 min 10 s
 
 The first run rebuilt releases 1.0, 1.1 and 1.2 from empty and compared each
 with its record before the next ECO started from it, and the ECO of release

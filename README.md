@@ -139,7 +139,7 @@ of releases 1.0 to 1.2 stay in their run records.
 | DRC and LVS | DRC passes on the kit's main decks, no marker (its extra decks left out, as at a release above 10,000 cells; density not checked); LVS passes | a93082e, whole `signoff run` |
 | every sign-off configuration on its own layout | releases 1.0, 1.1 and 1.2 gave SIGNOFF PASS on their own layouts with their own commits' files (31, 32 and 31 passed); with this commit's bench their bench, coverage, gatesim, mutants and record items fail, as `signoff/pending` lists | dc4a6e4 and 1d135a4, whole `signoff run`s, Release 1.2 slew ECO |
 | release: `make signoff` from a clean checkout, with the release bars | SIGNOFF PASS with `--release` (31 passed: frozen 8 of 8 against release 1.2, goals 8 of 8, record 21 of 21 within 2%); releases 1.0 to 1.2 rebuilt with their recorded checksums, the ECO's DEF and netlist equal to those of the record run byte for byte; 23 of 24 steps in 63 min 52 s, the failed one the fresh overflow route of release 1.3, whose make rule had an empty prerequisite; after the fix (commit 541bcc7) it passed alone in the same build folder. The run continued the build folder of a first clean run of commit 0963bda, which built releases 1.0 to 1.3 from empty (30 min 36 s) and stopped at the views | 3cd5d1a, Release 1.3 |
-| CI in a clean clone with an empty HOME | 9 of 9 steps in 11 min 18 s (on 7 cores, beside the release run) | 0963bda, `.ci/run` |
+| CI in a clean clone with an empty HOME | 9 of 9 steps in 7 min 10 s (and in 11 min 18 s on 7 cores beside the release run, at 0963bda) | 58b5ec5, `.ci/run` |
 | hand-off views | abstract LEF and timing models of each mode and corner committed in `views/`, equal to the rebuilt ones (sign-off's rebuilt check); releases 1.0 to 1.2 keep theirs in `views/release_1v0/` to `views/release_1v2/`; the abstract agrees with the routed DEF; an LVS netlist with every device of the GDS and a timing netlist whose instance pins are the SPEF's (164,280 at each corner) (own checks); each mode's SDC stands alone and reads clean on the hand-off netlist, SPEF and Liberty, with slack within 1.2 ps of sign-off's (own check) | a93082e, whole `signoff run`; 3cd5d1a, Release 1.3 (`make check-abstract check-handoff-netlists check-handoff-sdc` and their `-bad` runs) |
 
 Flat timing across a hierarchy, which the requirements ask for at a level
