@@ -10,8 +10,17 @@ proc refuse {reason} {
   exit 1
 }
 
+# A layout before routing has no extraction. PATH_CLASSES_SPEF = placement times it with the placement
+# estimate of the wires and ideal clocks, as the flow's placement repair does, and tree with that estimate
+# and the built tree's propagated clocks, as the repair after the tree does.
+set placed [expr {$spef_file in {placement tree}}]
+set ideal [expr {$spef_file eq "placement"}]
+
 # every input is there before the long reads start
-set inputs [concat $layout $spef_file $sdc_file $::env(PATH_CLASSES_LIBERTY)]
+set inputs [concat $layout $sdc_file $::env(PATH_CLASSES_LIBERTY)]
+if {!$placed} {
+  lappend inputs $spef_file
+}
 if {[file extension $layout] ne ".odb"} {
   set inputs [concat $inputs $::env(PATH_CLASSES_LEFS)]
 }
@@ -34,34 +43,38 @@ if {[file extension $layout] eq ".odb"} {
   read_def $layout
 }
 
-# parasitics before the constraints, as at sign-off, so that the budgets count from the extracted tree
-read_spef $spef_file
+if {!$placed} {
+  # parasitics before the constraints, as at sign-off, so that the budgets count from the extracted tree
+  read_spef $spef_file
 
-# Unused inputs (apb_penable, apb_pwdata[31:30]) drive a net without loads, which has no wire to
-# extract. Any other driver without parasitics fails.
-set annotation ""
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially} $annotation -> count names partial]} {
-  refuse "cannot parse the parasitic annotation report: $annotation"
-}
-if {[llength $names] != $count || $partial > 0} {
-  refuse "the SPEF leaves $count drivers unannotated and $partial partly annotated: $annotation"
-}
-foreach name $names {
-  set port [[ord::get_db_block] findBTerm $name]
-  if {$port ne "NULL"} {
-    set loads [llength [[$port getNet] getITerms]]
-  } else {
-    set loads [llength [sta::net_load_pins [[get_pins $name] net]]]
+  # Unused inputs (apb_penable, apb_pwdata[31:30]) drive a net without loads, which has no wire to
+  # extract. Any other driver without parasitics fails.
+  set annotation ""
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially} $annotation -> count names partial]} {
+    refuse "cannot parse the parasitic annotation report: $annotation"
   }
-  if {$loads} {
-    refuse "$name drives $loads loads but has no parasitics in $spef_file"
+  if {[llength $names] != $count || $partial > 0} {
+    refuse "the SPEF leaves $count drivers unannotated and $partial partly annotated: $annotation"
   }
-  puts "note: $mode: $name drives no load and has no parasitics"
+  foreach name $names {
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port ne "NULL"} {
+      set loads [llength [[$port getNet] getITerms]]
+    } else {
+      set loads [llength [sta::net_load_pins [[get_pins $name] net]]]
+    }
+    if {$loads} {
+      refuse "$name drives $loads loads but has no parasitics in $spef_file"
+    }
+    puts "note: $mode: $name drives no load and has no parasitics"
+  }
 }
 
 # mode constraints on the routed tree
-set ::clock_tree_built 1
+if {!$ideal} {
+  set ::clock_tree_built 1
+}
 
 # The capture runs its body in a scope of its own and hands back an error as its result, so the
 # file name and the outcome go through globals.
@@ -75,7 +88,13 @@ foreach line [split $sdc_report \n] {
     refuse "$sdc_file: $line"
   }
 }
-set_propagated_clock [all_clocks]
+if {$placed} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+}
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
 
 # the analysis settings of the sign-off timing step
 set_operating_conditions -analysis_type on_chip_variation
@@ -94,6 +113,7 @@ puts $channel [join [list mode $mode [format %.6f $mode_worst]] \t]
 #   lane recurrence   y <= (weight * y + term) >> 6 in each filter lane
 #   lane control      from the filter engine's other registers (pass, addresses, holds) into the lanes
 #   pixel input       from the pixel input ports
+#   pixel input registers out  from the registers that the pixel input ports reach, to anywhere
 #   pixel output      to the pixel output ports
 #   register bus      launched or captured by apb_pclk, or through an apb_* port
 #   scan              shift mode only: scan inputs, scan outputs and each chain flop's scan data pin
@@ -121,6 +141,9 @@ set classes {
   }}
   {"pixel input" {func bist shift} {
     {-from {inputs px_in_*}}
+  }}
+  {"pixel input registers out" {func bist shift} {
+    {-from {input_registers px_in_*}}
   }}
   {"pixel output" {func bist shift} {
     {-to {outputs px_out_*}}
@@ -163,6 +186,26 @@ proc objects {kind patterns} {
         }]
       }
       cells { set matched [get_cells -quiet $pattern] }
+      input_registers {
+        set matched {}
+        set seen {}
+        set ports [lmap port [get_ports -quiet $pattern] {
+          if {![dict exists $::data_inputs [get_full_name $port]]} continue
+          set port
+        }]
+        if {[llength $ports]} {
+          foreach end [find_timing_paths -path_delay max -from $ports -group_path_count 100000 -endpoint_path_count 1 \
+              -unique_paths_to_endpoint] {
+            set pin [get_property $end endpoint]
+            if {[$pin is_top_level_port]} continue
+            set cell [$pin instance]
+            set name [get_full_name $cell]
+            if {![dict exists $::registers $name] || [dict exists $seen $name]} continue
+            dict set seen $name 1
+            lappend matched $cell
+          }
+        }
+      }
       pins { set matched [get_pins -quiet $pattern] }
       inputs {
         set matched [lmap port [get_ports -quiet $pattern] {
@@ -292,7 +335,7 @@ dict for {key pins} $groups {
       set whole 1
       break
     }
-    if {$kind in {registers cells}} {
+    if {$kind in {registers cells input_registers}} {
       foreach cell $list {
         dict set taken [get_full_name $cell] 1
       }
