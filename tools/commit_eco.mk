@@ -19,11 +19,15 @@ DIGEST_TEXT_commit_eco = $(COMMIT_ECO_HOLD_MARGIN)
 DIGEST_INPUTS_commit_eco_synth = tools/synth.tcl constraints/flow.sdc $(RTL_FILES) eco/commit_eco.patch
 DIGEST_TEXT_commit_eco_synth = LANES=$(LANES)
 
-.PHONY: release-1.2-check commit-eco commit-eco-rtl commit-eco-synth
+.PHONY: release-1.2-check release-1.3-check commit-eco commit-eco-rtl commit-eco-synth
 
 release_1v2_check = (cd $(SLEW_ECO_RESULTS) && sha256sum --check --strict $(CURDIR)/eco/release_1v2.sha256)
 release-1.2-check: $(SLEW_ECO_RESULTS)/6_final.gds
 	$(release_1v2_check)
+
+# release 1.3's DEF and netlist against the checksums of its release record
+release-1.3-check: $(COMMIT_ECO_RESULTS)/6_final.gds
+	cd $(COMMIT_ECO_RESULTS) && sha256sum --check --strict $(CURDIR)/eco/release_1v3.sha256
 
 # the RTL with the patch applied, and a design description that names it
 commit-eco-rtl: $(COMMIT_ECO_RTL_FILES) $(COMMIT_ECO_DESIGN)

@@ -116,14 +116,43 @@ $(GRADE_RESULTS)/6_final.gds: $(GRADE_RESULTS)/5_route.odb
 	$(GRADE_ROUTE_ORFS) do-gds
 grade-final: $(GRADE_RESULTS)/6_final.gds
 
+# Port buffers, setup by sizing and hold delay cells on the routed design, as the stage eco of release
+# 1.0 (flow/eco.tcl), on sign-off's extraction of the grade's routed layout at each corner; the final
+# reports, netlist and GDS are then made again in the variant eco.
+GRADE_ECO_RESULTS = $(GRADE_ROUTE)/orfs/results/ihp-sg13g2/bauxite_ltm/eco
+GRADE_ECO_PARASITICS = $(GRADE_ROUTE)/base_parasitics
+DIGEST_INPUTS_grade_eco = flow/eco.tcl
+DIGEST_TEXT_grade_eco = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+.PHONY: grade-eco
+grade-eco: $(GRADE_ECO_RESULTS)/6_final.gds
+$(GRADE_ECO_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_final.gds $(GRADE_DESIGN) $(GRADE_SDC)/func.sdc $(GRADE_SDC)/bist.sdc \
+		$(GRADE_DIGESTS)/grade_eco.sha256
+	rm -rf $(GRADE_ECO_RESULTS) $(GRADE_ROUTE)/orfs/logs/ihp-sg13g2/bauxite_ltm/eco $(GRADE_ROUTE)/orfs/reports/ihp-sg13g2/bauxite_ltm/eco
+	mkdir -p $(GRADE_ECO_RESULTS) $(GRADE_ROUTE)/orfs/logs/ihp-sg13g2/bauxite_ltm/eco $(GRADE_ROUTE)/orfs/reports/ihp-sg13g2/bauxite_ltm/eco
+	signoff run $(GRADE_CONFIG) --only parasitics -D variant=base --out $(GRADE_ECO_PARASITICS) \
+		> $(GRADE_ECO_PARASITICS).log 2>&1 || (tail -20 $(GRADE_ECO_PARASITICS).log; false)
+	grep -q "$$(sha256sum < $(GRADE_RESULTS)/6_final.def | cut -c 1-64)" $(GRADE_ECO_PARASITICS)/report.json \
+		|| (echo "the extraction in $(GRADE_ECO_PARASITICS) did not read $(GRADE_RESULTS)/6_final.def"; false)
+	test -s $(GRADE_ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	test -s $(GRADE_ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	cp $(GRADE_RESULTS)/5_route.sdc $(GRADE_ECO_RESULTS)/5_route.sdc
+	cp $(GRADE_RESULTS)/6_final.sdc $(GRADE_ECO_RESULTS)/6_1_fill.sdc
+	$(GRADE_ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=$(GRADE_RESULTS) \
+		ECO_PARASITICS=$(GRADE_ECO_PARASITICS)/parasitics ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(GRADE_ECO_RESULTS)/6_1_fill.odb
+	$(GRADE_ROUTE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(GRADE_ROUTE_ORFS) FLOW_VARIANT=eco do-gds
+
 # The tree's rule on the macro clock pins and each macro's lead over its read data registers, read from
 # the tree stage's database; the lead must reach the plan's least lead at the slow corner with derates.
 GRADE_LEAST_LEAD_NS = 0.21
 GRADE_TREE_REPORTS = $(GRADE_ROUTE)/orfs/reports/ihp-sg13g2/bauxite_ltm/base
-# capture offsets keep +0.15 ns on their registers' paths out; gated branches lie within 2% of the period
-# of the registers' mean arrival, the bound that sign-off sets on port registers
+# capture offsets keep +0.15 ns on their registers' paths out; the gated branches as the tree builder
+# left them, before the offsets, lie within 2% of the period of the registers' mean arrival, the bound
+# that sign-off sets on port registers
 GRADE_TREE_CHECKS = --offsets $(GRADE_TREE_REPORTS)/4_grade_offsets.tsv --keep 0.15 \
-	--branches $(GRADE_TREE_REPORTS)/4_grade_branches.tsv --branch-spread 0.148
+	--branches $(GRADE_TREE_REPORTS)/4_grade_branches_before.tsv --branch-spread 0.148
 .PHONY: grade-tree-check grade-tree-bad
 grade-tree-check: $(GRADE_RESULTS)/4_cts.odb
 	$(GRADE_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grade_tree_report.tcl RUN_LOG_NAME_STEM=4_grade_tree > $(GRADE_ABS)/tree_report.log 2>&1 \
@@ -152,7 +181,7 @@ grade-tree-bad: $(GRADE_RESULTS)/4_cts.odb
 	awk -F '\t' 'BEGIN {OFS = "\t"} NR > 1 && $$6 > 0 && !done {$$5 = sprintf("%.4f", $$3); done = 1} 1' \
 		$(GRADE_TREE_REPORTS)/4_grade_offsets.tsv > $(GRADE_ABS)/tree_bad/offsets.tsv
 	awk -F '\t' 'BEGIN {OFS = "\t"} NR == 2 {$$3 = sprintf("%.4f", $$3 + 0.3)} 1' \
-		$(GRADE_TREE_REPORTS)/4_grade_branches.tsv > $(GRADE_ABS)/tree_bad/branches.tsv
+		$(GRADE_TREE_REPORTS)/4_grade_branches_before.tsv > $(GRADE_ABS)/tree_bad/branches.tsv
 	! python3 scripts/check_grade_tree.py $(GRADE_TREE_REPORTS)/4_grade_macro_leads.tsv --least-lead $(GRADE_LEAST_LEAD_NS) \
 		--offsets $(GRADE_ABS)/tree_bad/offsets.tsv > $(GRADE_ABS)/tree_bad/offsets.log
 	grep -m 1 "^FAIL: .*leaves its paths out under" $(GRADE_ABS)/tree_bad/offsets.log
@@ -164,7 +193,7 @@ grade-tree-bad: $(GRADE_RESULTS)/4_cts.odb
 # The grade's layout with the release's views and own checks: each runs as for the release, on the grade's
 # layout, configuration, constraints and design description.
 GRADE_CONFIG = signoff/bauxite_ltm_grade.toml
-GRADE_FINAL ?= $(GRADE_RESULTS)
+GRADE_FINAL ?= $(GRADE_ECO_RESULTS)
 GRADE_SIGNOFF_DIR = build/signoff/bauxite_ltm_grade
 grade_make = $(MAKE) --no-print-directory FINAL_RESULTS=$(GRADE_FINAL) SIGNOFF_CONFIG=$(GRADE_CONFIG) \
 	SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) VIEWS_ROUTE=$(GRADE_ROUTE) VIEWS_BUILD=$(GRADE)/views VIEWS_COMMIT=views/grade \
@@ -213,3 +242,20 @@ grade-equivalence: $(GRADE_FINAL)/6_final.gds $(COMMIT_ECO_RTL_FILES)
 	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'"'"'$(lib)'"'"',)|; s|,\]|]|' \
 		-e 's|^threads: .*|threads: $(FINAL_EQCHECK_THREADS)|' tools/eqcheck.yaml > $(GRADE_EQCHECK)/job.yaml
 	cd $(GRADE_EQCHECK) && taskset -c $(GRADE_CPUS) $(EQCHECK) --config job.yaml
+
+# the release's simulations of the routed netlist on the grade's, at the grade's period: scan shift
+# through every chain (traced from the grade's placed netlist and its stitch log), the four-state reset,
+# the memory BIST clean and with stuck bits, and scan capture timing on sign-off's extraction
+GRADE_SIM = $(GRADE)/sim
+$(GRADE_SIM)/placed.v: $(GRADE_PLACE_RESULTS)/3_6_place_repair_timing.odb
+	mkdir -p $(@D)
+	rm -f $(GRADE_PLACE_RESULTS)/3_6_place_repair_timing.odb.v
+	$(GRADE_PLACE_ORFS) 3_6_place_repair_timing.odb.v
+	cp $(GRADE_PLACE_RESULTS)/3_6_place_repair_timing.odb.v $@
+
+GRADE_SIM_VARS = SIM_BUILD=$(GRADE_SIM) STITCH_LOG=$(GRADE_FLOW)/orfs/logs/ihp-sg13g2/bauxite_ltm/base/3_1_place_gp_skip_io.log \
+	RESET_BUILD=$(GRADE)/reset_x BIST_BUILD=$(GRADE)/bist_final CAPTURE_BUILD=$(GRADE)/capture BENCH_PERIOD_NS=$(GRADE_PERIOD_NS)
+GRADE_NETLIST_TARGETS ?= scan-shift-routed scan-shift-bad reset-x-routed bist-routed bist-routed-faults capture-timing
+.PHONY: grade-netlist-checks
+grade-netlist-checks: $(GRADE_SIM)/placed.v
+	$(grade_make) $(GRADE_SIM_VARS) $(GRADE_NETLIST_TARGETS)

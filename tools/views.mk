@@ -173,11 +173,11 @@ views-1v0 views-1v1 views-1v2: views-%:
 views-commit-1v0 views-commit-1v1 views-commit-1v2: views-commit-%:
 	$(call release_views,views-commit,$*)
 
-check-abstract: views/bauxite_ltm.lef $(VIEWS_STAGE)
-	python3 scripts/check_abstract.py views/bauxite_ltm.lef $(FINAL_RESULTS)/6_final.def
+check-abstract: $(VIEWS_COMMIT)/bauxite_ltm.lef $(VIEWS_STAGE)
+	python3 scripts/check_abstract.py $(VIEWS_COMMIT)/bauxite_ltm.lef $(FINAL_RESULTS)/6_final.def
 
-check-abstract-bad: views/bauxite_ltm.lef $(VIEWS_STAGE)
-	scripts/test_check_abstract.sh views/bauxite_ltm.lef $(FINAL_RESULTS)/6_final.def
+check-abstract-bad: $(VIEWS_COMMIT)/bauxite_ltm.lef $(VIEWS_STAGE)
+	scripts/test_check_abstract.sh $(VIEWS_COMMIT)/bauxite_ltm.lef $(FINAL_RESULTS)/6_final.def
 
 check-gds-macros-bad: $(VIEWS_STAGE)
 	scripts/test_check_gds_macros.sh $(VIEWS_STAGE) $(FINAL_RESULTS)/6_final.def $(VIEWS_MACRO_LEFS)
