@@ -113,9 +113,13 @@ macro-power:
 
 # every stage from synthesis to the hand-off views, the whole sign-off on the result and every own
 # check of the project on it; fails if any of them fails
-.PHONY: signoff
+.PHONY: signoff signoff-grade
 signoff:
 	scripts/signoff_all.sh
+
+# the same for the 135 MHz grade (release 2.0), with releases 1.0 to 1.3 rebuilt and checked first
+signoff-grade:
+	scripts/signoff_grade.sh
 
 # The streaming window on the release's layout at the power corner, in a power and IR run of its own. Its
 # configuration is a copy of the release's with the SRAM additions of [power] taken out, because those are
@@ -299,6 +303,55 @@ grade-path-classes-tree:
 		PATH_CLASSES_LAYOUT=$(patsubst $(CURDIR)/%,%,$(GRADE_RESULTS))/4_cts.odb.def \
 		PATH_CLASSES_SPEF=tree PATH_CLASSES_SIGNOFF= PATH_CLASSES_REPORT=runs/grade_path_classes_tree.rpt \
 		PATH_CLASSES_GENERATOR="make grade-path-classes-tree"
+
+# the grade's final layout with the parasitics of its sign-off run, whose worst slack of each mode it must
+# match, into runs/grade_path_classes.rpt
+grade-path-classes:
+	$(MAKE) --no-print-directory path-classes PATH_CLASSES_PERIOD=$(GRADE_PERIOD_NS) PATH_CLASSES_DIR=build/grade/path_classes \
+		PATH_CLASSES_LAYOUT=$(patsubst $(CURDIR)/%,%,$(GRADE_FINAL))/6_final.def PATH_CLASSES_SIGNOFF=$(GRADE_SIGNOFF_DIR) \
+		PATH_CLASSES_REPORT=runs/grade_path_classes.rpt PATH_CLASSES_GENERATOR="make grade-path-classes"
+
+# The grade's [power] macro additions against the macros' power at 135 MHz: a power run of a copy of its
+# configuration without them gives what the power step sees, and the macro power script the additions
+# that bring the macros to their access counts; each must equal the configuration's within 0.01 mW.
+GRADE_MACRO_BUILD = build/grade/macro_power
+.PHONY: grade-macro-power
+grade-macro-power:
+	rm -rf $(GRADE_MACRO_BUILD)
+	mkdir -p $(GRADE_MACRO_BUILD)
+	sed -e '/^macro_mw\./d' $(GRADE_CONFIG) > $(GRADE_MACRO_BUILD)/seen.toml
+	test $$(grep -c '^macro_mw\.' $(GRADE_CONFIG)) -eq 2
+	signoff run $(GRADE_MACRO_BUILD)/seen.toml --only power -j $(POWER_CORES) --out $(GRADE_MACRO_BUILD)/run \
+		> $(GRADE_MACRO_BUILD)/run.log 2>&1 || (tail -20 $(GRADE_MACRO_BUILD)/run.log; false)
+	tail -n 3 $(GRADE_MACRO_BUILD)/run.log
+	python3 scripts/macro_power.py --def $(GRADE_FINAL)/6_final.def --design $(GRADE_DESIGN) --stream gained \
+		--bench-log $(GRADE_MACRO_BUILD)/run/activity/run.log --seen $(GRADE_MACRO_BUILD)/run/power/instances.tsv \
+		> $(GRADE_MACRO_BUILD)/macro_power.txt || (cat $(GRADE_MACRO_BUILD)/macro_power.txt; false)
+	grep '^macro_mw\.' $(GRADE_MACRO_BUILD)/macro_power.txt
+	awk 'NR == FNR { if ($$1 ~ /^macro_mw\./) value[$$1] = $$3; next } $$1 in value { found++; \
+		if ($$3 - value[$$1] > 0.01 || value[$$1] - $$3 > 0.01) { print "FAIL: " $$1 " is " $$3 " in the configuration, " value[$$1] " measured"; bad++ } } \
+		END { if (found != 2) { print "FAIL: " found + 0 " of 2 additions found"; exit 1 } if (bad) exit 1 }' \
+		$(GRADE_MACRO_BUILD)/macro_power.txt $(GRADE_CONFIG)
+	@echo "the configuration's macro additions match the macros' power at 135 MHz"
+
+# Each BIST collar's placed cells against the centre of its read data registers, on the grade's layout;
+# a copy with GRID5's fail bit moved to x = 3,000 um, and release 1.3's layout, which has no collar regions,
+# must fail.
+COLLAR_DEF ?= $(patsubst $(CURDIR)/%,%,$(GRADE_FINAL))/6_final.def
+.PHONY: collar-distances collar-distances-bad
+collar-distances:
+	python3 scripts/collar_distances.py $(COLLAR_DEF)
+
+collar-distances-bad:
+	mkdir -p build/grade/collar_bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		moved = re.subn(r"(- u_grid_bank\\\[5\\\]\.u_collar\.bist_fail\S* \S+\s+(?:\+ SOURCE \S+\s+)?\+ PLACED \( )\d+", r"\g<1>3000000", text); \
+		assert moved[1] == 1; open(sys.argv[2], "w").write(moved[0])' $(COLLAR_DEF) build/grade/collar_bad/moved.def
+	! python3 scripts/collar_distances.py build/grade/collar_bad/moved.def > build/grade/collar_bad/moved.log
+	grep "^over 300 um: collar_grid_bank_5 u_grid_bank.*bist_fail" build/grade/collar_bad/moved.log
+	! python3 scripts/collar_distances.py $(FINAL_RESULTS)/6_final.def > build/grade/collar_bad/release.log
+	grep "^FAIL: 0 collar groups" build/grade/collar_bad/release.log
+	@echo "the moved fail bit and the layout without collar regions fail as expected"
 
 # release 1.2's layout with the extraction that release 1.3's ECO starts from
 .PHONY: path-classes-1v1 path-classes-1v2

@@ -347,6 +347,44 @@ two-clock counts hold with ``clk`` at 118 MHz or faster was too wide: the
 core reset's guard on the register bus keeps 2.2 ns of margin at 135 MHz and
 loses it above about 150 MHz. The rule now reads 118 to 135 MHz.
 
+Second review of the 135 MHz grade's plan
+-----------------------------------------
+
+A second reviewer, given the requirements and the grade's plan with the
+documents it cites, worked cases through the plan's clock offsets, build and
+power figures, and did not repeat findings G1 to G6. The plan carries the
+fixes below; GS1 to GS4 are that reviewer's S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GS1
+     - "One buffer level above the leaf of its read gate" can be read as a buffer below ``u_read_gate``, which the wrapper enables one cycle after a read. With ``A_CLK`` and ``A_BIST_CLK`` there, the 1,020-cycle grid clear after reset writes nothing, March C-'s "up w0" writes nothing and every fail bit sets, and refresh reads are lost; static timing propagates through the gate and shows none of it. The leaf stage there is also only 0.186 ns, under the 0.21 ns lead.
+     - high
+     - The macro clock pins stay on the ungated branch ahead of each wrapper's read gate: they are set aside while the tree is built and joined to the net of the branch buffer that drives the read gate's clock pin, which leads the read data registers by one gate and the gated subtree. The tree hook fails if a macro clock pin lies in a clock gate's fan-out.
+     - ``make grade-tree-check`` (the rule on all 20 pins, each macro's lead) and ``make grade-tree-bad`` (a pin moved behind its read gate fails); the memory BIST and the bench's grid clear on the grade's final netlist (``make grade-netlist-checks``, sign-off's gatesim at 7.407 ns); run record "Release 2.0"
+   * - GS2
+     - A layout built from synthesis loses release 1.1's supply ECO: the grid and pin scripts make 1.64 um deep tap pins and leave LINE1's 64 short VDD pins without Via4 arrays. The busiest tap at 135 MHz needs a 2 x 2 TopVia2 array on a 3.86 um square, which a 1.64 um pin cannot hold, and [frozen] pins against release 1.3, the tap current check and the macro supply pin check would fail.
+     - medium
+     - The grade's grid step makes the supply ECO's tap pins (4.00 um deep) and LINE1's Metal5 bar with its Via4 arrays (``flow/grade_supply.tcl``, after the taps of ``flow/taps.tcl``).
+     - [frozen] pins against release 1.3 in the grade's sign-off; ``make grade-own-checks`` with ``grid-em`` and ``tap-currents``; run record "Release 2.0"
+   * - GS3
+     - The plan's +3.7 ns is the outgoing slack of ``phase_count`` alone. The position counters' paths into the grid builder and the pixel path have about +0.28 ns at 7.407 ns, so a 0.15, 0.20 or 0.28 ns late clock leaves +0.13, +0.08 or 0 ns, under the +0.15 ns target.
+     - medium
+     - Each capture offset is set register by register from that register's own outgoing slack on the layout after the tree: at most that slack less 0.15 ns, and at most 0.45 ns. ``make path-classes`` has a class of the paths out of the registers that the pixel inputs reach.
+     - ``make grade-tree-check`` (every offset against its register's outgoing slack; a spoiled offset fails in ``make grade-tree-bad``); ``make grade-path-classes-tree`` and ``make grade-path-classes`` (class "pixel input registers out")
+   * - GS4
+     - At 135 MHz the block drops 0.91% and draws about 63.9 mA a rail at 1.25 x, against the 0.80% and 55.9 mA that the integration notes give the chip: a chip built to the notes' 1.20% reaches 2.11% with its own drop unchanged, and 2.28% once that drop scales with the current.
+     - medium
+     - The grade's hand-off states the block's own drop share, each rail's current and the busiest tap's current at 135 MHz, and asks the chip to check its drop to the taps again; it does not promise that the chip takes the grade unchanged in supply.
+     - the grade's sign-off (ir, power) and ``make grade-own-checks`` (``grid-em``, ``tap-currents``); the integration notes' section on the 135 MHz grade
+
 Where the assertions act
 ------------------------
 

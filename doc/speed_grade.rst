@@ -165,9 +165,13 @@ under +0.15 ns after the fixes above:
 Floorplan and placement
 -----------------------
 
-The floorplan is release 1.2's: the same core, macro rows, line SRAMs, pins
+The floorplan is release 1.3's: the same core, macro rows, line SRAMs, pins
 on their edges and in their order, supply grid and taps, and the same
-scripts find them by query. The placement of two groups of cells is
+scripts find them by query. The grid step also makes what release 1.1's
+metal-only supply ECO added to release 1.0's routed layout, which a layout
+from synthesis would otherwise lack: tap pins 4.00 um deep, which hold the
+chip's 2 x 2 TopVia2 array, and a Metal5 bar with Via4 arrays on LINE1's 64
+VDD pins that the straps miss. The placement of two groups of cells is
 decided from the first run:
 
 - The input stage's control stays where the placer puts it (about
@@ -187,7 +191,16 @@ decided from the first run:
   placement, ahead of the scan stitch in the same hook, so that the chains
   are stitched with the moved flops where they will stay and the cells are
   legalized with the rest, not scattered along the rows. Release 1.2 moved
-  them after routing; the grade places them there from the start.
+  them after routing; the grade places them there from the start. Each
+  collar's cells get an exclusive region against the macro's pin edge,
+  centred on its read data pins, where the timing-driven placement puts the
+  read data registers; the rough placement of the hook pulls those registers
+  towards the crossbar, so their places there are not used.
+
+Wires between the middle of the die and its ends run over the grid macro
+rows and crowd the Metal3 tracks at the four inner corners of the rows' pin
+edges (GRID1, GRID2, GRID5 and GRID6). Soft placement blockages, 60 x 30 um at
+each of those corners, keep the global placer's cells out of them.
 
 The 1.0 ns maximum transition of release 1.2 (``constraints/slew.sdc``) is
 part of the grade's constraints in synthesis, every repair of the flow and
@@ -199,36 +212,45 @@ Clock tree
 
 The tree is release 1.2's in structure: the root buffer at the ``clk`` pin,
 the trunk with double width and spacing down the north channel and along the
-middle band, and one local branch for each macro. Four things change, and
+middle band, and one local branch for each macro. Three things change, and
 all are set in the tree's own hooks from the first run:
 
-- Useful skew on the macro clocks. Each macro's clock pins hang one buffer
-  level above the leaf of its read gate, so that the macro is clocked about
-  0.30 ns, and at least 0.21 ns, before its read data registers. The tree is built with the
-  macros' clock pins set aside and joins them to that level after it is
-  built, and the port-register skew check, which allows 0.5 ns where macros
-  are counted, is read after that step.
-- Skew on the gated branches. The 0.19 ns between the filter engine's gate
-  and the lanes' datapath gates, and the 0.18 ns between the detail unit's
-  and the scale unit's stage gates, are removed only by delaying the capture
-  side (the lanes' datapath gates and the scale unit's gate, whose
-  registers' outputs have +5.3 and +4.1 ns). The launch gates keep their
-  latency, because the inputs of ``u_detail.level`` have only +0.26 ns and
-  the engine's gated registers have no slack figure yet. The tree report of
-  the first run gives both gates' latencies, and the check reads them.
-- The input stage's control registers get a buffer on their leaf after the
-  tree, which clocks them 0.15 to 0.2 ns after the clock's mean arrival.
-  The pixel input budget counts from that mean, so the pixel input class
-  gains as much, the paths that start at those registers have +3.7 ns, and
-  the port rule allows a port register 0.5 ns from the mean.
-- A capture clock delay at the lane term registers and at the gain product
-  registers is allowed only if the first placement leaves those classes under
-  +0.15 ns, since both have over 4 ns on the paths that start there, and only
-  by inserted buffers on their leaf nets after the tree, followed by hold
-  repair.
+- Useful skew on the macro clocks. Each macro's clock pins (``A_CLK`` and
+  ``A_BIST_CLK``) stay on the ungated branch ahead of the wrapper's read gate,
+  on the net of the branch buffer that drives the read gate's clock pin, so
+  that the macro is clocked one gate and the gated subtree ahead of its read
+  data registers, at least 0.21 ns and about 0.30 ns planned at the slow
+  corner with its derates. A pin below the read gate would latch nothing that
+  does not follow a read (the grid clear after reset, the writes of March
+  C-), and static timing would not show it. The tree is built with the
+  macros' clock pins set aside, so that the tree builder does not balance
+  them against the registers, and they are joined to the branch after it is
+  built. The tree hook fails if a macro clock pin lies in the fan-out of a
+  clock gate (``make grade-tree-bad`` shows it failing on a tree with one pin
+  moved behind its read gate).
+- Capture clock offsets. After the tree, every register whose setup slack
+  lies under +0.30 ns gets its own clock delayed by a chain of buffers on its
+  clock pin, by the slack that it lacks, by at most 0.45 ns, and by at most
+  the slack of the paths that start at it less 0.15 ns, so that those paths
+  keep the grade's +0.15 ns. Only the capture side is delayed: no launch
+  register moves earlier. This covers the plan's two earlier fixes at once.
+  The input stage's control is offset register by register from its own
+  outgoing slack, so the position counters (about +0.28 ns on their paths
+  out at 7.407 ns) could take at most about 0.13 ns, and the phase counter,
+  with +3.7 ns, what its inputs lack. The gated branches' skew is removed on
+  the lanes' term registers and the scale unit's product registers, the
+  capture side, while the engine's and the detail unit's gates keep their
+  latency. ``make path-classes`` has a class of the paths out of the
+  registers that the pixel inputs reach.
+- The tree report gives each macro's lead, each offset with the outgoing
+  slack that bounds it, and each gated branch's mean arrival as the tree
+  builder left it; ``make grade-tree-check`` reads them and fails on a lead
+  under 0.21 ns, an offset over its bound or a branch more than 2% of the
+  period (0.148 ns) from the registers' mean.
 
-Hold at the fast corner is repaired with release 1.2's margin of 0.06 ns,
-after every clock offset above. An earlier macro clock helps hold at the
+Hold at the fast corner is repaired after every clock offset above, with the
+flow's margin of 0.1 ns in the tree stage and 0.05 ns in the last repair on
+the routed layout. An earlier macro clock helps hold at the
 macro's pins and costs hold only on the read data registers' paths from the
 macro, whose clock-to-output is over 2 ns at the fast corner. A later clock
 at the input stage's control costs its pixel inputs as much hold, since

@@ -131,7 +131,7 @@ window_from = "refresh_start_ns"
 window_to = "refresh_end_ns"
 power_corner = "fast_1p32V_m40C"
 route = "build/grade/route"
-variant = "base"
+variant = "eco"
 stage = "6_final"
 
 # The grade is laid out afresh, so its cells and wires are its own. The chip takes it in release 1.3's

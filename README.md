@@ -4,74 +4,15 @@ Bauxite-LTM is a Retinex local tone-mapping block for an automotive camera
 processor. It estimates the scene illumination of a 1080p30 stream on a grid
 of 16 x 16 pixel cells, smooths the grid with a recursive rational filter in
 four passes during vertical blanking, and scales every pixel of the next frame
-by an illumination gain and a detail gain. It is one flat level in IHP SG13G2
-at 118 MHz, with ten SRAM macros and about 31,000 standard cells, taken from
-RTL to GDS. The RTL and the outline are frozen (RTL at commit fb848eb, with
-one assertion added in 2793086 that changes no gate; core 4,063.20 x
-1,016.82 um at 54% utilization), and release 1.3 changes one line of the RTL
-as an ECO patch (`eco/commit_eco.patch`).
-
-**Release 1.3 is commit 3cd5d1a**, a functional ECO on the layout of
-release 1.2 (commit 7b228b0). It mends a fault of the input stage that a new
-check of the testbench found: when the grid clear after a core reset or
-after BIST ended with a COMMIT pending, `px_in_ready` rose for one cycle, and
-a `px_in_sof` pixel offered then started the first frame at the old size and
-tables, against the specification's Frame control table. The ECO copies the
-83-cell cone of the `px_in_ready` register from the netlist of the patched
-RTL into release 1.2's database, removes 3 cells that then drive nothing and
-adds 5 fanout buffers; no other cell moves or changes (run record "Release
-1.3 COMMIT ECO"). The whole `signoff run` of its configuration with
-`--record` gave SIGNOFF PASS, 31 passed (run record "Release 1.3").
-A first `make signoff SIGNOFF_ARGS=--release` from a clean checkout into an
-empty build folder (commit 0963bda) rebuilt releases 1.0 to 1.2 with their
-checksums and the ECO byte for byte, and stopped at the views, because the
-build did not write the patched RTL's design description. After that fix,
-the same command from a clean checkout of 3cd5d1a, in that build folder, gave
-SIGNOFF PASS with the release bars (31 passed) and passed 23 of its 24
-steps; the fresh overflow route of release 1.3 failed on an empty make
-prerequisite and passed alone once the rule was mended (commit 541bcc7; run
-record "Release 1.3").
-
-What changed since release 1.2 (commits dfc76ce to 3cd5d1a), and why:
-
-- The testbench was made ready to be held fixed for the 135 MHz speed grade.
-  Every clock period comes from a plusarg with the release's figure as its
-  default, the twelve runs pass at `+period_ns=7.407`, and every cycle count
-  and latency that the bench checks is listed with the specification's
-  section that states it (run record "Bench clock periods and checked
-  counts"). The control draw's survivors 105, 107 and 112 and the main draw's
-  active weight entry were probed over all twelve runs, each with the reason
-  that no legal input shows it, and the resets run gained a core reset with
-  the output stalled and accesses from the first cycle after each reset
-  (run record "Bench holes of release 1.2"). The commit run checks a COMMIT
-  written during the grid clear, which found the fault above (run record
-  "COMMIT waiting at the end of the grid clear").
-- The workload case scales a full-rate frame by the TONE tables, so the
-  streaming window's power is that of a tone-mapped frame: 31.62 mW against
-  31.13 mW at unity gain on release 1.2's layout (run record "Workload with
-  tone-mapping tables, and power at 135 MHz"). The refresh window still draws
-  the most, 59.13 mW. Its COMMIT at the end of the first refresh adds a cycle
-  to the measured refresh, 11,073 cycles at LANES 3.
-- The [plan of the 135 MHz speed grade](doc/speed_grade.rst), reviewed before
-  any design work (design review, findings G1 to G6). Release 1.2's layout
-  timed at 7.407 ns fails three classes (macro read -0.135 ns, lane control
-  -0.181 ns, the pixel path's gain product -0.167 ns) and leaves the pixel
-  input at +0.031 ns (run record "Release 1.2 timed at 7.407 ns"). The plan
-  fixes them by synthesis at the grade's period, useful skew on the macro
-  clocks and at the input stage's control, and capture-side balance of the
-  gated branches, with no RTL change; at 135 MHz the refresh window would
-  draw about 67.5 mW, within every limit of the present grid, though its
-  worst Metal5 strap (72.6% of the derated limit) is over the grid's own 70%
-  margin.
-
-Open: routed afresh, the layout has no gcell edge over the router's adjusted
-capacity, but its tightest area, at GRID5's north-east corner, stands at
-107%, where release 1.2 had 2 tracks over. Finding P9's priority is exercised by no run, since no legal frame
-makes the two parts meet. Four mutants of the main draw and two of the
-control draw survive, each with its argument in the run record "Mutants". The
-releases 1.0 to 1.2 fail the commit run's new check, which is their fault,
-listed in `signoff/pending`. The kit's extra DRC decks and the density rules
-are not run.
+by an illumination gain and a detail gain. It is one flat level in IHP SG13G2,
+with ten SRAM macros and about 31,000 standard cells, taken from RTL to GDS
+in two speed grades: release 1.3 runs its core clock at 118 MHz, and release
+2.0, which is in progress, at 135 MHz. The RTL and the outline are frozen (RTL
+at commit fb848eb, with one assertion added in 2793086 that changes no gate;
+core 4,063.20 x 1,016.82 um at 54% utilization), and release 1.3 changes one
+line of the RTL as an ECO patch (`eco/commit_eco.patch`). Release 2.0 lays
+out release 1.3's RTL afresh from synthesis with the core clock at 7.407 ns,
+within the same outline and with the same pins and supply grid.
 
 ![Routed layout: grid macros along the long edges, line SRAMs at the west end, logic and wires in the middle band](runs/route_final.png)
 
@@ -83,8 +24,11 @@ its ports and registers in the [Bauxite-LTM interface specification](doc/interfa
 its layout in [Bauxite-LTM physical design](doc/physical.rst), its supply in the
 [Bauxite-LTM power integrity](doc/power_integrity.rst) report, its hand-off in the
 [Bauxite-LTM integration notes](doc/integration.rst), and the reviews of the plan in the
-[Bauxite-LTM design review](doc/design_review.rst). The [table of runs](runs/runs.rst)
-lists the run records.
+[Bauxite-LTM design review](doc/design_review.rst). The 135 MHz grade is planned in the
+[Bauxite-LTM 135 MHz speed grade plan](doc/speed_grade.rst). The
+[Bauxite-LTM release history](doc/releases.rst) describes each release, and
+[Bauxite-LTM build and check commands](doc/commands.rst) lists every command. The
+[table of runs](runs/runs.rst) lists the run records.
 
 ## Targets and results
 
@@ -146,6 +90,17 @@ Flat timing across a hierarchy, which the requirements ask for at a level
 with hardened partitions, has nothing to judge here: the block is one flat
 level.
 
+## Open
+
+Routed afresh, release 1.3's layout has no gcell edge over the router's
+adjusted capacity, but its tightest area, at GRID5's north-east corner,
+stands at 107%, where release 1.2 had 2 tracks over. Finding P9's priority is
+exercised by no run, since no legal frame makes the two parts meet. Four
+mutants of the main draw and two of the control draw survive, each with its
+argument in the run record "Mutants". Releases 1.0 to 1.2 fail the commit
+run's new check, which is their fault, listed in `signoff/pending`. The
+kit's extra DRC decks and the density rules are not run.
+
 ## Building and testing
 
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
@@ -155,47 +110,16 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: release 1.3's patched RTL copy, sign-off of the lock, the design description, the testbench, coverage and mutants (release 1.3's configuration), the review assertions on spoiled RTL, the flow through placement with its checks, equivalence, early sign-off and the floorplan target check; installs the Debian packages it calls when they are missing |
-| `make signoff` | release 1.0 from synthesis to its eco stage and the check of its checksums, the ECOs of releases 1.1 and 1.2 and the checks of their checksums, the ECO of release 1.3, the hand-off views, the whole `signoff run` of release 1.3's configuration, and every own check below on its layout and on spoiled inputs; fails if any fails (`SIGNOFF_ARGS=--release` adds the release bars) |
+| `bash .ci/run` | the test command: release 1.3's patched RTL copy, sign-off of the lock, the design description, the testbench, coverage and mutants (release 1.3's configuration), the 135 MHz grade's design description and constraints and sign-off of its lock, design description and testbench at 7.407 ns, the frame time-out runs and their spoiled case, the review assertions on spoiled RTL, the flow through placement with its checks, equivalence, early sign-off and the floorplan target check; installs the Debian packages it calls when they are missing |
+| `make signoff` | release 1.0 from synthesis to its eco stage and the check of its checksums, the ECOs of releases 1.1 and 1.2 and the checks of their checksums, the ECO of release 1.3, the hand-off views, the whole `signoff run` of release 1.3's configuration, and every own check on its layout and on spoiled inputs; fails if any fails (`SIGNOFF_ARGS=--release` adds the release bars) |
 | `make place` | synthesis, floorplan, scan, placement and placement timing repair, into `build/flow/` |
-| `make timing` | placed timing of each mode at both corners |
-| `make equivalence` | equivalence of the placed netlist with the RTL |
-| `make early` | `signoff run --early` on the placed DEF |
-| `make check-floorplan` | the floorplan and scan target check, and its test on a spoiled input |
-| `make lanes` | the testbench's workload and grid-heights runs at LANES 3, 4, 5 and 6, with the refresh cycles of each |
-| `make bench-period BENCH_PERIOD_NS=7.407` | the twelve runs of the testbench on the RTL at a given core period (default the design description's), three at a time |
-| `make scan-shift scan-shift-bad` | the scan shift simulation through every chain of the placed netlist, and its run on spoiled chains |
-| `make reset-x reset-x-placed reset-x-routed reset-x-bad` | the four-state reset simulation of the RTL and the placed and routed netlists, and its run on a spoiled RTL |
 | `make final` | clock trees, global and detailed routing, fill, final reports and GDS, into `build/route/` |
-| `make eco` | release 1.0's last repair stage on the routed design (port buffers, setup by sizing, hold delay cells) on sign-off's extraction, with its own final reports and GDS |
-| `make release-1.0-check supply-eco` | the checksums of release 1.0's eco-stage DEF and netlist, and the metal-only ECO of release 1.1 on that database (`eco/supply_eco.tcl`), the layout that sign-off reads |
-| `make release-1.1-check slew-eco` | the checksums of release 1.1's DEF and netlist (`eco/release_1v1.sha256`), and the physical ECO of release 1.2 on that database (`eco/slew_eco_move.tcl`, then two rounds of `eco/slew_eco_repair.tcl`, each on sign-off's extraction of the layout before it) |
-| `make release-1.2-check commit-eco` | the checksums of release 1.2's DEF and netlist (`eco/release_1v2.sha256`), and the functional ECO of release 1.3 on that database: `eco/commit_eco.patch` applied to a copy of the RTL (`make commit-eco-rtl`), its synthesis, and `eco/commit_eco.tcl` |
-| `make equivalence-commit-eco equivalence-commit-eco-bad` | equivalence of release 1.3's final netlist with the patched RTL, and the same netlist not proven equal to the released RTL |
-| `make mask-changes mask-changes-bad mask-changes-1v2 mask-changes-1v1` | the drawn layers that differ between release 1.2's and release 1.3's GDS with the supply grid's top layers held, its run with Metal2 held too, the same for releases 1.1 and 1.2, and releases 1.0 and 1.1 with only Metal5 and Via4 allowed |
-| `make path-classes path-classes-1v2 path-classes-1v1 path-classes-bad` | the worst setup slack of each path class, its endpoints under 0 and +0.15 ns, and the slews of the data nets at the slow corner, on the release's layout with its sign-off run's parasitics, on releases 1.2 and 1.1 with the extraction that the next ECO starts from, and its runs on spoiled inputs |
-| `make path-classes-7407` | the same on release 1.2's layout and sign-off run with `clk` at 7.407 ns in checked copies of the func and bist constraints, beside the same sessions at 8.474 ns, into `runs/path_classes_7407.rpt` and `runs/grade_paths_7407.rpt` |
-| `make grade-synthesis-trial` | the released RTL synthesized against 7.407 ns, and the classes of both netlists at that period with ideal clocks and no wires |
-| `make grade-power` | the power of both windows with the bench and func constraints at 7.407 ns on the release's layout, and the supply, tap and clock trunk checks at that power |
-| `make route-overflow route-overflow-1v2 route-overflow-1v1` | a fresh global route of the finished layouts of releases 1.3, 1.2 and 1.1, signal wires taken off in the session, for the overflow that an incremental route may hide |
-| `make views views-commit` | the hand-off views of the release's layout into `build/views/`, with the check of both netlists against the DEF, the kit's CDL and the SPEFs, and the copy of its abstract and timing models to `views/` |
-| `make views-1v0 views-1v1 views-1v2 views-commit-1v0 views-commit-1v1 views-commit-1v2` | the same for releases 1.0 to 1.2, into `build/views_1v0/` to `build/views_1v2/`, and their copies to `views/release_1v0/` to `views/release_1v2/` |
-| `make check-handoff-netlists check-handoff-netlists-bad` | the LVS and timing netlists against the DEF, the kit's CDL and every corner's SPEF, and its runs on spoiled copies |
-| `make equivalence-final` | equivalence of the final netlist with the released RTL (for releases 1.0 to 1.2) |
-| `make bist-routed bist-routed-faults bist-routed-bad` | the memory BIST on the routed netlist, clean and with stuck bits, and its runs on bad inputs |
-| `make route-picture drop-map worst-paths pin-table` | the layout picture, the drop map, the worst paths and the integration notes' pin table, from the layout and the sign-off run |
-| `make scan-shift-routed` | the scan shift simulation on the routed netlist, its clock buffers taken out |
-| `make utilization check-floorplan-routed check-abstract` | utilization, the floorplan targets and the abstract against the routed layout |
-| `make grid-em tap-currents clock-trunk macro-power` | supply current of every power wire and via and a Via4 array on every macro supply pin, each tap's current against its TopVia2 array, clock trunk current and the macros' power from their access counts, at the sign-off run's power corner |
-| `make stream-window` | a power and IR run of the streaming window (the workload's frame scaled by the TONE tables) on the release's layout at the power corner, and the macros' count for it |
-| `make check-handoff-sdc check-handoff-sdc-bad` | each mode's hand-off SDC read alone on the hand-off netlist, SPEF and Liberty at the slow and fast corners, and its runs on spoiled copies |
-| `make capture-timing capture-timing-bad` | scan capture timing on the routed layout at the slow and fast corners, and its runs on spoiled constraints |
-| `make review-assertions-bad` | the design review's RTL assertions, each failing its bench run on a spoiled RTL line |
-| `make own-checks-bad check-abstract-bad check-gds-macros-bad pin-table-bad` | the own checks on spoiled inputs |
-| `signoff run signoff/bauxite_ltm_commit_eco.toml` | the whole sign-off of release 1.3, after `make commit-eco views`, into `build/signoff/bauxite_ltm_commit_eco/`; with `--record` it writes its rows of `runs/signoff.csv`. `signoff/bauxite_ltm_slew_eco.toml` is release 1.2's configuration (after `make slew-eco views-1v2`), `signoff/bauxite_ltm_supply_eco.toml` release 1.1's (after `make supply-eco views-1v1`) and `signoff/bauxite_ltm.toml` release 1.0's (after `make eco views-1v0`); with this commit's testbench they fail the items that `signoff/pending` lists |
-| `python3 -m unittest` | the reference model's own checks |
-| `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the model |
+| `make grade-final` | the 135 MHz grade from synthesis at 7.407 ns through placement, clock tree and routing to its final reports and GDS, into `build/grade/` |
+| `make grade-eco` | the grade's last repair stage (port buffers, setup by sizing, hold delay cells) on sign-off's extraction of its routed layout, with its own final reports and GDS, the layout that its sign-off reads |
+| `signoff run signoff/bauxite_ltm_commit_eco.toml` | the whole sign-off of release 1.3, after `make commit-eco views`, into `build/signoff/bauxite_ltm_commit_eco/`; with `--record` it writes its rows of `runs/signoff.csv` |
+| `signoff run signoff/bauxite_ltm_grade.toml` | the whole sign-off of release 2.0, after `make grade-eco grade-views-commit`, into `build/signoff/bauxite_ltm_grade/`, with the outline, pins and the grid's top layers held against release 1.3's layout and the core period bounded at 7.407 ns |
 
-`build/` is a link or a folder that the build fills; nothing in it is
-committed.
-
+The other commands, among them the releases' own checks, the earlier
+releases' configurations and the 135 MHz grade's steps and checks, are listed
+in [Bauxite-LTM build and check commands](doc/commands.rst). `build/` is a link
+or a folder that the build fills; nothing in it is committed.
