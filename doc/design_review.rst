@@ -315,32 +315,32 @@ figures, and found those consistent. The plan carries the fixes below.
      - 1080p30 at 135 MHz has 4,000 cycles a line, 2,080 of them blanking, more than FRAME_TIMEOUT's reset value of 2,048: with reset registers every frame times out after line 0 and its later lines are dropped with NO_SOF.
      - medium
      - The grade keeps the reset value, which the bench's reset values hold. Software that feeds 1080p30 at 135 MHz programs FRAME_TIMEOUT from 2,704 (30% over the blanking) to 2,860 (so that a time-out and the full-grid refresh end within 14,000 cycles); the interface specification's register table says so.
-     - none: no run has 4,000-cycle lines at 135 MHz; ``+test=frames`` checks the time-out at a programmed value of 300
+     - ``make frame-timeout`` (a bench of its own outside the held-fixed testbench, 1920 x 8 frames of 4,000-cycle lines at 7.407 ns on the released RTL): with the reset value each frame times out exactly 2,048 idle cycles after line 0, its other lines are dropped with NO_SOF and only line 0 comes out; programmed to 2,704 the whole frame passes (15,360 of 15,360 pixels, no time-out); ``make frame-timeout-bad`` fails for the expected reason; ``+test=frames`` checks the time-out at a programmed value of 300
    * - G2
      - The plan's macro read budget of 0.36 ns used 6.47 ns: with its own 6.54 ns the budget is 7.407 - 6.54 x 1.05 - 0.25 = 0.29 ns, less than the register's setup of 0.31 ns, and the macro read class has no RTL fallback.
      - low
      - The budget is corrected, and the macro's clock offset is at least 0.21 ns (about 0.30 ns planned) in the tree report at the slow corner with its derates.
-     - the grade's tree report and sign-off's slack; ``make path-classes`` at 7.407 ns on the grade's layout
+     - ``make grade-tree-check`` (each macro's lead in the tree report at the slow corner with its derates) and sign-off's slack; ``make grade-path-classes`` (class "macro read"); run record "Release 2.0"
    * - G3
      - A placement region west of x = 810 um for the input stage's control moves it about 1,230 um from the interpolator, the grid builder's east part, the filter engine and the stage gates, adding about 0.4 ns to each of those paths, whose slack the plan did not give.
      - medium
      - The control stays where the placer puts it, and the pixel input gains 0.15 to 0.2 ns by a later clock at the control's registers (paths from them have +3.7 ns; the port rule allows 0.5 ns). The region is only a fallback, once the control's paths to the middle have a class of their own and show over +0.55 ns.
-     - ``make path-classes`` at 7.407 ns on the grade's first placement and layout
+     - ``make grade-path-classes-placed``, ``make grade-path-classes-tree`` and ``make grade-path-classes`` (classes "pixel input" and "pixel input registers out"); the pixel input met without the region; run record "Release 2.0"
    * - G4
      - Balancing the gated branches could clock the launch gates earlier: the detail unit's ``level`` registers would lose 0.178 ns of their +0.26 ns on their inputs, under +0.15 ns, and the engine's gated registers would lose 0.19 ns with no slack figure given.
      - low
      - Skew on the gated branches is removed only by delaying the capture gates (the lanes' datapath gates, the scale unit's gate); the launch gates keep their latency, read from the tree report.
-     - the grade's tree report and path classes
+     - ``make grade-tree-check`` (the gated branches as the tree builder left them, and each capture offset against its register's outgoing slack); ``make grade-path-classes-tree`` (classes "lane control" and "other core logic"); run record "Release 2.0"
    * - G5
      - With release 1.2's [power] macro additions (2.86 and 0.02 mW) the grade's sign-off would read about 3.2 mW (4.7%) short of its 135 MHz power, and a drop of 0.695% for 0.729%.
      - low
      - The grade's configuration takes the 135 MHz additions (3.26 and 0.02 mW) from the macro power script at 7.407 ns.
-     - ``make grade-power`` and the grade's sign-off configuration
+     - ``make grade-power``, the grade's sign-off configuration and ``make grade-macro-power`` (the additions measured on the grade's own layout equal the configuration's)
    * - G6
      - If the collars' compare cells are moved after the scan stitch, the 70 collar flops stay chained where global placement put them (a median of 902 um from their read data registers in releases 1.0 and 1.1), about 126 mm of extra scan wire in the band that is short of tracks.
      - low
      - The collar step runs in the hook after the first global placement, ahead of the scan stitch.
-     - the grade's floorplan and scan target check and route overflow
+     - ``make collar-distances`` (each collar's cells against the centre of its read data registers) and ``make collar-distances-bad``; ``make grade-netlist-checks`` (scan shift through every chain); ``make grade-route-overflow``; run record "Release 2.0"
 
 The reviewer also found that the interface specification's rule that its
 two-clock counts hold with ``clk`` at 118 MHz or faster was too wide: the

@@ -172,3 +172,52 @@ lassign [unjoined_pins] total unjoined
 if {[llength $unjoined] > 0} { utl::error FLW 991 "[llength $unjoined] macro supply pins still have no Via4 array." }
 utl::info FLW 992 "All $total macro supply pins hold a Via4 array."
 
+
+# Metal5 straps beside the taps
+# At 135 MHz the 4 um Metal5 strap that carries the busiest tap's current into its TopMetal1 strap reached
+# 72.4% of its derated current limit at 1.25 times the power, over the 70% that the grid keeps in hand.
+# Within one TopMetal1 pitch of each tap's strap, where a 4 um strap lies over a macro, it is 6 um wide.
+# No signal wire runs on Metal5 over the macros, so the router loses no track; the wider piece keeps the
+# strap's centre line and its via arrays.
+set wide_width [um 6.0]
+set reach [um 120.0]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set widened 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set tap_xs {}
+  foreach pin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$pin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$x ni $tap_xs} { lappend tap_xs $x }
+    }
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $metal5 || [$box getDY] != [um 4.0]} continue
+      set y_centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set y0 [expr {$y_centre - $wide_width / 2}]
+      set y1 [expr {$y0 + $wide_width}]
+      set pieces {}
+      foreach tap_x $tap_xs {
+        foreach macro $macro_boxes {
+          if {$tap_x <= [$macro xMin] || $tap_x >= [$macro xMax] || $y0 < [$macro yMin] || $y1 > [$macro yMax]} continue
+          set x0 [expr {max($tap_x - $reach, [$macro xMin], [$box xMin])}]
+          set x1 [expr {min($tap_x + $reach, [$macro xMax], [$box xMax])}]
+          if {$x1 > $x0} { lappend pieces [list $x0 $x1] }
+        }
+      }
+      foreach piece $pieces {
+        lassign $piece x0 x1
+        odb::dbSBox_create $wire $metal5 $x0 $y0 $x1 $y1 STRIPE
+        incr widened
+        utl::info FLW 993 [format "%s Metal5 strap at y = %.2f um widened to 6 um from x = %.2f to %.2f um." $net_name \
+          [expr {$y_centre / double($::dbu)}] [expr {$x0 / double($::dbu)}] [expr {$x1 / double($::dbu)}]]
+      }
+    }
+  }
+}
+utl::info FLW 994 "$widened Metal5 strap pieces widened beside the taps."
