@@ -334,6 +334,22 @@ grade-macro-power:
 		$(GRADE_MACRO_BUILD)/macro_power.txt $(GRADE_CONFIG)
 	@echo "the configuration's macro additions match the macros' power at 135 MHz"
 
+# The grade's goal on the core period must fail on a copy of its configuration that names the release's
+# design description and func and bist constraints (clk at 8.474 ns), timed on the grade's layout.
+GRADE_GOAL_BAD = build/grade/goal_bad
+.PHONY: grade-goal-bad
+grade-goal-bad:
+	rm -rf $(GRADE_GOAL_BAD)
+	mkdir -p $(GRADE_GOAL_BAD)
+	sed -e 's|^design = "build/grade/design.json"$$|design = "$(COMMIT_ECO_DESIGN)"|' \
+		-e 's|"build/grade/sdc/func.sdc"|"constraints/func.sdc"|; s|"build/grade/sdc/bist.sdc"|"constraints/bist.sdc"|' \
+		$(GRADE_CONFIG) > $(GRADE_GOAL_BAD)/grade_8474.toml
+	test $$(diff $(GRADE_CONFIG) $(GRADE_GOAL_BAD)/grade_8474.toml | grep -c '^>') -eq 3
+	! signoff run $(GRADE_GOAL_BAD)/grade_8474.toml --only slack,goals -j $(POWER_CORES) --out $(GRADE_GOAL_BAD)/run \
+		> $(GRADE_GOAL_BAD)/run.log 2>&1
+	grep "fail period_ns: 8.474 (at most 7.407)" $(GRADE_GOAL_BAD)/run.log
+	@echo "the goal on the core period fails at 8.474 ns as expected"
+
 # Each BIST collar's placed cells against the centre of its read data registers, on the grade's layout;
 # a copy with GRID5's fail bit moved to x = 3,000 um, and release 1.3's layout, which has no collar regions,
 # must fail.

@@ -37,6 +37,25 @@ bauxite_ltm_commit_eco,setup_slack_ns,0.886411
 bauxite_ltm_commit_eco,synth_cells,34031
 bauxite_ltm_commit_eco,timed_endpoints,75223
 bauxite_ltm_commit_eco,wire_length_um,4.78085e+06
+bauxite_ltm_grade,bench_refresh_cycles,11073
+bauxite_ltm_grade,bench_refresh_end_ns,434505
+bauxite_ltm_grade,bench_refresh_start_ns,352488
+bauxite_ltm_grade,bench_stall_cycles,0
+bauxite_ltm_grade,bench_stream_end_ns,351732
+bauxite_ltm_grade,bench_stream_start_ns,10425
+bauxite_ltm_grade,cell_area_um2,869722
+bauxite_ltm_grade,core_area_um2,4.13154e+06
+bauxite_ltm_grade,die_area_um2,4.24465e+06
+bauxite_ltm_grade,excepted_endpoints,24734
+bauxite_ltm_grade,exceptions,35
+bauxite_ltm_grade,hold_slack_ns,0.053839
+bauxite_ltm_grade,max_delays_ns,8
+bauxite_ltm_grade,period_ns,7.407
+bauxite_ltm_grade,power_mw,66.9912
+bauxite_ltm_grade,setup_slack_ns,0.208559
+bauxite_ltm_grade,synth_cells,34082
+bauxite_ltm_grade,timed_endpoints,75226
+bauxite_ltm_grade,wire_length_um,4.51289e+06
 bauxite_ltm_slew_eco,bench_refresh_cycles,11072
 bauxite_ltm_slew_eco,bench_refresh_end_ns,493123
 bauxite_ltm_slew_eco,bench_refresh_start_ns,399299

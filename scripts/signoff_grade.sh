@@ -56,7 +56,8 @@ step "each collar's cells beside its read data registers" make collar-distances
 step "global route overflow of the grade routed afresh" make grade-route-overflow
 step "streaming window at the power corner at 135 MHz" make grade-own-checks GRADE_TARGETS=stream-window
 step "frame time-out with 1080p30 lines at 7.407 ns" make frame-timeout
-step "own checks on spoiled inputs" make grade-tree-bad collar-distances-bad frame-timeout-bad reset-x-bad
+step "own checks on spoiled inputs, and the period goal at 8.474 ns" make grade-tree-bad collar-distances-bad frame-timeout-bad \
+  reset-x-bad grade-goal-bad
 step "the release's own checks on spoiled inputs, on the grade" make grade-own-checks \
   GRADE_TARGETS="own-checks-bad check-abstract-bad check-gds-macros-bad check-handoff-sdc-bad check-handoff-netlists-bad"
 step "the release's netlist checks on spoiled inputs, on the grade" make grade-netlist-checks \
