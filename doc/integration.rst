@@ -23,7 +23,8 @@ whole sign-off run with ``--record`` of release 1.2's layout (commit 1d135a4,
 run record "Release 1.2 slew ECO"); release 1.3's whole sign-off run of
 commit a93082e gave the same worst setup and hold slack, power and drop
 (run record "Release 1.3"). A rebuilt layout gives its own figures under the
-same names.
+same names. Release 2.0, the block at 135 MHz, is described in section The
+135 MHz grade (release 2.0).
 
 Outline and placement
 ---------------------
@@ -785,6 +786,78 @@ Against a chip budget of 2% of the supply at 1.25 times the block's peak
 power, the block's share leaves 1.20% (15.8 mV at 1.32 V) for the chip's drop
 to the taps of the worse rail. The Bauxite-LTM power integrity report gives the drop map, the current
 of every supply layer and via, and the clock trunk's current.
+
+The 135 MHz grade (release 2.0)
+-------------------------------
+
+Release 2.0 is the same block with its core clock at 135 MHz (7.407 ns) in
+the func and bist modes, laid out afresh from synthesis (run records "Layout
+of the 135 MHz grade" and "Release 2.0"). Its hand-off views are in
+``views/grade`` and ``build/grade/views``, under the same names as release
+1.3's. The chip takes it in release 1.3's place, with these changes:
+
+- The footprint does not change. Outline, ports, pin positions and order,
+  TopMetal1 and TopVia1, TopMetal2 and TopVia2 are release 1.3's (sign-off's
+  frozen check against release 1.3's layout: 8 of 8, no change). The twelve
+  tap pins are the same 4.00 x 4.00 um squares at the same places.
+- The chip's SDC for the block takes ``clk`` at 7.407 ns in func and bist.
+  ``apb_pclk`` stays at 20 ns and scan shift at 50 ns. Every port budget is
+  the same in nanoseconds, counted from the block's mean clock arrival (1.88
+  ns at the slow corner); the port registers lie within 0.32 ns of it, against
+  sign-off's 0.5 ns with macros.
+- The block's own clock offsets stay inside it: each macro is clocked 0.43
+  to 0.52 ns ahead of its read data registers, and 33 registers whose slack
+  needed it are clocked 0.12 to 0.53 ns later than their leaf. The timing
+  models carry them.
+- Software that feeds 1080p30 at 135 MHz (4,000 cycles a line, 2,080 of them
+  blanking) programs FRAME_TIMEOUT between 2,704 and 2,860, because the
+  reset value of 2,048 ends every frame in the blanking after its first line
+  (``make frame-timeout``, Bauxite-LTM interface specification, register
+  table). 1080p60 at 135 MHz (80 cycles of line blanking) keeps the reset
+  value.
+- The block draws more supply current, so the chip's drop budget to the
+  taps must be checked again (below). The grade does not promise that the
+  chip takes it unchanged in supply.
+
+Supply at 135 MHz, at the fast corner over the refresh window, from the
+grade's whole sign-off run and ``make grade-own-checks`` with ``grid-em``
+and ``tap-currents`` (run record "Release 2.0"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (118 MHz)
+     - Release 2.0 (135 MHz)
+   * - power in the refresh window, macros counted (mW)
+     - 59.05
+     - 66.99
+   * - rail current at 1.0 times that power (mA)
+     - 44.7
+     - 50.75
+   * - rail current at 1.25 times that power (mA)
+     - 55.9
+     - 63.4
+   * - static drop at 1.0 times that power (% of the supply, limit 1.6)
+     - VDD 0.605, VSS 0.638
+     - VDD 0.695 (9.17 mV), VSS 0.691 (9.13 mV)
+   * - static drop at 1.25 times that power (% of the supply, limit 2)
+     - VDD 0.756, VSS 0.798
+     - VDD 0.868 (11.5 mV), VSS 0.864 (11.4 mV)
+   * - share of a 2% chip drop budget used by the block
+     - 40% (0.798% of 2%)
+     - 43% (0.868% of 2%)
+   * - busiest tap at 1.25 times the power (VDD, south edge, x = 3,460 um)
+     - 12.9 mA
+     - 14.9 mA, 62.2% of its 2 x 2 TopVia2 array's derated limit
+
+A chip that gave the block 0.80% of its 2% budget and kept 1.20% (15.8 mV
+at 1.32 V) for its own drop to the taps at release 1.3's 55.9 mA a rail
+reaches about 2.07% with the grade's 0.868%, and about 2.23% if its own
+drop grows with the rail current (63.4 mA). With the grade, the chip's drop
+to the taps of the worse rail must stay under 1.13% (14.9 mV) at 63.4 mA a
+rail. The figures rest on the kit's -55 C SRAM view and on the macros'
+access counts, as release 1.3's do.
 
 Left for chip sign-off
 ----------------------

@@ -113,6 +113,70 @@ The refresh window draws 1.87 times the streaming window, so it stays the
 configured window. The supply, tap and clock trunk figures above were not
 measured again, because the refresh window's power moved by 0.01 mW.
 
+The 135 MHz grade (release 2.0)
+-------------------------------
+
+Release 2.0 keeps release 1.3's grid and taps, with one change: within one
+TopMetal1 pitch (120 um) of each tap's TopMetal1 strap, where the 4 um
+Metal5 straps of the tap's rail lie over a macro row, they are 6 um wide (26
+pieces, at the taps at x = 640 to 700 um and 3,400 to 3,460 um). On the
+grade's first layout with the grid unchanged, the Metal5 VDD strap beside the
+tap at x = 3,460 um carried 3.47 mA at 1.25 times the power, 72.4% of its
+derated limit, over the 70% that the grid keeps in hand (Bauxite-LTM
+specification, section Grid margins and strap widths); the wider pieces lie
+over the macros, where no signal runs on Metal5, and the tap pins and
+TopMetal1 do not change. Figures of the signed-off layout at the fast corner
+over the refresh window, from the grade's whole sign-off run with
+``--record`` (commit 31d6f6a's files) and ``make grade-own-checks`` with
+``grid-em tap-currents clock-trunk`` on it (run record "Release 2.0"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (118 MHz)
+     - Release 2.0 (135 MHz)
+     - Limit
+   * - refresh window power, macros counted
+     - 59.14 mW
+     - 66.99 mW (macros 3.26 and 0.02 mW added a macro, measured again on the grade's layout by ``make grade-macro-power``)
+     -
+   * - static drop at 1.0 x, VDD and VSS
+     - 0.605%, 0.638%
+     - 0.695%, 0.691%
+     - 1.6%
+   * - static drop at 1.25 x
+     - 0.756%, 0.798%
+     - 0.868%, 0.864%
+     - 2%
+   * - worst Metal5 element at 1.25 x
+     - 63.6% (VDD, at the tap at x = 3,460 um)
+     - 53.1% (VSS, x = 3,273 to 3,280 um over GRID6's supply pin)
+     - 100%, the grid keeps 70%
+   * - Metal1, Metal4, TopVia1, TopMetal1 at 1.25 x
+     - 56.1%, 51.8%, 42.7%, 35.8%
+     - 64.6%, 49.0%, 52.2%, 41.5%
+     - 100%
+   * - busiest tap at 1.25 x (VDD, south edge, x = 3,460 um)
+     - 12.89 mA, 53.7%
+     - 14.93 mA, 62.2% of its 2 x 2 TopVia2 array
+     - 100%
+   * - rail current at 1.0 x and 1.25 x
+     - 44.7 mA, 55.9 mA
+     - 50.75 mA, 63.4 mA
+     -
+   * - clock trunk current
+     - 0.039 mA
+     - 0.051 mA (``clknet_0`` of the trunk, 78.9% in hand)
+     - 0.24 mA
+
+Every supply element stays under 70% of its derated limit, and the drop
+keeps its margin. The worst Metal1 element, 64.6%, is a cell's own supply pin
+shape where the IR analysis puts a leaf clock buffer's current. The figures
+are estimates in the same way as release 1.3's: the macros' share (44.6 mW
+as the power step sees them, with the additions) rests on the kit's -55 C
+SRAM view and the access counts.
+
 Windows and corner
 ------------------
 

@@ -53,7 +53,20 @@ runs in the table of runs (run record "Runs").
 Release 2.0 (135 MHz speed grade)
 ---------------------------------
 
-Release 2.0 is in progress; see the README's table.
+Release 2.0 is the 135 MHz speed grade of the same RTL: release 1.3's RTL
+(release 1.2's files with ``eco/commit_eco.patch`` on a copy) laid out afresh
+from synthesis with ``clk`` at 7.407 ns in the func and bist modes, within
+release 1.3's outline, pins, pin order, TopMetal1 and TopMetal2 layers and
+taps, with the testbench held fixed (Bauxite-LTM 135 MHz speed grade plan).
+Its flow variant builds in ``build/grade`` (``make grade-eco``), so that
+releases 1.0 to 1.3 still rebuild from their own files and checksums. The
+whole sign-off of ``signoff/bauxite_ltm_grade.toml`` with ``--record`` on the
+files of commit 31d6f6a gave SIGNOFF PASS, 31 passed: setup +0.209 ns and
+hold +0.054 ns at 7.407 ns, 66.99 mW in the refresh window, static drop
+0.695%, frozen 8 of 8 against release 1.3 (run record "Release 2.0"). The
+layout, its three versions and each stage's slack are in run record "Layout
+of the 135 MHz grade". The chip's changes for the grade are in the
+Bauxite-LTM integration notes, section The 135 MHz grade (release 2.0).
 
 Release 1.3
 -----------

@@ -373,20 +373,103 @@ grade's faster clock is held by the goal on ``period_ns``, not by a changed
 limit. The grade is signed off as a release is: ``make signoff`` of its
 configuration from a clean checkout with the release bars.
 
+The grade as built
+------------------
+
+The grade was built as above and signed off as release 2.0 (run records
+"Layout of the 135 MHz grade" and "Release 2.0"). No RTL change was needed,
+so no reserve of the plan was taken. Worst setup slack of each class at
+7.407 ns, slow corner (``make grade-path-classes-placed``,
+``grade-path-classes-tree``, ``grade-path-classes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Placed, ideal clocks
+     - After the tree
+     - Sign-off's extraction
+   * - macro read
+     - -0.121
+     - +0.354
+     - +0.461
+   * - macro write
+     - +3.521
+     - +2.572
+     - +2.773
+   * - BIST compare
+     - +3.941
+     - +4.016
+     - +3.605
+   * - lane recurrence
+     - +1.088
+     - +0.973
+     - +1.126
+   * - lane control
+     - +0.153
+     - +0.216
+     - +0.676
+   * - pixel input
+     - +0.168
+     - +0.229
+     - +0.209
+   * - pixel input registers out
+     - +0.496
+     - +0.281
+     - +0.620
+   * - pixel output
+     - +2.256
+     - +2.207
+     - +2.428
+   * - register bus
+     - +1.189
+     - +1.119
+     - +0.551
+   * - scan (shift)
+     - +27.408
+     - +27.670
+     - +27.440
+   * - other core logic
+     - +0.364
+     - +0.262
+     - +0.473
+
+What the layout gave against the plan's figures:
+
+- Synthesis against 7.407 ns gave 32,206 cells (the trial, 32,234). At
+  placement the lane control class, which holds the lane term, met with
+  +0.153 ns and other core logic, which holds the gain product, with
+  +0.364 ns.
+- The macros lead their read data registers by 0.43 to 0.52 ns, more than
+  the 0.30 ns planned, because the pins sit on the branch net itself, a gate
+  and the gated subtree ahead of the registers. The paths into the macros
+  keep +2.57 ns after the tree.
+- 33 registers got a capture offset after the tree, 0.12 to 0.53 ns, each
+  within its outgoing slack less 0.15 ns. The input stage's control needed
+  none beyond what the general rule gave: the pixel input class had +0.23 ns
+  after the tree without a region, and the fallback was not used.
+- The gated branches came out of the tree builder within 0.06 ns of the
+  registers' mean arrival, so the 0.19 and 0.18 ns that release 1.2 had
+  between the engine's and the lanes' gates and between the detail and scale
+  gates did not recur, and no gate was delayed as a whole.
+- Power at 135 MHz is 66.99 mW in the refresh window (the estimate was
+  67.49 mW), drop 0.695% at 1.0 x. The busiest Metal5 strap, 72.4% of its
+  derated limit on the first layout as forecast, is 53.1% with the wider
+  pieces beside the taps.
+
 Open points
 -----------
 
-- The fixes' figures are estimates from release 1.2's layout and a synthesis
-  trial without wires. Only the grade's own layout shows them.
-- Hold under the moved macro clocks was not timed.
-- The timing baseline is release 1.2's layout, which does not have release
-  1.3's fix of the input stage. On release 1.3's layout the fix's copied
-  cone sets the pixel input class at -0.128 ns at 7.407 ns (+0.939 ns at
-  8.474 ns); the other classes are release 1.2's within 8 ps (run record
-  "Release 1.2 timed at 7.407 ns", section Release 1.3's layout at
-  7.407 ns).
-- No bench run has 1080p30 lines at 135 MHz (4,000-cycle lines with a
-  programmed FRAME_TIMEOUT); the frames case checks the time-out at a
-  programmed value of 300.
+- A fresh global route of the final layout has no gcell edge over capacity,
+  but its tightest area (GRID5's north-east corner) stands at 107% of what
+  detailed routing can fill, the same as release 1.3's and not below it. Soft
+  placement blockages at the grid rows' inner corners took the one edge over
+  capacity away; a scratch trial that cut the router's Metal3 capacity there
+  moved the crowding north and raised it (run record "Layout of the 135 MHz
+  grade").
+- Capture offsets are built in steps of one buffer, so 13 registers of the
+  grid builder (the LINE1 word, request and buffer registers and the fetch
+  column) carry 0.52 to 0.53 ns against the aim's 0.45 ns; each still leaves
+  its paths out over +3.9 ns.
 - The SRAMs' fast view is characterized at -55 C, not at the cells'
   -40 C, as in every release.

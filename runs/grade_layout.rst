@@ -5,8 +5,9 @@ Release 2.0 is the released RTL (release 1.2's files with release 1.3's
 patch on a copy) laid out afresh from synthesis with ``clk`` at 7.407 ns, as
 the flow variant of ``tools/grade.mk`` in ``build/grade``. This record gives
 each stage's result on the layout that was signed off, and the two layouts
-before it and what changed between them. Every stage ran on 8 threads pinned
-to cores 0 to 7.
+before it and what changed between them. The figures are those of the third
+layout, the one signed off, unless section Three layouts names another.
+Every stage ran on 8 threads pinned to cores 0 to 7.
 
 Synthesis
 ---------
@@ -170,7 +171,7 @@ Three layouts
      - whole sign-off with ``--record``: SIGNOFF PASS, 31 passed, setup +0.239 ns, hold +0.056 ns, 67.06 mW, drop 0.748%; the fresh route had no edge over capacity, tightest area 107%; the busiest Metal5 strap (VDD, at the tap at x = 3,460 um) carried 72.4% of its derated limit at 1.25 x, over the grid's 70%
    * - third (signed off)
      - Metal5 straps 6 um wide within one TopMetal1 pitch of the taps over the macro rows
-     - run record "Release 2.0"
+     - whole sign-off with ``--record``: SIGNOFF PASS, 31 passed, setup +0.209 ns, hold +0.054 ns, 66.99 mW, drop 0.695%; worst Metal5 element 53.1%; fresh route 0 over, tightest 107% (run record "Release 2.0")
 
 A region adjustment of the router's Metal3 capacity at the four corners, and
 along the grid rows' pin edges, was tried on the second layout in a scratch

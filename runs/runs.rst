@@ -445,6 +445,33 @@ Runs
      - 0
      - 857,491
      - Release 1.3
+   * - 135 MHz grade, first layout (make grade-final), --only slack, clocks, electrical
+     - routed from synthesis at 7.407 ns
+     - 0.322
+     - 0
+     - 0.067
+     - fresh route 1 edge over, tightest 108%
+     - 0
+     - not read
+     - Layout of the 135 MHz grade
+   * - 135 MHz grade, second layout (corner blockages, ECO stage), whole sign-off with --record
+     - whole sign-off (SIGNOFF PASS, 31 passed), record rows since replaced
+     - 0.239
+     - 0
+     - 0.056
+     - fresh route 0, tightest 107%
+     - 0
+     - 864,881
+     - Layout of the 135 MHz grade
+   * - 135 MHz grade, signed-off layout (wider Metal5 beside the taps), whole sign-off with --record, commit 31d6f6a
+     - whole sign-off
+     - 0.209
+     - 0
+     - 0.054
+     - fresh route 0, tightest 107%
+     - 0
+     - 869,722
+     - Release 2.0 (SIGNOFF PASS, 31 passed)
 
 Trial runs 1 to 4 are of the development top described in the record, not
 of the design. Slack is with ideal clocks up to placement and with the built

@@ -1,0 +1,116 @@
+Release 2.0
+===========
+
+Release 2.0 of ``bauxite_ltm`` is the 135 MHz speed grade: release 1.3's RTL
+(release 1.2's files with ``eco/commit_eco.patch`` on a copy) laid out afresh
+from synthesis with ``clk`` at 7.407 ns, as the flow variant of
+``tools/grade.mk`` (run record "Layout of the 135 MHz grade"), with the
+testbench and test inputs held fixed. Its sign-off configuration is
+``signoff/bauxite_ltm_grade.toml``: the locked limits unchanged, the grade's
+design description and func and bist constraints, a goal that bounds the
+core period at 7.407 ns, [frozen] against release 1.3's layout, and the
+refresh window's macro additions at 135 MHz.
+
+Whole sign-off with the record
+------------------------------
+
+``signoff run signoff/bauxite_ltm_grade.toml --record`` on the layout of
+``make grade-eco``, with the files of commit 31d6f6a, wrote the
+configuration's 19 rows of ``runs/signoff.csv``:
+
+::
+
+   PASS  frozen       8 of 8 items passed, 422 s
+   PASS  mutants      2 of 2 items passed, 624 s
+   PASS  lvs          11 of 11 items passed, 1590 s
+   PASS  drc          3 of 3 items passed, 1679 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bauxite_ltm_grade: 31 passed; not applicable: levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (commit a93082e)
+     - Release 2.0 (commit 31d6f6a)
+   * - core period
+     - 8.474 ns
+     - 7.407 ns (goal at most 7.407)
+   * - setup, worst of every mode at the slow corner
+     - +0.886 ns
+     - +0.209 ns (func; bist +0.461, shift +0.551)
+   * - hold, worst of every mode at the fast corner
+     - +0.0614 ns
+     - +0.0538 ns
+   * - power, refresh window at the fast corner, macros counted
+     - 59.14 mW
+     - 66.99 mW
+   * - static drop
+     - 0.638%
+     - 0.695% (VDD; VSS 0.691%)
+   * - clock latency, skew, largest clock slew, port register skew
+     - 1.86 ns, 0.28 ns, 84 ps, 0.153 ns
+     - 1.88 ns, 0.65 ns (the macro leads and capture offsets are part of it), 65 ps, 0.316 ns
+   * - placed cells, cell area
+     - 45,161, 857,491 um2
+     - 46,816, 869,722 um2
+   * - wire
+     - 4.78 m
+     - 4.51 m
+   * - refresh cycles at LANES 3 (workload run)
+     - 11,073
+     - 11,073
+   * - mutants, main and control draw
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+   * - lines and branches
+     - 99.727%, 99.323%
+     - 99.454%, 99.154%
+
+Coverage is counted over the patched RTL's runs at 7.407 ns; the lines and
+branches that no run reaches are those of run record "Bench holes of release
+1.2" (no legal input reaches them) and the register bus's error branch at
+``ltm_apb_if.sv`` lines 267 to 270. The mutants' survivors are release 1.3's
+(main 3, 14, 17, 25; control 105, 107), each with its argument in run record
+"Mutants". Sign-off set aside main mutants 8 and 13 and control mutants 95
+and 112 by its rule (each changes only a RAM's idle pins, unused reads or the
+order of words, or scan mode) and drew others in their place. Its rtl check
+proved 7,367 of 7,731 registers' next states and took the rest over 64
+random runs of 20,000 cycles with no difference.
+
+Own checks on the signed-off layout
+-----------------------------------
+
+Each ran on the record run's files and layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make grade-tree-check grade-tree-bad``
+     - 20 macro clock pins ahead of their read gates; leads 0.433 to 0.521 ns; 33 capture offsets within their registers' outgoing slack less 0.15 ns; gated branches within 0.060 ns of the mean; the spoiled tree and the spoiled reports fail
+   * - ``make grade-path-classes``
+     - every class at least +0.209 ns (pixel input); matches sign-off's worst slack of each mode within 5 ps
+   * - ``make grade-netlist-checks`` (capture-timing)
+     - scan capture at 50 ns: setup +0.550 ns (the register bus crossing's 8.0 ns bound), hold +0.045 ns
+   * - ``make grade-own-checks`` (grid-em, tap-currents, clock-trunk)
+     - worst supply element 64.6% of the derated limit (a Metal1 cell pin), Metal5 53.1%, TopVia1 52.2%, TopMetal1 41.5%; busiest tap 14.93 mA, 62.2% of its TopVia2 array; rail 50.75 mA at 1.0 x; trunk 0.051 mA of 0.24; all 2,000 macro supply pin shapes hold a Via4 array
+   * - ``make grade-own-checks`` (utilization, check-floorplan-routed, check-abstract, check-handoff-netlists, check-handoff-sdc)
+     - utilization 54.63%; floorplan and scan targets 8 of 8; 190 pins of the abstract agree with the DEF; the LVS and timing netlists match the DEF and each corner's SPEF (167,589 instance pins); each mode's hand-off SDC read alone within 12.4 ps of sign-off's slack
+   * - ``make grade-macro-power``
+     - the macros' additions at 135 MHz on the grade's layout are 3.26 and 0.02 mW, the configuration's
+   * - ``make collar-distances collar-distances-bad``
+     - 845 collar cells, median 29.7 um and farthest 76.4 um from their read data registers' centre; a fail bit moved to x = 3,000 um and release 1.3's layout fail
+   * - ``make grade-route-overflow``
+     - no gcell edge over capacity; tightest area 107% at GRID5's north-east corner, the same as release 1.3's
+   * - ``make frame-timeout frame-timeout-bad``
+     - with FRAME_TIMEOUT at its reset value each 1920 x 8 frame of 4,000-cycle lines times out 2,048 idle cycles after line 0, its other lines are dropped with NO_SOF and 3,840 of the two frames' pixels come out (line 0 of each); programmed to 2,704, one frame passes whole (15,360 pixels, no time-out); the programmed case without its write fails for the expected reason
+   * - ``make grade-goal-bad``
+     - the configuration with ``clk`` at 8.474 ns fails the goal: "period_ns: 8.474 (at most 7.407)"
+
+Release run
+-----------
+
+@RELEASE_RUN@
