@@ -146,6 +146,16 @@ The plan behind each step is the Bauxite-LTM 135 MHz speed grade plan.
      - the worst setup slack of each path class at 7.407 ns on the grade's placed layout, with the placement estimate and ideal clocks, into ``runs/grade_path_classes_placed.rpt``
    * - ``make grade-path-classes-tree``
      - the same after the tree, with the placement estimate and the built tree, into ``runs/grade_path_classes_tree.rpt``
+   * - ``make grade-path-classes``
+     - the same on the grade's final layout with the parasitics of its sign-off run, whose worst slack of each mode it must match, into ``runs/grade_path_classes.rpt``
+   * - ``make grade-macro-power``
+     - a power run of a copy of the grade's configuration without its macro additions, and the macros' power at 135 MHz from their access counts on the grade's layout; each addition of the configuration must equal the measured one within 0.01 mW
+   * - ``make grade-goal-bad``
+     - the grade's configuration with the release's design description and func and bist constraints (``clk`` at 8.474 ns), timed on the grade's layout, which must fail the goal on the core period
+   * - ``make release-1.3-check``
+     - release 1.3's DEF and netlist against the checksums of ``eco/release_1v3.sha256``
+   * - ``make signoff-grade``
+     - releases 1.0 to 1.3 rebuilt with their checksums, the grade from synthesis to its ECO stage and views, the whole ``signoff run`` of the grade's configuration, and every own check on the grade's layout and on spoiled inputs (``scripts/signoff_grade.sh``); fails if any fails (``SIGNOFF_ARGS=--release`` adds the release bars). It is release 2.0's release run
    * - ``make grade-views``
      - the hand-off views of the grade's layout (the eco variant unless ``GRADE_FINAL`` names another) into ``build/grade/views/``, from the grade's constraints and design description, with the checks of ``make views``
    * - ``make grade-views-commit``
