@@ -309,6 +309,22 @@ the SRAM inputs need at the fast corner. After the repair the nets from the
 ``clock_trunk``, twice the width and spacing of each layer. The rule is given
 after the repair because a repair can stop on nets that already carry one.
 
+In the 135 MHz grade (release 2.0) the root, branch buffers, tree bound and
+trunk rule are the same, with three differences set in the tree's own hooks
+(``flow/grade_clock_roots.tcl``, ``flow/grade_cts.tcl``). The branch buffer
+drives only the read gate while the tree is built, and the macro's two
+clock pins join its net afterwards, so that the macro is clocked a gate and
+the gated subtree ahead of its read data registers (0.43 to 0.52 ns at the
+slow corner). Registers still under +0.30 ns after the tree get a chain of
+one to five ``sg13g2_buf_2`` on their own clock pin, by what they lack and at
+most their outgoing slack less 0.15 ns. The tree report and its check
+(``make grade-tree-check``) are described in the Bauxite-LTM 135 MHz speed
+grade plan, section Clock tree. The grade's grid also widens the 4 um Metal5
+straps to 6 um within 120 um of each tap over the macro rows, and its
+placement keeps each BIST collar in a region against its macro's pin edge
+and the global placer's cells out of the grid rows' inner corners (section
+Floorplan and placement of that plan).
+
 Routing
 -------
 
