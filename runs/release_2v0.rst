@@ -101,6 +101,10 @@ Each ran on the record run's files and layout:
      - utilization 54.63%; floorplan and scan targets 8 of 8; 190 pins of the abstract agree with the DEF; the LVS and timing netlists match the DEF and each corner's SPEF (167,589 instance pins); each mode's hand-off SDC read alone within 12.4 ps of sign-off's slack
    * - ``make grade-macro-power``
      - the macros' additions at 135 MHz on the grade's layout are 3.26 and 0.02 mW, the configuration's
+   * - ``make grade-own-checks`` (stream-window)
+     - the streaming window (the workload's last frame, 1920 x 16 scaled with a valid grid, 30,719 cycles at 7.407 ns) draws 33.54 mW as the power step sees it, its macros' accesses 1.55 mW at the fast view; the refresh window stays the worse one
+   * - ``make grade-netlist-checks`` (scan-shift-routed, reset-x-routed, bist-routed, bist-routed-faults) and ``make grade-equivalence``
+     - 8 chains (1,083 to 158 flops) shift exactly their lengths on the routed netlist; no control output unknown after either reset (1,408 edges checked at 7.407 ns); March C- passes on all ten macros in 25,607 cycles at 135 MHz, and stuck bits in GRID5 and LINE0 are each reported alone; the final netlist is equivalent to the patched RTL
    * - ``make collar-distances collar-distances-bad``
      - 845 collar cells, median 29.7 um and farthest 76.4 um from their read data registers' centre; a fail bit moved to x = 3,000 um and release 1.3's layout fail
    * - ``make grade-route-overflow``

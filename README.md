@@ -66,7 +66,7 @@ Figures of releases 1.0 to 1.2 stay in their run records.
 | memory BIST on the final netlist, injected faults | 25,607 cycles, all pass; GRID5 and LINE0 faults each reported alone | the same at 135 MHz | 3cd5d1a, Release 1.3; `make grade-netlist-checks` |
 | scan shift through every chain; four-state reset | 8 chains shift their lengths; no control output unknown (1,458 edges) | 8 chains (1,083 to 158 flops) shift their lengths; no control output unknown (1,408 edges at 7.407 ns) | 3cd5d1a; `make grade-netlist-checks` |
 | each collar's compare beside its read data registers (own check) | | median 29.7 um, farthest 76.4 um from the registers' centre, none over 300 um | `make collar-distances collar-distances-bad` |
-| power, refresh window | 59.1 mW (streaming 31.6 mW) | 66.99 mW; macro additions 3.26 and 0.02 mW measured on the grade's layout | a93082e; 31d6f6a; `make grade-macro-power` |
+| power, refresh window | 59.1 mW (streaming 31.6 mW) | 66.99 mW; macro additions 3.26 and 0.02 mW measured on the grade's layout; streaming window 33.5 mW as the power step sees it (its macros' accesses count 1.55 mW at the fast view) | a93082e; 31d6f6a; `make grade-macro-power`, `make grade-own-checks` (stream-window) |
 | static IR drop at most 1.6% (1.0 x), 2% at 1.25 x | 0.638% (VSS) | 0.695% (VDD), 0.868% at 1.25 x | a93082e; 31d6f6a |
 | supply wires and vias under 60% of the LEF's limit at 1.25 x; grid margin 70% of that | worst 63.6% (Metal5 at the tap at x = 3,460 um) | worst 64.6% (a cell pin on Metal1); Metal5 53.1% with the wider strap pieces beside the taps; TopVia1 52.2%, TopMetal1 41.5% | 3cd5d1a; `make grade-own-checks` (grid-em) |
 | taps, TopVia2 under 60% of the LEF's limit at 1.25 x; clock trunk | busiest tap 12.9 mA (53.6%); trunk 0.039 mA | busiest tap 14.9 mA (62.2%); rail 63.4 mA at 1.25 x; trunk 0.051 mA of 0.24 | 3cd5d1a; `make grade-own-checks` (tap-currents, clock-trunk) |
