@@ -123,8 +123,12 @@ GRADE_ECO_RESULTS = $(GRADE_ROUTE)/orfs/results/ihp-sg13g2/bauxite_ltm/eco
 GRADE_ECO_PARASITICS = $(GRADE_ROUTE)/base_parasitics
 DIGEST_INPUTS_grade_eco = flow/eco.tcl
 DIGEST_TEXT_grade_eco = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
-.PHONY: grade-eco
+.PHONY: grade-eco release-2.0-check
 grade-eco: $(GRADE_ECO_RESULTS)/6_final.gds
+
+# release 2.0's DEF and netlist against the checksums of its release record
+release-2.0-check: $(GRADE_ECO_RESULTS)/6_final.gds
+	cd $(GRADE_ECO_RESULTS) && sha256sum --check --strict $(CURDIR)/eco/release_2v0.sha256
 $(GRADE_ECO_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_final.gds $(GRADE_DESIGN) $(GRADE_SDC)/func.sdc $(GRADE_SDC)/bist.sdc \
 		$(GRADE_DIGESTS)/grade_eco.sha256
 	rm -rf $(GRADE_ECO_RESULTS) $(GRADE_ROUTE)/orfs/logs/ihp-sg13g2/bauxite_ltm/eco $(GRADE_ROUTE)/orfs/reports/ihp-sg13g2/bauxite_ltm/eco
