@@ -109,7 +109,7 @@ MACRO_POWER_DESIGN ?= design.json
 macro-power:
 	python3 scripts/macro_power.py --def $(ROUTED_DEF) --design $(MACRO_POWER_DESIGN) --bench-log $(MACRO_POWER_LOG) \
 		--stream $(STREAM_FRAME)
-	scripts/test_macro_power.sh $(ROUTED_DEF) $(MACRO_POWER_LOG)
+	scripts/test_macro_power.sh $(ROUTED_DEF) $(MACRO_POWER_LOG) $(MACRO_POWER_DESIGN)
 
 # every stage from synthesis to the hand-off views, the whole sign-off on the result and every own
 # check of the project on it; fails if any of them fails

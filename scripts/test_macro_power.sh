@@ -3,6 +3,8 @@
 set -u
 routed_def=$1
 bench_log=$2
+# the design description whose core period the bench log ran at (the script's default without it)
+design=${3:-}
 sram_lib=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -27,7 +29,7 @@ failed=0
 expect() {
   local wanted=$1 pattern=$2
   shift 2
-  python3 scripts/macro_power.py --def "$routed_def" "$@" > "$work/report.txt" 2>&1
+  python3 scripts/macro_power.py --def "$routed_def" ${design:+--design "$design"} "$@" > "$work/report.txt" 2>&1
   local status=$?
   tail -3 "$work/report.txt"
   if [ $status -ne "$wanted" ]; then
