@@ -66,7 +66,13 @@ hold +0.054 ns at 7.407 ns, 66.99 mW in the refresh window, static drop
 0.695%, frozen 8 of 8 against release 1.3 (run record "Release 2.0"). The
 layout, its three versions and each stage's slack are in run record "Layout
 of the 135 MHz grade". The chip's changes for the grade are in the
-Bauxite-LTM integration notes, section The 135 MHz grade (release 2.0).
+Bauxite-LTM integration notes, section The 135 MHz grade (release 2.0). The
+release run from a clean clone into an empty build folder (``make
+signoff-grade SIGNOFF_ARGS=--release``, 99 min 45 s) rebuilt releases 1.0 to
+1.3 with their checksums and the grade byte for byte, and gave SIGNOFF PASS
+with the release bars; 13 of its 14 own steps passed, and the failed one
+passed alone once its macro power test took the grade's design description
+(commit 198887f).
 
 Release 1.3
 -----------

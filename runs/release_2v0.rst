@@ -117,4 +117,89 @@ Each ran on the record run's files and layout:
 Release run
 -----------
 
-@RELEASE_RUN@
+``make signoff-grade SIGNOFF_ARGS=--release`` ran from a clean clone of
+commit 31d6f6a into an empty build folder, in 99 min 45 s on this machine
+(cores 0 to 7 for the layout steps), beside the project's other work. The
+build (2,235 s) rebuilt releases 1.0 to 1.3 from synthesis and checked each
+against its recorded checksums (``eco/release_1v0.sha256`` to
+``release_1v3.sha256``: every DEF and netlist OK), then built the grade from
+synthesis through its ECO stage and views. The grade's DEF and netlist came
+out byte for byte as those of the record run (now ``eco/release_2v0.sha256``:
+DEF a7b43c04..., netlist 7ac9102f...), and so did its path class report.
+
+::
+
+   PASS  frozen       8 of 8 items passed, 407 s
+   PASS  drc          3 of 3 items passed, 1610 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bauxite_ltm_grade: 31 passed; not applicable: lock, levels, faults
+
+The sign-off with the release bars passed: 31 checks, frozen 8 of 8 against
+release 1.3's layout, goals 5 of 5, and record 21 of 21 (every figure within
+its bar of the record run's). Its lock check had nothing to compare in the
+clone's folder and is not applicable there; the record run in the project's
+own folder passed it (2 of 2).
+
+13 of the 14 steps passed. The step of the supply, tap, clock trunk, macro
+power, utilization, floorplan, abstract and hand-off checks failed at its
+fourth target: the macro power check's own test (``scripts/test_macro_power.sh``)
+ran the unspoiled case against ``design.json`` (8.474 ns) with the grade's
+bench log at 7.407 ns, and the script refused the mismatch, as it should.
+Commit 198887f passes the grade's design description to that test. With it,
+the whole step passed alone in the same build folder (1 min 30 s), on the
+release run's layout and sign-off files. So the clean-from-empty run and
+the passing run of that step are not one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - build: releases 1.0 to 1.3 with their checksums, the grade and its views
+     - pass
+     - 2,235 s
+   * - sign-off of the grade, with the release bars
+     - SIGNOFF PASS, 31 passed
+     - 1,622 s
+   * - the grade's tree checks
+     - pass
+     - 6 s
+   * - equivalence of the final netlist with the patched RTL
+     - EQUIVALENT
+     - 16 s
+   * - scan shift, four-state reset, memory BIST with injected faults, scan capture timing
+     - pass (8 chains; 1,408 edges; 25,607 cycles; GRID5 and LINE0 reported alone)
+     - 35 s
+   * - supply, taps, clock trunk, macro power, utilization, floorplan, abstract, hand-off checks
+     - failed at the macro power check's own test; passed alone after commit 198887f
+     - 44 s, then 90 s
+   * - the configuration's macro additions against the macros' power at 135 MHz
+     - pass (3.26 and 0.02 mW)
+     - 321 s
+   * - path classes at 7.407 ns
+     - pass, the same report as the record run's
+     - 100 s
+   * - collar distances
+     - pass
+     - 21 s
+   * - fresh global route
+     - 0 edges over capacity, tightest 107%
+     - 7 s
+   * - streaming window at 135 MHz
+     - pass
+     - 661 s
+   * - frame time-out at 1080p30 lines
+     - pass
+     - 6 s
+   * - own checks on spoiled inputs and the period goal at 8.474 ns
+     - each fails as expected
+     - 546 s
+   * - the release's own and netlist checks on spoiled inputs, on the grade
+     - each fails as expected
+     - 314 s and 48 s
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed 12 of 12 steps in
+10 min 39 s at commit 59fbe02, on cores 8 to 14 beside the release run, with
+the grade's design description through the held-fixed bench at 7.407 ns.

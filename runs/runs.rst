@@ -472,6 +472,15 @@ Runs
      - 0
      - 869,722
      - Release 2.0 (SIGNOFF PASS, 31 passed)
+   * - make signoff-grade SIGNOFF_ARGS=--release, clean clone of commit 31d6f6a, empty build folder
+     - releases 1.0 to 1.3 rebuilt and checked, the grade from synthesis, whole sign-off with release bars (SIGNOFF PASS) and own checks (13 of 14; the failed step passed alone after 198887f)
+     - 0.209
+     - 0
+     - 0.054
+     - fresh route 0, tightest 107%
+     - 0
+     - 869,722
+     - Release 2.0
 
 Trial runs 1 to 4 are of the development top described in the record, not
 of the design. Slack is with ideal clocks up to placement and with the built

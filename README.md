@@ -7,12 +7,14 @@ four passes during vertical blanking, and scales every pixel of the next frame
 by an illumination gain and a detail gain. It is one flat level in IHP SG13G2,
 with ten SRAM macros and about 31,000 standard cells, taken from RTL to GDS
 in two speed grades: release 1.3 runs its core clock at 118 MHz, and release
-2.0, which is in progress, at 135 MHz. The RTL and the outline are frozen (RTL
+2.0 at 135 MHz. The RTL and the outline are frozen (RTL
 at commit fb848eb, with one assertion added in 2793086 that changes no gate;
 core 4,063.20 x 1,016.82 um at 54% utilization), and release 1.3 changes one
-line of the RTL as an ECO patch (`eco/commit_eco.patch`). Release 2.0 lays
+line of the RTL as an ECO patch (`eco/commit_eco.patch`). Release 2.0 (layout and
+configuration of commit 31d6f6a, checksums in `eco/release_2v0.sha256`) lays
 out release 1.3's RTL afresh from synthesis with the core clock at 7.407 ns,
-within the same outline and with the same pins and supply grid.
+within the same outline, pins, taps and top supply layers; its grid's Metal5
+straps are wider beside the taps.
 
 ![Routed layout: grid macros along the long edges, line SRAMs at the west end, logic and wires in the middle band](runs/grade_route.png)
 
@@ -74,8 +76,8 @@ Figures of releases 1.0 to 1.2 stay in their run records.
 | DRC and LVS | pass (main decks) | pass (main decks) | a93082e; 31d6f6a |
 | frame time-out at 1080p30 line timing (finding G1, own bench) | | reset value: every frame ends 2,048 idle cycles after line 0; 2,704: the whole frame passes; a spoiled case fails | `make frame-timeout frame-timeout-bad` |
 | hand-off views | in `views/`, equal to the rebuilt ones | in `views/grade/`, equal to the rebuilt ones; abstract, netlists and SDCs checked against the layout, the SDCs within 12.4 ps of sign-off's slack | a93082e; 31d6f6a; `make grade-own-checks` |
-| release run from a clean checkout with the release bars | SIGNOFF PASS (31), 23 of 24 steps | @RELEASE@ | 3cd5d1a; Release 2.0 |
-| CI in a clean clone with an empty HOME | 9 of 9 in 7 min 10 s | 12 of 12 in 10 min 2 s (beside a whole sign-off run), with the grade's design description through the held-fixed bench at 7.407 ns | 58b5ec5; 2a94919 |
+| release run from a clean checkout with the release bars | SIGNOFF PASS (31), 23 of 24 steps | `make signoff-grade SIGNOFF_ARGS=--release` from a clean clone of 31d6f6a into an empty build folder, 99 min 45 s: releases 1.0 to 1.3 rebuilt with their checksums, the grade's DEF and netlist equal to the record run's byte for byte; SIGNOFF PASS with the release bars (31 passed: frozen 8 of 8, goals 5 of 5, record 21 of 21); 13 of 14 steps, the failed one (the macro power check's own test read `design.json`'s period) passing alone after commit 198887f | 3cd5d1a; Release 2.0 |
+| CI in a clean clone with an empty HOME | 9 of 9 in 7 min 10 s | 12 of 12 in 10 min 39 s (on 7 cores beside the release run), with the grade's design description through the held-fixed bench at 7.407 ns | 58b5ec5; 59fbe02 |
 
 ## Open
 
