@@ -114,6 +114,26 @@ Each ran on the record run's files and layout:
    * - ``make grade-goal-bad``
      - the configuration with ``clk`` at 8.474 ns fails the goal: "period_ns: 8.474 (at most 7.407)"
 
+Weaknesses of the frame time-out bench
+--------------------------------------
+
+``tests/frame_timeout/frame_timeout_tb.sv`` stands outside the held-fixed
+testbench and checks finding G1 only as far as these allow:
+
+- Its frames are 1920 x 8, one cell row, because FRAME_SIZE takes heights in
+  multiples of 8, so the refreshes last 602 to 666 cycles. A time-out followed
+  by a full-grid refresh against the 14,000-cycle limit is not run.
+- Its pixel source waits while ``px_in_ready`` is low, where a camera would
+  not. After the first time-out, line 1 started about 570 cycles late, so the
+  count of dropped pixels (13,440) depends on that.
+- Every frame starts with the grid invalid, so only unity-gain output is
+  checked, with ``px_out_ready`` always high, at LANES 3, on the RTL only.
+- Its bound on the interrupt (8 clk and 5 apb_pclk cycles) is its own reading
+  of the interface specification. STATUS lags by up to four apb_pclk cycles,
+  so REFRESH_BUSY is printed after a time-out but not checked.
+- It models the frame from its ports and is not the project's reference
+  model.
+
 Release run
 -----------
 
@@ -201,5 +221,6 @@ the passing run of that step are not one run.
      - 314 s and 48 s
 
 CI (``.ci/run`` in a clean clone with an empty HOME) passed 12 of 12 steps in
-10 min 39 s at commit 59fbe02, on cores 8 to 14 beside the release run, with
-the grade's design description through the held-fixed bench at 7.407 ns.
+10 min 39 s at commit 59fbe02, on cores 8 to 14 beside the release run, and
+in 7 min 59 s at commit 6946cae, with the grade's design description through
+the held-fixed bench at 7.407 ns.

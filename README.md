@@ -77,7 +77,7 @@ Figures of releases 1.0 to 1.2 stay in their run records.
 | frame time-out at 1080p30 line timing (finding G1, own bench) | | reset value: every frame ends 2,048 idle cycles after line 0; 2,704: the whole frame passes; a spoiled case fails | `make frame-timeout frame-timeout-bad` |
 | hand-off views | in `views/`, equal to the rebuilt ones | in `views/grade/`, equal to the rebuilt ones; abstract, netlists and SDCs checked against the layout, the SDCs within 12.4 ps of sign-off's slack | a93082e; 31d6f6a; `make grade-own-checks` |
 | release run from a clean checkout with the release bars | SIGNOFF PASS (31), 23 of 24 steps | `make signoff-grade SIGNOFF_ARGS=--release` from a clean clone of 31d6f6a into an empty build folder, 99 min 45 s: releases 1.0 to 1.3 rebuilt with their checksums, the grade's DEF and netlist equal to the record run's byte for byte; SIGNOFF PASS with the release bars (31 passed: frozen 8 of 8, goals 5 of 5, record 21 of 21); 13 of 14 steps, the failed one (the macro power check's own test read `design.json`'s period) passing alone after commit 198887f | 3cd5d1a; Release 2.0 |
-| CI in a clean clone with an empty HOME | 9 of 9 in 7 min 10 s | 12 of 12 in 10 min 39 s (on 7 cores beside the release run), with the grade's design description through the held-fixed bench at 7.407 ns | 58b5ec5; 59fbe02 |
+| CI in a clean clone with an empty HOME | 9 of 9 in 7 min 10 s | 12 of 12 in 7 min 59 s (also 12 of 12 at 59fbe02, 10 min 39 s on 7 cores beside the release run), with the grade's design description through the held-fixed bench at 7.407 ns | 58b5ec5; 6946cae |
 
 ## Open
 
