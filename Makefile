@@ -192,6 +192,39 @@ grade-power: $(FINAL_RESULTS)/6_final.gds
 	python3 scripts/clock_trunk.py $(ROUTED_DEF) $(GRADE_BUILD)/refresh/run/parasitics/$(POWER_CORNER).spef \
 		--supply $(POWER_SUPPLY_V) --corner $(POWER_CORNER) --period $(GRADE_PERIOD)
 
+# Power of the refresh, streaming and idle windows broken down by group and by unit, on a layout's routed
+# netlist with the power runs of its sign-off configuration: the refresh window from the macro power
+# check's run (MACRO_BUILD, the macros then counted at their accesses), the streaming and idle windows
+# from runs of their own (make stream-window, with STREAM_FRAME=gained and idle). The idle window must
+# show no pixel, refresh or register access; make power-breakdown-bad runs that check on the streaming
+# window, where it must fail.
+BREAKDOWN_BUILD ?= build/breakdown
+BREAKDOWN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+BREAKDOWN_MACRO_BUILD ?= build/macro_power
+BREAKDOWN_STREAM ?= build/stream
+BREAKDOWN_IDLE ?= build/idle
+breakdown = python3 scripts/power_breakdown.py --netlist $(BREAKDOWN_NETLIST)
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown:
+	mkdir -p $(BREAKDOWN_BUILD)
+	$(breakdown) --window refresh --instances $(BREAKDOWN_MACRO_BUILD)/run/power/instances.tsv \
+		--activity $(BREAKDOWN_MACRO_BUILD)/run/activity/activity.tcl --macro-counted $(BREAKDOWN_MACRO_BUILD)/macro_power.txt \
+		--json $(BREAKDOWN_BUILD)/refresh.json > $(BREAKDOWN_BUILD)/refresh.txt || (cat $(BREAKDOWN_BUILD)/refresh.txt; false)
+	$(breakdown) --window stream --instances $(BREAKDOWN_STREAM)/run/power/instances.tsv \
+		--activity $(BREAKDOWN_STREAM)/run/activity/activity.tcl \
+		--json $(BREAKDOWN_BUILD)/stream.json > $(BREAKDOWN_BUILD)/stream.txt || (cat $(BREAKDOWN_BUILD)/stream.txt; false)
+	$(breakdown) --window idle --idle --instances $(BREAKDOWN_IDLE)/run/power/instances.tsv \
+		--activity $(BREAKDOWN_IDLE)/run/activity/activity.tcl \
+		--json $(BREAKDOWN_BUILD)/idle.json > $(BREAKDOWN_BUILD)/idle.txt || (cat $(BREAKDOWN_BUILD)/idle.txt; false)
+	head -n 11 $(BREAKDOWN_BUILD)/refresh.txt $(BREAKDOWN_BUILD)/stream.txt $(BREAKDOWN_BUILD)/idle.txt
+
+power-breakdown-bad:
+	mkdir -p $(BREAKDOWN_BUILD)
+	! $(breakdown) --window stream --idle --instances $(BREAKDOWN_STREAM)/run/power/instances.tsv \
+		--activity $(BREAKDOWN_STREAM)/run/activity/activity.tcl > $(BREAKDOWN_BUILD)/idle_bad.txt
+	grep "^power_breakdown: the stream window is not idle: .*px_in_valid" $(BREAKDOWN_BUILD)/idle_bad.txt
+	@echo "the streaming window, offered as an idle one, fails as expected"
+
 # pin table of the integration notes from the routed DEF, and its refusal of spoiled DEFs
 .PHONY: pin-table pin-table-bad
 pin-table:

@@ -129,6 +129,35 @@ def gained_window(figures, refreshes, size, period, path):
     return start, start + (pixels - 1) * period
 
 
+# The idle window: the workload's last cycles, after its last register access, with clk running and neither
+# pixels nor a refresh. The case ends by waiting for the outputs, then IDLE_WAIT or more cycles, then END's
+# 100 cycles; the window ends IDLE_MARGIN cycles before the run's end and spans IDLE_CYCLES.
+OP_WAIT_OUTPUTS = 0x08
+OP_WAIT = 0x0B
+OP_END = 0x00
+IDLE_WAIT = 64
+IDLE_CYCLES = 128
+IDLE_MARGIN = 20
+
+
+def read_end(path):
+    with open(path) as stream:
+        for line in stream:
+            found = re.search(r"run workload ended at ([\d.]+) ns", line)
+            if found:
+                return float(found.group(1))
+    raise InputError(f"{path} does not give the end of the workload run")
+
+
+def idle_window(ops, ops_path, end, period):
+    tail = [int(text[0:2], 16) for text in ops[-3:]]
+    if tail != [OP_WAIT_OUTPUTS, OP_WAIT, OP_END] or int(ops[-2][2:10], 16) < IDLE_WAIT:
+        raise InputError(f"{ops_path} does not end with a wait for the outputs, {IDLE_WAIT} or more idle "
+                         f"cycles and END")
+    stop = end - IDLE_MARGIN * period
+    return stop - IDLE_CYCLES * period, stop
+
+
 def read_seen(path):
     if not os.path.isfile(path):
         raise InputError(f"no power report {path}")
@@ -470,9 +499,10 @@ def main(argv=None):
                         help="top level that the bench log was run with, for LANES")
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
                         help="design description whose clk period the bench log was run at (default design.json)")
-    parser.add_argument("--stream", choices=("first", "gained"), default="first",
+    parser.add_argument("--stream", choices=("first", "gained", "idle"), default="first",
                         help="streaming window: the first frame, as the bench's FIGURE lines give it (default), "
-                             "or the frame scaled with a valid grid at the end of the workload")
+                             "or the frame scaled with a valid grid at the end of the workload; idle puts the "
+                             "workload's last idle cycles in its place")
     parser.add_argument("--print-window", action="store_true",
                         help="print only the streaming window's start and end in ns")
     parser.add_argument("--seen", metavar="INSTANCES_TSV",
@@ -506,6 +536,8 @@ def main(argv=None):
             stream_lines = stream_size[1]
             windows["stream"] = gained_window(figures, read_refreshes(arguments.bench_log), stream_size, period,
                                               arguments.bench_log)
+        if arguments.stream == "idle":
+            windows["stream"] = idle_window(ops, arguments.case + ".ops.hex", read_end(arguments.bench_log), period)
         seen = read_seen(arguments.seen) if arguments.seen else None
     except (InputError, OSError, ValueError) as error:
         print(f"macro_power: {error}")
@@ -518,7 +550,7 @@ def main(argv=None):
     # the window runs from the first pixel's edge to the last one's, floored to whole ns
     stream_cycles = (windows["stream"][1] - windows["stream"][0]) / period
     stream_pixels = stream_lines * stream_size[0]
-    if abs(stream_cycles - (stream_pixels - 1)) > 1:
+    if arguments.stream != "idle" and abs(stream_cycles - (stream_pixels - 1)) > 1:
         print(f"macro_power: the streaming window is {stream_cycles:.1f} cycles, not the "
               f"{stream_pixels - 1} of {stream_lines} lines at full rate")
         return 2
@@ -527,12 +559,17 @@ def main(argv=None):
         return 0
 
     tally = count_accesses(RESET_WIDTH, RESET_HEIGHT, lines, lanes)
+    if arguments.stream == "idle":
+        tally.counts = collections.Counter({key: number for key, number in tally.counts.items() if key[0] != "stream"})
     if arguments.stream == "gained":
         gained = count_accesses(stream_size[0], stream_size[1], stream_lines, lanes)
         tally.counts = collections.Counter({key: number for key, number in tally.counts.items() if key[0] != "stream"})
         tally.counts.update({key: number for key, number in gained.counts.items() if key[0] == "stream"})
     print(f"workload: {lines} lines of {RESET_WIDTH} at full rate, ended early, then the refresh of the "
           f"{math.ceil(RESET_WIDTH / 16)} x {math.ceil(RESET_HEIGHT / 16)} grid with {lanes} lanes, at {period} ns")
+    if arguments.stream == "idle":
+        print(f"streaming window replaced by the idle window: the workload's last {IDLE_CYCLES} cycles but "
+              f"{IDLE_MARGIN}, after its last register access, with no pixel and no refresh")
     if arguments.stream == "gained":
         print(f"streaming window: the last frame, {stream_size[0]} x {stream_size[1]} at full rate and scaled "
               f"with a valid grid")

@@ -1,5 +1,6 @@
 #!/bin/bash
-# The macro power count must stop with exit code 2 on a Liberty view without its read table and on a missing bench log.
+# The macro power count must stop with exit code 2 on a Liberty view without its read table, on a missing bench log
+# and, for the idle window, on a workload case whose last register access is not followed by idle cycles.
 set -u
 routed_def=$1
 bench_log=$2
@@ -48,6 +49,16 @@ expect 2 "0 internal_power tables of A_CLK hold for A_MEN & !A_WEN & A_REN" --be
   --lib-dir "$work/bad"
 echo "== missing bench log"
 expect 2 "no bench log" --bench-log "$work/missing.log" --lib-dir "$work/good"
+echo "== idle window of a case without its closing idle cycles"
+grep -v '^0b00000040' tests/cases/workload.ops.hex > "$work/workload.ops.hex"
+cp tests/cases/workload.in.hex "$work/workload.in.hex"
+if [ $(($(wc -l < tests/cases/workload.ops.hex) - $(wc -l < "$work/workload.ops.hex"))) -ne 4 ]; then
+  echo "the spoiling edit did not take out the case's four 64-cycle waits"
+  exit 1
+fi
+expect 0 "^streaming window replaced by the idle window" --bench-log "$bench_log" --lib-dir "$work/good" --stream idle
+expect 2 "does not end with a wait for the outputs" --bench-log "$bench_log" --lib-dir "$work/good" --stream idle \
+  --case "$work/workload"
 
 if [ $failed -ne 0 ]; then exit 1; fi
 echo "the spoiled inputs fail as expected"
