@@ -202,7 +202,8 @@ GRADE_SIGNOFF_DIR = build/signoff/bauxite_ltm_grade
 grade_make = $(MAKE) --no-print-directory FINAL_RESULTS=$(GRADE_FINAL) SIGNOFF_CONFIG=$(GRADE_CONFIG) \
 	SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) VIEWS_ROUTE=$(GRADE_ROUTE) VIEWS_BUILD=$(GRADE)/views VIEWS_COMMIT=views/grade \
 	VIEWS_SDC_DIR=$(GRADE_SDC) MACRO_POWER_DESIGN=$(GRADE_DESIGN) CLOCK_TRUNK_PERIOD=$(GRADE_PERIOD_NS) \
-	STREAM_BUILD=$(GRADE)/stream
+	STREAM_BUILD=$(GRADE)/stream BREAKDOWN_BUILD=$(GRADE)/breakdown BREAKDOWN_MACRO_BUILD=$(GRADE_MACRO_BUILD) \
+	BREAKDOWN_STREAM=$(GRADE)/stream BREAKDOWN_IDLE=$(GRADE)/idle
 
 # shift mode keeps its own clocks, so its constraints are the release's
 $(GRADE_SDC)/shift.sdc: constraints/shift.sdc
@@ -220,6 +221,14 @@ grade-views-commit: grade-views
 GRADE_TARGETS ?= grid-em tap-currents clock-trunk utilization check-floorplan-routed
 grade-own-checks:
 	$(grade_make) $(GRADE_TARGETS)
+
+# the idle window on the grade's layout (make stream-window with the workload's last idle cycles), and the
+# breakdown of the three windows; grade-macro-power and the stream window (GRADE_TARGETS=stream-window) first
+.PHONY: grade-idle-window grade-power-breakdown
+grade-idle-window:
+	$(grade_make) stream-window STREAM_FRAME=idle STREAM_BUILD=$(GRADE)/idle
+grade-power-breakdown:
+	$(grade_make) power-breakdown power-breakdown-bad
 
 # the grade's finished layout routed afresh, as route-overflow does release 1.3's
 .PHONY: grade-route-overflow
