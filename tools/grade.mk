@@ -11,6 +11,12 @@ GRADE_MODES = func bist
 GRADE_FLOW = $(GRADE_ABS)/flow
 GRADE_ROUTE = $(GRADE_ABS)/route
 GRADE_DIGESTS = $(GRADE_ABS)/digests
+# the RTL and design description that the layout is built from, and the names of its records
+GRADE_RTL_FILES = $(COMMIT_ECO_RTL_FILES)
+GRADE_SOURCE_DESIGN = $(COMMIT_ECO_DESIGN)
+GRADE_REPORTS = runs/grade
+GRADE_TARGET_PREFIX = grade
+GRADE_VIEWS = views/grade
 GRADE_CPUS ?= 0-7
 GRADE_ORFS_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/grade.mk FLOW_BUILD=$(GRADE_FLOW) \
 	NUM_CORES=$(FLOW_THREADS) CTS_ARGS="$(CTS_ARGS_ROUTE)" GRADE_SDC=$(GRADE_ABS)/sdc/flow.sdc
@@ -20,7 +26,7 @@ GRADE_PLACE_RESULTS = $(GRADE_FLOW)/orfs/results/ihp-sg13g2/bauxite_ltm/base
 GRADE_RESULTS = $(GRADE_ROUTE)/orfs/results/ihp-sg13g2/bauxite_ltm/base
 GRADE_LOGS = $(GRADE_ROUTE)/orfs/logs/ihp-sg13g2/bauxite_ltm/base
 
-DIGEST_INPUTS_grade_synth = tools/synth.tcl $(GRADE_SDC)/flow.sdc $(COMMIT_ECO_RTL_FILES)
+DIGEST_INPUTS_grade_synth = tools/synth.tcl $(GRADE_SDC)/flow.sdc $(GRADE_RTL_FILES)
 DIGEST_TEXT_grade_synth = LANES=$(LANES)
 DIGEST_INPUTS_grade_floorplan = $(DIGEST_INPUTS_floorplan) flow/route.mk flow/grade.mk flow/grade_supply.tcl
 DIGEST_INPUTS_grade_place = flow/scan_stitch.tcl flow/grade_place.tcl
@@ -33,7 +39,7 @@ DIGEST_INPUTS_grade_grt = flow/route_layers.tcl
 
 # the design description with clk at the grade's period, so that sign-off runs the bench at it
 grade-design: $(GRADE_DESIGN)
-$(GRADE_DESIGN): $(COMMIT_ECO_DESIGN)
+$(GRADE_DESIGN): $(GRADE_SOURCE_DESIGN)
 	mkdir -p $(@D)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 		clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]; assert len(clocks) == 1; \
@@ -58,10 +64,10 @@ $(GRADE_SDC)/flow.sdc: constraints/slew.sdc
 
 # synthesis of the released RTL against the grade's period, with the release's script and settings
 grade-synth: $(GRADE_FLOW)/synth/bauxite_ltm.v
-$(GRADE_FLOW)/synth/bauxite_ltm.v: $(COMMIT_ECO_RTL_FILES) $(GRADE_DIGESTS)/grade_synth.sha256
+$(GRADE_FLOW)/synth/bauxite_ltm.v: $(GRADE_RTL_FILES) $(GRADE_DIGESTS)/grade_synth.sha256
 	rm -rf $(@D).new
 	mkdir -p $(@D).new
-	taskset -c $(GRADE_CPUS) $(GATESYN) tools/synth.tcl $(@D).new $(GRADE_SDC)/flow.sdc $(LANES) $(COMMIT_ECO_RTL_FILES) \
+	taskset -c $(GRADE_CPUS) $(GATESYN) tools/synth.tcl $(@D).new $(GRADE_SDC)/flow.sdc $(LANES) $(GRADE_RTL_FILES) \
 		> $(@D).new/synth.log 2>&1 || (tail -20 $(@D).new/synth.log; false)
 	if cmp -s $(@D).new/bauxite_ltm.v $@; then touch -r $@ $(@D).new/bauxite_ltm.v $(GRADE_DIGESTS)/grade_synth.sha256; fi
 	rm -rf $(@D)
@@ -200,7 +206,7 @@ GRADE_CONFIG = signoff/bauxite_ltm_grade.toml
 GRADE_FINAL ?= $(GRADE_ECO_RESULTS)
 GRADE_SIGNOFF_DIR = build/signoff/bauxite_ltm_grade
 grade_make = $(MAKE) --no-print-directory FINAL_RESULTS=$(GRADE_FINAL) SIGNOFF_CONFIG=$(GRADE_CONFIG) \
-	SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) VIEWS_ROUTE=$(GRADE_ROUTE) VIEWS_BUILD=$(GRADE)/views VIEWS_COMMIT=views/grade \
+	SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) VIEWS_ROUTE=$(GRADE_ROUTE) VIEWS_BUILD=$(GRADE)/views VIEWS_COMMIT=$(GRADE_VIEWS) \
 	VIEWS_SDC_DIR=$(GRADE_SDC) MACRO_POWER_DESIGN=$(GRADE_DESIGN) CLOCK_TRUNK_PERIOD=$(GRADE_PERIOD_NS) \
 	STREAM_BUILD=$(GRADE)/stream BREAKDOWN_BUILD=$(GRADE)/breakdown BREAKDOWN_MACRO_BUILD=$(GRADE_MACRO_BUILD) \
 	BREAKDOWN_STREAM=$(GRADE)/stream BREAKDOWN_IDLE=$(GRADE)/idle
@@ -243,14 +249,14 @@ grade-route-overflow: $(GRADE_FINAL)/6_final.gds
 
 # the grade's final netlist against the released RTL (release 1.3's patched copy), with the stage hints
 # of the grade's synthesis; the checker refuses paths through links, so it works in the real folder
-GRADE_EQCHECK = $(realpath build)/grade/eqcheck
+GRADE_EQCHECK = $(realpath build)/$(notdir $(GRADE))/eqcheck
 .PHONY: grade-equivalence
-grade-equivalence: $(GRADE_FINAL)/6_final.gds $(COMMIT_ECO_RTL_FILES)
+grade-equivalence: $(GRADE_FINAL)/6_final.gds $(GRADE_RTL_FILES)
 	rm -rf $(GRADE_EQCHECK)
 	mkdir -p $(GRADE_EQCHECK)/in
 	python3 scripts/drop_ports.py $(GRADE_FINAL)/6_final.v $(GRADE_EQCHECK)/in/net.v scan_out
 	$(GATESYN) ref --top bauxite_ltm $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) --remove-port scan_out \
-		--findings $(GRADE_EQCHECK)/in/ref.found -o $(GRADE_EQCHECK)/in/ref.v $(COMMIT_ECO_RTL_FILES)
+		--findings $(GRADE_EQCHECK)/in/ref.found -o $(GRADE_EQCHECK)/in/ref.v $(GRADE_RTL_FILES)
 	cp -r $(GRADE_FLOW)/synth/stages $(GRADE_EQCHECK)/in/stages
 	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'"'"'$(lib)'"'"',)|; s|,\]|]|' \
 		-e 's|^threads: .*|threads: $(FINAL_EQCHECK_THREADS)|' tools/eqcheck.yaml > $(GRADE_EQCHECK)/job.yaml

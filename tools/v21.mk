@@ -1,0 +1,62 @@
+# Release 2.1, the 135 MHz grade with the power plan's changes (specification: Bauxite-LTM 135 MHz grade
+# power plan): release 1.3's patched RTL with the patches of V21_PATCHES in order, laid out from synthesis
+# by the grade's rules in build/v21, with the tree settings of CTS_ARGS_2V1. Release 2.0 keeps build/grade.
+V21 = build/v21
+V21_RTL = $(V21)/rtl
+V21_RTL_FILES = $(addprefix $(V21_RTL)/,$(notdir $(RTL_FILES)))
+V21_SOURCE_DESIGN = $(V21)/source_design.json
+V21_CONFIG = signoff/bauxite_ltm_2v1.toml
+V21_PATCHES = eco/2v1_bist_gates.patch eco/2v1_clear_gate.patch eco/2v1_rgb_buffer.patch \
+	eco/2v1_read_return_gate.patch eco/2v1_input_gate.patch
+# the patches whose every register keeps its value, proven equal to release 1.3's RTL
+V21_EXACT_PATCHES = eco/2v1_bist_gates.patch eco/2v1_clear_gate.patch
+V21_CPUS ?= 0-7
+CTS_ARGS_2V1 = $(CTS_ARGS_ROUTE) -sink_clustering_buffer sg13g2_buf_4 -load_ratio 1.0
+
+# each patch in order on a copy of release 1.3's RTL; each must apply and change its files
+v21_patch = rm -rf $(2).new && mkdir -p $(2).new && cp $(COMMIT_ECO_RTL_FILES) $(2).new/ && \
+	for patch in $(1); do patch --batch --forward --no-backup-if-mismatch -p2 -d $(2).new < $$patch || exit 1; done && \
+	rm -rf $(2) && mv $(2).new $(2)
+
+.PHONY: v21-rtl
+v21-rtl: $(V21_RTL_FILES) $(V21_SOURCE_DESIGN)
+$(V21_RTL_FILES) &: $(COMMIT_ECO_RTL_FILES) $(V21_PATCHES)
+	$(call v21_patch,$(V21_PATCHES),$(V21_RTL))
+
+$(V21_SOURCE_DESIGN): $(COMMIT_ECO_DESIGN) $(V21_RTL_FILES)
+	python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])); \
+		design["files"] = [os.path.join(sys.argv[2], os.path.basename(name)) for name in design["files"]]; \
+		json.dump(design, open(sys.argv[3], "w"), indent=2)' $(COMMIT_ECO_DESIGN) $(V21_RTL) $@
+
+# any grade target on release 2.1: grade-design, grade-sdc, grade-synth, grade-place, grade-clock-tree,
+# grade-global-route, grade-route, grade-eco, grade-tree-check, grade-views(-commit), grade-own-checks,
+# grade-netlist-checks, grade-equivalence, grade-route-overflow, grade-path-classes(-placed, -tree),
+# grade-macro-power, grade-goal-bad, grade-idle-window, grade-power-breakdown, collar-distances(-bad)
+V21_TARGETS ?= grade-eco
+v21_make = $(MAKE) --no-print-directory GRADE=$(V21) GRADE_ABS=$(CURDIR)/$(V21) GRADE_RTL_FILES="$(V21_RTL_FILES)" \
+	GRADE_SOURCE_DESIGN=$(V21_SOURCE_DESIGN) GRADE_CONFIG=$(V21_CONFIG) GRADE_SIGNOFF_DIR=build/signoff/bauxite_ltm_2v1 \
+	GRADE_REPORTS=runs/2v1 GRADE_TARGET_PREFIX=v21 GRADE_VIEWS=views/2v1 GRADE_CPUS=$(V21_CPUS) \
+	CTS_ARGS_ROUTE="$(CTS_ARGS_2V1)"
+.PHONY: v21
+v21: v21-rtl
+	$(v21_make) $(V21_TARGETS)
+
+# The patches whose every register keeps its value: release 1.3's RTL with them alone, synthesized with the
+# release's script at the grade's period, against release 1.3's patched RTL.
+V21_EXACT = $(realpath build)/v21_exact
+.PHONY: v21-exact-equivalence
+v21-exact-equivalence: $(COMMIT_ECO_RTL_FILES) $(V21_EXACT_PATCHES) build/grade/sdc/flow.sdc
+	mkdir -p $(V21_EXACT)
+	$(call v21_patch,$(V21_EXACT_PATCHES),$(V21_EXACT)/rtl)
+	rm -rf $(V21_EXACT)/synth $(V21_EXACT)/eqcheck
+	mkdir -p $(V21_EXACT)/synth $(V21_EXACT)/eqcheck/in
+	taskset -c $(V21_CPUS) $(GATESYN) tools/synth.tcl $(V21_EXACT)/synth build/grade/sdc/flow.sdc $(LANES) \
+		$(addprefix $(V21_EXACT)/rtl/,$(notdir $(RTL_FILES))) > $(V21_EXACT)/synth/synth.log 2>&1 \
+		|| (tail -20 $(V21_EXACT)/synth/synth.log; false)
+	python3 scripts/drop_ports.py $(V21_EXACT)/synth/bauxite_ltm.v $(V21_EXACT)/eqcheck/in/net.v scan_out
+	$(GATESYN) ref --top bauxite_ltm $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) --remove-port scan_out \
+		--findings $(V21_EXACT)/eqcheck/in/ref.found -o $(V21_EXACT)/eqcheck/in/ref.v $(COMMIT_ECO_RTL_FILES)
+	cp -r $(V21_EXACT)/synth/stages $(V21_EXACT)/eqcheck/in/stages
+	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'"'"'$(lib)'"'"',)|; s|,\]|]|' \
+		-e 's|^threads: .*|threads: $(FINAL_EQCHECK_THREADS)|' tools/eqcheck.yaml > $(V21_EXACT)/eqcheck/job.yaml
+	cd $(V21_EXACT)/eqcheck && taskset -c $(V21_CPUS) $(EQCHECK) --config job.yaml
