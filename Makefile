@@ -16,6 +16,7 @@ include tools/bist.mk
 include tools/capture.mk
 include tools/assertions.mk
 include tools/grade.mk
+include tools/v21.mk
 include tools/frame_timeout.mk
 
 synth: $(FLOW_BUILD)/synth/bauxite_ltm.v
@@ -339,28 +340,28 @@ path-classes-7407: path-classes-8474
 # extraction, whose worst slack of each mode it must match.
 .PHONY: grade-path-classes-placed grade-path-classes-tree grade-path-classes
 grade-path-classes-placed:
-	$(MAKE) --no-print-directory path-classes PATH_CLASSES_PERIOD=$(GRADE_PERIOD_NS) PATH_CLASSES_DIR=build/grade/path_classes_placed \
+	$(MAKE) --no-print-directory path-classes PATH_CLASSES_PERIOD=$(GRADE_PERIOD_NS) PATH_CLASSES_DIR=$(GRADE)/path_classes_placed \
 		PATH_CLASSES_LAYOUT=$(patsubst $(CURDIR)/%,%,$(GRADE_PLACE_RESULTS))/3_6_place_repair_timing.odb.def \
-		PATH_CLASSES_SPEF=placement PATH_CLASSES_SIGNOFF= PATH_CLASSES_REPORT=runs/grade_path_classes_placed.rpt \
-		PATH_CLASSES_GENERATOR="make grade-path-classes-placed"
+		PATH_CLASSES_SPEF=placement PATH_CLASSES_SIGNOFF= PATH_CLASSES_REPORT=$(GRADE_REPORTS)_path_classes_placed.rpt \
+		PATH_CLASSES_GENERATOR="make $(GRADE_TARGET_PREFIX)-path-classes-placed"
 
 grade-path-classes-tree:
-	$(MAKE) --no-print-directory path-classes PATH_CLASSES_PERIOD=$(GRADE_PERIOD_NS) PATH_CLASSES_DIR=build/grade/path_classes_tree \
+	$(MAKE) --no-print-directory path-classes PATH_CLASSES_PERIOD=$(GRADE_PERIOD_NS) PATH_CLASSES_DIR=$(GRADE)/path_classes_tree \
 		PATH_CLASSES_LAYOUT=$(patsubst $(CURDIR)/%,%,$(GRADE_RESULTS))/4_cts.odb.def \
-		PATH_CLASSES_SPEF=tree PATH_CLASSES_SIGNOFF= PATH_CLASSES_REPORT=runs/grade_path_classes_tree.rpt \
-		PATH_CLASSES_GENERATOR="make grade-path-classes-tree"
+		PATH_CLASSES_SPEF=tree PATH_CLASSES_SIGNOFF= PATH_CLASSES_REPORT=$(GRADE_REPORTS)_path_classes_tree.rpt \
+		PATH_CLASSES_GENERATOR="make $(GRADE_TARGET_PREFIX)-path-classes-tree"
 
 # the grade's final layout with the parasitics of its sign-off run, whose worst slack of each mode it must
 # match, into runs/grade_path_classes.rpt
 grade-path-classes:
-	$(MAKE) --no-print-directory path-classes PATH_CLASSES_PERIOD=$(GRADE_PERIOD_NS) PATH_CLASSES_DIR=build/grade/path_classes \
+	$(MAKE) --no-print-directory path-classes PATH_CLASSES_PERIOD=$(GRADE_PERIOD_NS) PATH_CLASSES_DIR=$(GRADE)/path_classes \
 		PATH_CLASSES_LAYOUT=$(patsubst $(CURDIR)/%,%,$(GRADE_FINAL))/6_final.def PATH_CLASSES_SIGNOFF=$(GRADE_SIGNOFF_DIR) \
-		PATH_CLASSES_REPORT=runs/grade_path_classes.rpt PATH_CLASSES_GENERATOR="make grade-path-classes"
+		PATH_CLASSES_REPORT=$(GRADE_REPORTS)_path_classes.rpt PATH_CLASSES_GENERATOR="make $(GRADE_TARGET_PREFIX)-path-classes"
 
 # The grade's [power] macro additions against the macros' power at 135 MHz: a power run of a copy of its
 # configuration without them gives what the power step sees, and the macro power script the additions
 # that bring the macros to their access counts; each must equal the configuration's within 0.01 mW.
-GRADE_MACRO_BUILD = build/grade/macro_power
+GRADE_MACRO_BUILD = $(GRADE)/macro_power
 .PHONY: grade-macro-power
 grade-macro-power:
 	rm -rf $(GRADE_MACRO_BUILD)
@@ -382,13 +383,13 @@ grade-macro-power:
 
 # The grade's goal on the core period must fail on a copy of its configuration that names the release's
 # design description and func and bist constraints (clk at 8.474 ns), timed on the grade's layout.
-GRADE_GOAL_BAD = build/grade/goal_bad
+GRADE_GOAL_BAD = $(GRADE)/goal_bad
 .PHONY: grade-goal-bad
 grade-goal-bad:
 	rm -rf $(GRADE_GOAL_BAD)
 	mkdir -p $(GRADE_GOAL_BAD)
-	sed -e 's|^design = "build/grade/design.json"$$|design = "$(COMMIT_ECO_DESIGN)"|' \
-		-e 's|"build/grade/sdc/func.sdc"|"constraints/func.sdc"|; s|"build/grade/sdc/bist.sdc"|"constraints/bist.sdc"|' \
+	sed -e 's|^design = "$(GRADE)/design.json"$$|design = "$(COMMIT_ECO_DESIGN)"|' \
+		-e 's|"$(GRADE)/sdc/func.sdc"|"constraints/func.sdc"|; s|"$(GRADE)/sdc/bist.sdc"|"constraints/bist.sdc"|' \
 		$(GRADE_CONFIG) > $(GRADE_GOAL_BAD)/grade_8474.toml
 	test $$(diff $(GRADE_CONFIG) $(GRADE_GOAL_BAD)/grade_8474.toml | grep -c '^>') -eq 3
 	! signoff run $(GRADE_GOAL_BAD)/grade_8474.toml --only slack,goals -j $(POWER_CORES) --out $(GRADE_GOAL_BAD)/run \
@@ -405,14 +406,14 @@ collar-distances:
 	python3 scripts/collar_distances.py $(COLLAR_DEF)
 
 collar-distances-bad:
-	mkdir -p build/grade/collar_bad
+	mkdir -p $(GRADE)/collar_bad
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 		moved = re.subn(r"(- u_grid_bank\\\[5\\\]\.u_collar\.bist_fail\S* \S+\s+(?:\+ SOURCE \S+\s+)?\+ PLACED \( )\d+", r"\g<1>3000000", text); \
-		assert moved[1] == 1; open(sys.argv[2], "w").write(moved[0])' $(COLLAR_DEF) build/grade/collar_bad/moved.def
-	! python3 scripts/collar_distances.py build/grade/collar_bad/moved.def > build/grade/collar_bad/moved.log
-	grep "^over 300 um: collar_grid_bank_5 u_grid_bank.*bist_fail" build/grade/collar_bad/moved.log
-	! python3 scripts/collar_distances.py $(FINAL_RESULTS)/6_final.def > build/grade/collar_bad/release.log
-	grep "^FAIL: 0 collar groups" build/grade/collar_bad/release.log
+		assert moved[1] == 1; open(sys.argv[2], "w").write(moved[0])' $(COLLAR_DEF) $(GRADE)/collar_bad/moved.def
+	! python3 scripts/collar_distances.py $(GRADE)/collar_bad/moved.def > $(GRADE)/collar_bad/moved.log
+	grep "^over 300 um: collar_grid_bank_5 u_grid_bank.*bist_fail" $(GRADE)/collar_bad/moved.log
+	! python3 scripts/collar_distances.py $(FINAL_RESULTS)/6_final.def > $(GRADE)/collar_bad/release.log
+	grep "^FAIL: 0 collar groups" $(GRADE)/collar_bad/release.log
 	@echo "the moved fail bit and the layout without collar regions fail as expected"
 
 # release 1.2's layout with the extraction that release 1.3's ECO starts from
