@@ -385,6 +385,88 @@ fixes below; GS1 to GS4 are that reviewer's S1 to S4.
      - The grade's hand-off states the block's own drop share, each rail's current and the busiest tap's current at 135 MHz, and asks the chip to check its drop to the taps again; it does not promise that the chip takes the grade unchanged in supply.
      - the grade's sign-off (ir, power) and ``make grade-own-checks`` (``grid-em``, ``tap-currents``); the integration notes' section on the 135 MHz grade
 
+Review of the release 2.1 power plan
+------------------------------------
+
+A reviewer who had no part in the plan was given the requirements, the
+Bauxite-LTM 135 MHz grade power plan (release 2.1) and the two documents it
+cites, and worked cases through it: setup and hold after each change and the
+tree checks, scan through the new gates, BIST at 135 MHz, the resets and the
+grid clear, table loads while pixels stream, the pixel path under stalls and
+back-to-back frames, the crossbar's read return and the savings' arithmetic.
+Every figure of the savings table and the targets recomputed. The plan
+carries the fixes below; W1 to W12 are that reviewer's P1 to P12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The goal on ``power_mw`` at 65.0 mW reads as if it could pass on release 2.0: the breakdown's refresh run reports ``power_mw=40.871``, the figure without the [power] macro additions (26.12 mW), and a goal on that figure would pass a layout that saves nothing.
+     - high
+     - The plan states that sign-off's ``power_mw`` of the configured window includes the additions (66.99 mW in release 2.0's record), and the goal, now at 65.5 mW, is run with release 2.1's configuration on release 2.0's layout, where it must fail.
+     - ``make v21-power-goal-bad``; release 2.1's sign-off (goals)
+   * - W2
+     - An equivalence proof of R1 and R2 may be vacuous: if the checker compares next-state functions without modelling the gate as a hold, a wrong enable (a collar gate without ``bist_clear``, R2 without ``clear_done``) also proves equal. The proof also needs R1 and R2 on release 1.3's RTL alone.
+     - high
+     - R1 and R2 are the first patches and are proven alone; the checker must first fail on a copy with those two terms taken out, or the proof counts for nothing and the changes are checked as R3 to R5 are.
+     - ``make v21-exact-equivalence v21-exact-equivalence-bad``
+   * - W3
+     - The circular buffer rests on every valid pixel moving on every edge at which any stage gate opens, which the plan did not show; if pixels could wait in stage 0 while later stages drain, they would read slots written for other pixels.
+     - high
+     - The delay line is a first-in first-out buffer with a write pointer that steps when a valid pixel enters stage 0 and a read pointer that steps when one enters stage 13, so it does not depend on how the stages advance.
+     - the locked bench on the RTL and at gate level (every output pixel against the model, stalls and back-to-back frames included); mutants
+   * - W4
+     - The BIST gates could stay open after a run or an abort if the rest condition were not reached then, losing 2.15 mW for the rest of a drive cycle unseen by the workload, which runs no BIST; likewise R2 if ``clear_done`` were held.
+     - medium
+     - The plan shows that the sampled ``bist_en`` low brings the controller to rest within two edges and the collars within three more, and that ``clear_done`` is a one-cycle pulse; an RTL assertion holds each BIST gate closed five edges after the sampled ``bist_en`` falls with no run.
+     - the RTL assertions in every bench run on the RTL; the bist and bist-fault runs
+   * - W5
+     - R3 to R5 change register values and cannot be proven equal; a mutant that holds a new gate open behaves as release 2.0 and survives every functional test, so mutants and coverage may fall below release 2.0's while the bench stays locked.
+     - medium
+     - Each new gate has an RTL assertion that it is closed where its registers rest, so an enable stuck open fails the RTL runs; survivors in the new enables are listed with their arguments.
+     - sign-off's mutants and coverage on release 2.1; run record "Release 2.1"
+   * - W6
+     - L1's estimate is not on the safe side: a slower clock edge raises each register's clock pin energy, which the tree step's ``report_power`` figure leaves out; without L1 the refresh estimate is 64.8 mW against a 65.0 mW target.
+     - medium
+     - L1 is judged on sign-off's power runs of the three windows, with release 2.1 laid out with and without it side by side, and kept only if it lowers all three; the goal is set at 65.5 mW, over the 64.8 mW estimate without L1.
+     - run record "Release 2.1" (both layouts' power runs)
+   * - W7
+     - R3 adds paths that the plan did not price: the luma stage's RGB to 468 slot inputs, the pointers to 13 slot gates, and the slots through the multiplexer to the 14th register; no path class covered them.
+     - medium
+     - The pointers step from single existing enables, and the RGB buffer's paths get a path class of their own.
+     - the path classes placed, after the tree and at sign-off on release 2.1 (``make v21`` with the grade's path class targets)
+   * - W8
+     - The streaming and idle targets named no check that fails above them; sign-off's configured window is the refresh one.
+     - medium
+     - Own checks compare the streaming and idle power runs with 29.0 and 8.0 mW and must fail on release 2.0's runs.
+     - ``make v21-power-bounds v21-power-bounds-bad``
+   * - W9
+     - Routing and utilization were not estimated, and R1 adds cells at the collars, in the collar regions beside the crowded inner corners of GRID1, GRID2, GRID5 and GRID6.
+     - medium
+     - Each collar computes its enable from the lines that already reach it; utilization after synthesis and the fresh global route are in the release's checks.
+     - utilization and the fresh global route on release 2.1; ``make collar-distances``
+   * - W10
+     - R4's enable named no list of read sources; a source left out would lose its read return.
+     - medium
+     - The enable is the next value of every first-stage read flag (all five read ports) or any read flag stage set.
+     - the locked bench on the RTL (grid reads in every stream and refresh)
+   * - W11
+     - Some figures named no run (release 1.3's and 2.0's supply figures, the tree trial, the cell ceiling), and the grid builder's idle figure read 0.6 mW against the breakdown's 0.85 mW.
+     - low
+     - The plan names the run record of each figure and the tree trial's commands, and gives 0.85 mW.
+     - the plan
+   * - W12
+     - The tree setting named in L1 for the slew aim is not one of OpenROAD's clock tree options.
+     - low
+     - The plan names the OpenROAD option for the leaf drivers and leaves the tree builder's own slew setting to the flow's tool settings in the tools folder.
+     - the plan
+
 Where the assertions act
 ------------------------
 

@@ -9,7 +9,10 @@ streaming and idle windows set the block's average power and its heat; the
 refresh window sets the peak that the chip's supply sees. Release 2.1 lowers
 all three at the same clock, outline, pins and top supply layers, with the
 testbench and its cases as they are. Every figure below comes from run
-record "Power breakdown of release 2.0" unless it says otherwise.
+record "Power breakdown of release 2.0" unless it names another run: release
+2.0's sign-off and supply figures are from run record "Release 2.0", release
+1.3's from run record "Release 1.3", and the ceiling of 62,000 cells is the
+specification's.
 
 What the breakdown shows
 ------------------------
@@ -74,7 +77,8 @@ it more. The causes, largest first in the windows that matter:
 - C6: in the refresh window the grid macros draw 44.6 mW counted; 5,440
   reads and 5,440 writes of 19,102 and 19,100 come from the unpaired lane's
   single-cell column walks (12.7 mW at the fast view).
-- C7: smaller: the grid builder's 70 ungated registers (0.85 mW idle), the
+- C7: smaller: the grid builder's 70 ungated registers (0.85 mW idle with
+  their leaf buffers), the
   pixel path's 40 stage control registers (0.35 mW), the register bus's 86
   registers on ``apb_pclk`` (0.37 mW), combinational logic (3.70 mW
   streaming, 0.01 mW idle).
@@ -83,10 +87,13 @@ Changes
 -------
 
 Each RTL change is its own commit on release 1.3's patched RTL, carried as a
-patch of release 2.1 (the RTL of releases 1.0 to 2.0 stays as it is). Every
-new gate is ``ltm_clock_gate`` with the test enable that the block's other
-gates have (``scan_en`` or reset), so scan shift and the reset clock the
-gated registers as before.
+patch of release 2.1 and applied in the order below (the RTL of releases 1.0
+to 2.0 stays as it is). R1 and R2 come first and are proven on release 1.3's
+RTL alone. Every new gate is ``ltm_clock_gate`` with the test enable that the
+block's other gates have (``scan_en`` or reset), so scan shift and the reset
+clock the gated registers as before. Each new gate has an RTL assertion that
+holds it closed where its registers rest, so that a spoiled enable that
+leaves a gate open fails the bench's RTL runs.
 
 **R1 (C1), BIST controller and collar gates; every register keeps its
 value.** The controller's three pin registers (``bist_en`` and
@@ -99,27 +106,43 @@ and every register at rest, each register's next value is its present one,
 so the gate changes no register's value in any cycle. Each collar gets one
 gate whose enable is its own ``bist_sel`` bit, a non-zero ``bist_addr`` or
 ``bist_code``, ``bist_clear``, or any of its registers away from 0 (the
-sticky ``bist_fail`` left out); at that rest the same holds. Proof: the
-synthesized RTL against release 1.3's patched RTL by the equivalence
-checker, as for a netlist.
+sticky ``bist_fail`` left out); at that rest the same holds. Each collar
+computes its enable from the controller lines that already reach it, so no
+new wire crosses the die. The rest is reached after every run and every
+abort: with the sampled ``bist_en`` low the state returns to IDLE at the next
+edge, the counters and operation registers clear at the edge after, and each
+collar's registers clear within three edges of the controller's lines, so
+every gate closes within five edges of ``bist_en`` falling. Proof: release
+1.3's patched RTL with R1 and R2 alone, synthesized, against release 1.3's
+patched RTL by the equivalence checker, as for a netlist; the checker must
+first be seen to fail on a copy whose collar enable leaves out
+``bist_clear`` and whose R2 enable leaves out ``clear_done``, or the proof
+counts for nothing and the changes are checked as R3 to R5 are.
 
 **R2 (C4, clear), the grid clear counter's gate; every register keeps its
-value.** Enable ``clear_start``, ``clear_active`` or ``clear_done``. Without
-them the counter's next value is its present one. Proof as R1.
+value.** Enable ``clear_start``, ``clear_active`` or ``clear_done`` (a
+one-cycle pulse after the clear's last word). Without them the counter's
+next value is its present one. Proof as R1.
 
-**R3 (C2), the RGB delay line as a circular buffer.** The first 13 of the 14
-RGB registers become 13 slots, each behind its own gate, written in turn on
-each pipeline advance; the 14th stays a stage register and takes the slot
-that is written at the same edge, which holds the value written 13 advances
-earlier. Argument: every valid pixel moves one stage on each edge at which
-any stage gate is enabled and on no other edge, so the pixel in stage 13
-entered stage 0 exactly 13 such edges earlier; the slot pointer turns on the
-same edges, so the slot that it points to holds that pixel's RGB. Stages
-without a valid pixel hold other values than before, and nothing reads
-them. The 15 stage valid bits and enables are unchanged.
+**R3 (C2), the RGB delay line as a first-in first-out buffer.** The first 13
+of the 14 RGB registers become 13 slots, each behind its own gate. A write
+pointer steps, and its slot is written, when a valid pixel enters stage 0
+(stage 0's gate enable with the luma stage's valid bit); a read pointer
+steps when a valid pixel enters stage 13 (stage 13's gate enable with stage
+12's valid bit), and the 14th register, still a stage register, takes the
+slot that the read pointer names. Argument: in stages 0 to 13 pixels are
+neither dropped nor reordered (each stage's valid bit moves only to the next
+stage), and stages 0 to 12 hold at most 13 valid pixels, so the slots are a
+first-in first-out queue of the pixels in flight and the 14th register
+takes each pixel's own RGB. This does not rest on how the stages advance.
+Stages without a valid pixel no longer hold an RGB, and nothing reads one
+there. The 15 stage valid bits and enables are unchanged. The bench compares
+every output pixel with the reference model, stalls and back-to-back frames
+included, so a slot read for the wrong pixel fails it.
 
 **R4 (C4, read return), one gate for the crossbar's read return pipeline.**
-Enable: a new grid read from a lane or the pixel path, or any of the three
+Enable: the next value of any first-stage read flag (a read from any of the
+five read ports, three lanes and two pixel path ports), or any of the three
 read flag stages set. The flags keep their values. The bank numbers beside
 them no longer follow the requesters' row and column when no read is issued;
 they are read only through the return register's gate, which opens only for
@@ -135,12 +158,18 @@ pixel, says so. The end-of-line check reads ``input_eol`` the cycle after an
 accepted pixel, as before.
 
 **L1 (C3), tree buffers.** The tree builder drives every leaf cluster with
-``sg13g2_buf_4`` (``-sink_clustering_buffer``) and aims at a slew 1.67 times
-looser (``-load_ratio 1.0``); the grade's tree hooks, offsets and checks
-stay. On release 2.0's placement that tree passed ``make grade-tree-check``
-(macro leads 0.436 to 0.532 ns, 28 capture offsets), and ``report_power`` on
-the tree step's database at default activity gave the clock network 10.61 mW
-against 11.79 mW for release 2.0's tree.
+``sg13g2_buf_4`` (``-sink_clustering_buffer``) and aims at a looser slew at
+the registers (a setting of the tree builder's, kept with the flow's tool
+settings); the grade's tree hooks, offsets and checks stay. On release 2.0's
+placement such a tree passed the tree checks (macro leads 0.436 to 0.532 ns,
+28 capture offsets), and ``report_power`` on the tree step's database at
+default activity gave the clock network 10.61 mW against 11.79 mW for release
+2.0's tree (a trial outside the records: its commands are in the release 2.1
+run record). A slower clock edge also raises each register's clock pin
+energy, which that figure leaves out, so L1 is judged on the power runs:
+release 2.1 is laid out with and without it, side by side, to sign-off's
+power runs of the three windows, and L1 stays only if it lowers all three
+with the tree checks and path classes met.
 
 Layout from synthesis with the grade's flow, hooks and ECO stage, in a build
 folder of its own.
@@ -165,7 +194,7 @@ Estimates from the breakdown, per window in mW (a minus lowers power).
      - -2.15
      - -2.15
      - the two BIST units' 2.21 mW, less the 3 pin registers (0.02) and 11 gates' clock pins (0.04)
-     - 11 gates, about 150 cells of rest detection; the collar enables cross the die from the controller like the collars' operation registers' inputs today; new gated branches for the tree to balance
+     - 11 gates, about 150 cells of rest detection, each collar's beside it; new gated branches for the tree to balance
    * - R2
      - -0.08
      - -0.08
@@ -176,8 +205,8 @@ Estimates from the breakdown, per window in mW (a minus lowers power).
      - +0.05
      - -3.50
      - +0.05
-     - 468 of the 504 RGB registers clocked once in 13 advances (4.51 to 0.64 mW), less 13 pointer registers (0.09), 14 gates' clock pins (0.05) and the 36-bit 13-way read multiplexer (about 0.2); the stage gates' subtrees that lose 468 registers are not counted
-     - 14 gates, 13 registers, about 450 cells of multiplexer, about 0.4% more area; one new path, slot to multiplexer to the 14th register, within one stage (about 1.5 ns of 7.407)
+     - 468 of the 504 RGB registers clocked once in 13 advances (4.51 to 0.64 mW), less 26 pointer registers (0.09, behind the stage gates), 14 gates' clock pins (0.05) and the 36-bit 13-way read multiplexer (about 0.2); the stage gates' subtrees that lose 468 registers are not counted
+     - 14 gates, 26 pointer registers, about 450 cells of multiplexer, about 0.4% more area; new paths from the slots through the multiplexer to the 14th register, from the luma stage's RGB to 468 slot inputs, and from the pointers to the slot gates, all within one stage, in a path class of their own
    * - R4
      - 0
      - -0.50
@@ -214,7 +243,7 @@ Not taken:
   window (2,720 reads and 2,720 writes), but it changes the filter engine's
   schedule and the refresh's cycle count.
 - C7: the grid builder's ungated registers each need their own argument for
-  about 0.6 mW idle; the pixel path's stage control and the register bus
+  at most 0.85 mW idle; the pixel path's stage control and the register bus
   registers are the gates' own enables and the bus handshake; operand
   isolation finds little (combinational logic is 0.01 mW idle and the
   streaming window's 3.7 mW is the arithmetic at work); the SRAMs' enables
@@ -225,7 +254,12 @@ Targets
 -------
 
 At fast_1p32V_m40C on sign-off's extraction, with the macros counted by the
-same script as in release 2.0 and their additions measured on 2.1's layout:
+same script as in release 2.0 and their additions measured on 2.1's layout.
+Sign-off's ``power_mw`` of the configured window includes the [power] macro
+additions (66.99 mW in release 2.0's record; 40.87 mW without them), so the
+goal on it bounds the counted figure. The goal must fail with release 2.1's
+configuration on release 2.0's layout, and the streaming and idle bounds are
+own checks that must fail on release 2.0's power runs:
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +274,8 @@ same script as in release 2.0 and their additions measured on 2.1's layout:
      - at most 29.0 mW (the requirement: 30.19 mW, 10% below)
    * - refresh (the configured window; goal on ``power_mw``)
      - 66.99 mW
-     - 64.0 mW
-     - at most 65.0 mW, a goal that fails on release 2.0's layout
+     - 64.0 mW (64.8 without L1)
+     - at most 65.5 mW, a goal that fails on release 2.0's layout
    * - idle (the workload's last idle cycles)
      - 10.45 mW
      - 6.8 mW
@@ -276,13 +310,23 @@ rest, and that is a change of the refresh schedule for a later release.
 Checks for each change
 ----------------------
 
-- R1, R2: equivalence of the synthesized RTL with release 1.3's patched RTL;
-  the bench's bist and bist-fault runs; BIST on the final netlist at 135 MHz
-  with injected faults.
-- R3, R4, R5: the argument above, the locked bench on the RTL and at gate
+- R1, R2: the equivalence proof above and its spoiled copy; the bench's bist
+  and bist-fault runs; BIST on the final netlist at 135 MHz with injected
+  faults.
+- R3, R4, R5: the arguments above, the locked bench on the RTL and at gate
   level, mutants and coverage; the final netlist proven equal to release
-  2.1's RTL.
-- L1 and all: the tree checks, path classes placed, after the tree and at
-  sign-off, hold at sign-off, scan shift through every chain with the new
-  gates in the chains' clocks, capture timing, reset-X, and the power runs of
-  the three windows before and after, by group and by unit.
+  2.1's RTL. A surviving mutant in the new enables is listed with its
+  argument, since the bench and its cases stay as locked.
+- Every new gate: an RTL assertion that it is closed where its registers
+  rest (the BIST gates five edges after the sampled ``bist_en`` falls with no
+  run, the read return gate with no read in flight, the input gate with no
+  pixel offered), so that an enable stuck open fails the RTL runs.
+- L1 and all: the tree checks; the path classes placed, after the tree and at
+  sign-off, with the RGB buffer's paths (slots, pointers and slot gates) in a
+  class of their own; hold at sign-off; scan shift through every chain with
+  the new gates on the chains' clocks; capture timing; reset-X; utilization
+  after synthesis and a fresh global route with no edge over capacity.
+- Power: sign-off's power runs of the three windows before and after, by
+  group and by unit; the goal on ``power_mw`` with release 2.1's
+  configuration on release 2.0's layout, which must fail; the streaming and
+  idle bounds as own checks, which must fail on release 2.0's runs.

@@ -148,7 +148,7 @@ max = 7.407
 # the power plan's bound on the refresh window (release 2.0: 66.99 mW)
 [[goal]]
 figure = "power_mw"
-max = 65.0
+max = 65.5
 
 [files]
 synth = "build/v21/flow/synth/bauxite_ltm.v"
