@@ -131,12 +131,13 @@ rest each register's next value is its present one, so no register changes value
    input  logic                  bist_mode,
    input  logic                  bist_sel,
    input  logic                  bist_we,
-@@ -30,9 +31,30 @@
+@@ -30,9 +31,33 @@
    logic        read_stage2;
    logic [63:0] expected;
    logic        mismatch;
 +  logic        lines_idle;
 +  logic        at_rest;
++  logic        collar_enable;
 +  logic        collar_clk;
 +
 +  // with the controller's lines idle every register but the fail bit settles to 0 and keeps it, so the
@@ -145,17 +146,19 @@ rest each register's next value is its present one, so no register changes value
 +  assign at_rest = !macro_men && !macro_wen && !macro_ren && (macro_addr == '0) && (code == 2'b00) && !read_stage1
 +                   && !read_stage2 && (code_stage1 == 2'b00) && (code_stage2 == 2'b00);
 +
++  assign collar_enable = ~(lines_idle & at_rest);
++
 +  ltm_clock_gate u_collar_gate (
 +    .clk         (clk),
-+    .enable      (~(lines_idle & at_rest)),
++    .enable      (collar_enable),
 +    .test_enable (test_enable | ~rst_n),
 +    .gated_clk   (collar_clk)
 +  );
 +
-+  // settled within three cycles of the lines going idle
++  // settled and closed within three cycles of the lines going idle
 +  assert property (@(posedge clk) disable iff (!rst_n)
-+                   lines_idle && $past(lines_idle, 1) && $past(lines_idle, 2) && $past(lines_idle, 3) |-> at_rest)
-+    else $error("ltm_bist_collar: registers not at rest three cycles after the BIST lines went idle");
++                   lines_idle && $past(lines_idle, 1) && $past(lines_idle, 2) && $past(lines_idle, 3) |-> !collar_enable)
++    else $error("ltm_bist_collar: gate still open three cycles after the BIST lines went idle");
  
    // operation registers at the macro
 -  always_ff @(posedge clk or negedge rst_n) begin
@@ -163,7 +166,7 @@ rest each register's next value is its present one, so no register changes value
      if (!rst_n) begin
        macro_men <= 1'b0;
        macro_wen <= 1'b0;
-@@ -55,7 +77,7 @@
+@@ -55,7 +80,7 @@
    assign macro_din = ({64{code[1]}} & CHECKERBOARD) ^ {64{code[0]}};
  
    // expected word, aligned with the wrapper's read data register
@@ -172,7 +175,7 @@ rest each register's next value is its present one, so no register changes value
      if (!rst_n) begin
        read_stage1 <= 1'b0;
        read_stage2 <= 1'b0;
-@@ -73,7 +95,7 @@
+@@ -73,7 +98,7 @@
    assign mismatch = read_stage2 & (read_data != expected);
  
    // sticky fail bit

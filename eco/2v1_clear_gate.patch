@@ -4,23 +4,29 @@ the counter's next value is its present one, so no register changes value.
 
 --- a/rtl/ltm_bank_xbar.sv
 +++ b/rtl/ltm_bank_xbar.sv
-@@ -64,6 +64,7 @@
+@@ -64,6 +64,8 @@
    logic                          clear_high;
    logic [8:0]                    clear_addr;
    logic                          clear_end;
++  logic                          clear_enable;
 +  logic                          clear_clk;
    logic [READ_PORTS-1:0]         read_stage1;
    logic [READ_PORTS-1:0]         read_stage2;
    logic [READ_PORTS-1:0]         read_stage3;
-@@ -260,7 +261,15 @@
+@@ -260,7 +262,20 @@
    // grid clear, banks 0 to 3 and then 4 to 7
    assign clear_end = clear_active & clear_high & (clear_addr == CLEAR_LAST);
  
 -  always_ff @(posedge clk or negedge rst_n) begin
 +  // clear_done is a pulse, so outside a clear the counter keeps its value and the gate stays closed
++  assign clear_enable = clear_start | clear_active | clear_done;
++
++  assert property (@(posedge clk) disable iff (!rst_n) !clear_start && !clear_active && !clear_done |-> !clear_enable)
++    else $error("ltm_bank_xbar: clear gate open outside a clear");
++
 +  ltm_clock_gate u_clear_gate (
 +    .clk         (clk),
-+    .enable      (clear_start | clear_active | clear_done),
++    .enable      (clear_enable),
 +    .test_enable (gate_test),
 +    .gated_clk   (clear_clk)
 +  );

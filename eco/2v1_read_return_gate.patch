@@ -5,9 +5,9 @@ carries its own through the three stages as before.
 
 --- a/rtl/ltm_bank_xbar.sv
 +++ b/rtl/ltm_bank_xbar.sv
-@@ -65,6 +65,9 @@
-   logic [8:0]                    clear_addr;
+@@ -66,6 +66,9 @@
    logic                          clear_end;
+   logic                          clear_enable;
    logic                          clear_clk;
 +  logic [READ_PORTS-1:0]         read_next;
 +  logic                          return_enable;
@@ -15,7 +15,7 @@ carries its own through the three stages as before.
    logic [READ_PORTS-1:0]         read_stage1;
    logic [READ_PORTS-1:0]         read_stage2;
    logic [READ_PORTS-1:0]         read_stage3;
-@@ -205,8 +208,24 @@
+@@ -206,8 +209,24 @@
      assign bank_wmask[b*2 +: 2] = wmask_q;
    end
  
@@ -42,7 +42,7 @@ carries its own through the three stages as before.
      if (!rst_n) begin
        read_stage1 <= '0;
        read_stage2 <= '0;
-@@ -216,7 +235,7 @@
+@@ -217,7 +236,7 @@
        bank_stage3 <= '0;
      end else begin
        for (int q = 0; q < READ_PORTS; q++) begin
@@ -51,7 +51,7 @@ carries its own through the three stages as before.
          bank_stage1[q] <= source_bank[q];
        end
        read_stage2 <= read_stage1;
-@@ -294,6 +313,12 @@
+@@ -300,6 +319,12 @@
      end
    end
  

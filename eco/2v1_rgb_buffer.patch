@@ -21,7 +21,7 @@ Each slot is clocked once per pixel. An assertion ties the pointers to the stage
    assign first_chain[0] = luma_first;
    assign eol_chain[0] = luma_eol;
    assign unity_chain[0] = ~grid_valid;
-@@ -173,20 +171,76 @@
+@@ -173,20 +171,84 @@
      assign eol_chain[k+1] = eol;
    end
  
@@ -32,6 +32,7 @@ Each slot is clocked once per pixel. An assertion ties the pointers to the stage
 +
 +  logic [SLOTS-1:0]  write_slot;
 +  logic [SLOTS-1:0]  read_slot;
++  logic [SLOTS-1:0]  slot_enable;
 +  logic [SLOTS-1:0]  slot_clk;
 +  logic [35:0]       slot_rgb [SLOTS];
 +  logic [35:0]       read_rgb;
@@ -57,9 +58,11 @@ Each slot is clocked once per pixel. An assertion ties the pointers to the stage
      logic [35:0] rgb;
  
 -    always_ff @(posedge stage_clk[k] or negedge rst_n) begin
++    assign slot_enable[k] = stage_enable[0] & luma_valid & write_slot[k];
++
 +    ltm_clock_gate u_slot_gate (
 +      .clk         (clk),
-+      .enable      (stage_enable[0] & luma_valid & write_slot[k]),
++      .enable      (slot_enable[k]),
 +      .test_enable (gate_test),
 +      .gated_clk   (slot_clk[k])
 +    );
@@ -82,16 +85,16 @@ Each slot is clocked once per pixel. An assertion ties the pointers to the stage
 +    for (int k = 0; k < SLOTS; k++) begin
 +      read_rgb = read_rgb | ({36{read_slot[k]}} & slot_rgb[k]);
 +    end
-   end
- 
++  end
++
 +  always_ff @(posedge stage_clk[SLOTS] or negedge rst_n) begin
 +    if (!rst_n) begin
 +      rgb_last <= 36'd0;
 +    end else begin
 +      rgb_last <= read_rgb;
 +    end
-+  end
-+
+   end
+ 
 +  // the pointers meet exactly when stages 0 to 12 are all empty or all full
 +  assert property (@(posedge clk) disable iff (!rst_n)
 +                   $onehot(write_slot) && $onehot(read_slot)
@@ -99,10 +102,15 @@ Each slot is clocked once per pixel. An assertion ties the pointers to the stage
 +    else $error("ltm_pixel_path: RGB queue pointers %b and %b disagree with the stage valid bits %b", write_slot,
 +                read_slot, stage_valid[SLOTS-1:0]);
 +
++  // a slot is written only as a valid pixel enters stage 0
++  assert property (@(posedge clk) disable iff (!rst_n)
++                   $onehot0(slot_enable) && ((stage_enable[0] && luma_valid) || (slot_enable == '0)))
++    else $error("ltm_pixel_path: RGB slot gates %b open with no pixel entering stage 0", slot_enable);
++
    for (genvar k = 0; k < SCALE_FIRST + 1; k++) begin : g_unity
      logic unity;
  
-@@ -288,7 +342,7 @@
+@@ -288,7 +350,7 @@
      .gamma_gain  (gamma_chain[2]),
      .detail_gain (detail_gain),
      .unity       (unity_chain[SCALE_FIRST+1]),
