@@ -397,6 +397,70 @@ grade-goal-bad:
 	grep "fail period_ns: 8.474 (at most 7.407)" $(GRADE_GOAL_BAD)/run.log
 	@echo "the goal on the core period fails at 8.474 ns as expected"
 
+# The streaming and idle windows' power against the power plan's bounds, from the sign-off power runs of
+# a layout's stream-window runs (STREAM_FRAME=gained and idle); release 2.0's runs must fail them.
+STREAM_BOUND_MW = 29.0
+IDLE_BOUND_MW = 8.0
+POWER_BOUNDS_STREAM ?= $(GRADE)/stream
+POWER_BOUNDS_IDLE ?= $(GRADE)/idle
+power_bound = awk -v bound=$(2) -v name=$(3) '/^figures: .*power_mw=/ { sub(/.*power_mw=/, ""); sub(/ .*/, ""); \
+		found = 1; power = $$0 + 0; printf "%s window: %.3f mW, bound %.1f mW: %s\n", name, power, bound, \
+		(power <= bound ? "pass" : "FAIL"); if (power > bound) bad = 1 } \
+		END { if (!found) { print "no power figure in " FILENAME; exit 2 } exit bad }' $(1)/run.log
+.PHONY: power-bounds power-bounds-bad
+power-bounds:
+	$(call power_bound,$(POWER_BOUNDS_STREAM),$(STREAM_BOUND_MW),streaming)
+	$(call power_bound,$(POWER_BOUNDS_IDLE),$(IDLE_BOUND_MW),idle)
+
+power-bounds-bad:
+	mkdir -p build/grade
+	! $(call power_bound,build/grade/stream,$(STREAM_BOUND_MW),streaming) > build/grade/bounds_bad.log
+	! $(call power_bound,build/grade/idle,$(IDLE_BOUND_MW),idle) >> build/grade/bounds_bad.log
+	cat build/grade/bounds_bad.log
+	test $$(grep -c "^\(streaming\|idle\) window: .*: FAIL$$" build/grade/bounds_bad.log) -eq 2
+	@echo "release 2.0's streaming and idle windows fail the bounds as expected"
+
+# Release 2.1's goal on the refresh window's power must fail on release 2.0's layout: a copy of its
+# configuration with release 2.0's design description, constraints, netlist and layout.
+V21_GOAL_BAD = build/v21/goal_bad
+.PHONY: v21-power-goal-bad
+v21-power-goal-bad:
+	rm -rf $(V21_GOAL_BAD)
+	mkdir -p $(V21_GOAL_BAD)
+	sed -e 's|build/v21/|build/grade/|g' signoff/bauxite_ltm_2v1.toml > $(V21_GOAL_BAD)/on_2v0.toml
+	! grep -q 'build/v21/' $(V21_GOAL_BAD)/on_2v0.toml
+	grep -q '^max = 65.5$$' $(V21_GOAL_BAD)/on_2v0.toml
+	! signoff run $(V21_GOAL_BAD)/on_2v0.toml --only power,goals -j $(POWER_CORES) --out $(V21_GOAL_BAD)/run \
+		> $(V21_GOAL_BAD)/run.log 2>&1
+	grep "fail power_mw: " $(V21_GOAL_BAD)/run.log
+	@echo "the goal on the refresh window's power fails on release 2.0's layout as expected"
+
+# Each new clock gate of release 2.1 held open, and the RGB queue's slots written on bubbles too, each in
+# a copy of its RTL of its own: the bench's runs on that RTL must fail on the gate's assertion, since an open
+# gate alone changes no output.
+V21_GATES_BAD = build/v21/gates_bad
+V21_GATE_SPOILS = \
+	ltm_bist.sv 's/assign run_enable = enable_sample | ~at_rest;/assign run_enable = 1'"'"'b1;/' "run gate still open" \
+	ltm_bist_collar.sv 's/assign collar_enable = ~(lines_idle \& at_rest);/assign collar_enable = 1'"'"'b1;/' "gate still open three cycles" \
+	ltm_bank_xbar.sv 's/assign clear_enable = clear_start | clear_active | clear_done;/assign clear_enable = 1'"'"'b1;/' "clear gate open outside" \
+	ltm_bank_xbar.sv 's/assign return_enable = .*;/assign return_enable = 1'"'"'b1;/' "read return gate open" \
+	ltm_pixel_path.sv 's/assign slot_enable\[k\] = stage_enable\[0\] \& luma_valid \& write_slot\[k\];/assign slot_enable[k] = stage_enable[0] \& write_slot[k];/' "RGB slot gates" \
+	ltm_pixel_in.sv 's/assign input_load = px_in_valid \& px_in_ready;/assign input_load = px_in_ready;/' "input register loaded"
+.PHONY: v21-gate-assertions-bad
+v21-gate-assertions-bad: v21-rtl
+	rm -rf $(V21_GATES_BAD)
+	set -- $(V21_GATE_SPOILS); spoil=0; while [ $$# -gt 0 ]; do \
+		spoil=$$((spoil + 1)); folder=$(V21_GATES_BAD)/$$spoil; mkdir -p $$folder; cp -r $(V21_RTL) $$folder/rtl; \
+		sed -i "$$2" $$folder/rtl/$$1; \
+		test $$(diff $(V21_RTL)/$$1 $$folder/rtl/$$1 | grep -c '^>') -eq 1 || { echo "spoil $$spoil changed no line"; exit 1; }; \
+		sed -e "s|$(V21_RTL)/|$$folder/rtl/|g" $(V21)/design.json > $$folder/design.json; \
+		sed -e "s|^design = .*|design = \"$$folder/design.json\"|" $(V21_CONFIG) > $$folder/config.toml; \
+		! signoff run $$folder/config.toml --only design,bench -j $(POWER_CORES) --out $$folder/run > $$folder/run.log 2>&1 || exit 1; \
+		grep -l -m 1 "Assertion failed.*$$3" $$folder/run/bench/run.*.log > /dev/null \
+			|| { echo "spoil $$spoil: no run failed on '$$3'"; exit 1; }; \
+		echo "spoil $$spoil ($$1): the bench fails on '$$3'"; shift 3; done
+	@echo "each spoiled gate enable fails the bench on the RTL as expected"
+
 # Each BIST collar's placed cells against the centre of its read data registers, on the grade's layout;
 # a copy with GRID5's fail bit moved to x = 3,000 um, and release 1.3's layout, which has no collar regions,
 # must fail.
