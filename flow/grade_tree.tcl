@@ -137,9 +137,13 @@ proc grade_capture_offsets {aim keep limit step_cell report} {
   puts $channel "# register\tslack_ns\toutgoing_slack_ns\toffset_aim_ns\toffset_built_ns\tbuffers\tarrival_ns"
   set ends [find_timing_paths -path_delay max -slack_max $aim -group_path_count 100000 -endpoint_path_count 1]
   set candidates {}
+  # GRADE_OFFSET_PINS names the register pins whose paths may ask for an offset (all when unset); the
+  # layout constraints time the scan ports and the reset at the core clock, which sign-off's modes do not
+  set pins_asking [expr {[info exists ::env(GRADE_OFFSET_PINS)] ? $::env(GRADE_OFFSET_PINS) : ""}]
   foreach end $ends {
     set pin [get_property $end endpoint]
     if {[$pin is_top_level_port]} continue
+    if {$pins_asking ne "" && [lindex [split [get_full_name $pin] /] end] ni $pins_asking} continue
     set cell [$pin instance]
     set inst [sta::sta_to_db_inst $cell]
     if {![grade_is_flop $inst]} continue
@@ -166,10 +170,19 @@ proc grade_capture_offsets {aim keep limit step_cell report} {
     set micron [$block getDbUnitsPerMicron]
     set tag [string map {"\\" "" "\[" "_" "\]" "" "." "_" "\$" "_"} $name]
     while {$achieved < $offset - 0.02 && $buffers < 8} {
-      insert_buffer -load_pins [list $sta_pin] -buffer_cell $step_cell \
+      set inserted [insert_buffer -load_pins [list $sta_pin] -buffer_cell $step_cell \
         -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-        -buffer_name "clock_offset_${tag}_$buffers" -net_name "clock_offset_${tag}_$buffers"
+        -buffer_name "clock_offset_${tag}_$buffers" -net_name "clock_offset_${tag}_$buffers"]
       incr buffers
+      estimate_parasitics -placement
+      set achieved [expr {[grade_arrival $sta_pin] - $before}]
+    }
+    # a last buffer that takes more than the paths out can give comes off again
+    if {$buffers > 0 && $achieved > min($outgoing - $keep, $limit)} {
+      set last [get_full_name $inserted]
+      if {[$block findInst $last] eq "NULL"} { utl::error FLW 1041 "Offset buffer $last not found." }
+      remove_buffers $last
+      incr buffers -1
       estimate_parasitics -placement
       set achieved [expr {[grade_arrival $sta_pin] - $before}]
     }

@@ -117,6 +117,8 @@ puts $channel [join [list mode $mode [format %.6f $mode_worst]] \t]
 #   pixel output      to the pixel output ports
 #   register bus      launched or captured by apb_pclk, or through an apb_* port
 #   scan              shift mode only: scan inputs, scan outputs and each chain flop's scan data pin
+#   RGB queue         release 2.1's pixel path queue: into its slots, their gates and the stage 13
+#                     register, and out of its pointers and slots
 set classes {
   {"macro read" {func bist shift} {
     {-from {cells u_grid_bank[*].u_macro u_line_sram[*].u_macro}
@@ -158,6 +160,13 @@ set classes {
     {-from {inputs scan_in[*]}}
     {-to {outputs scan_out[*]}}
     {-to {pins */SCD}}
+  }}
+}
+
+if {[llength [get_cells -quiet u_pixel_path.g_slot*]]} {
+  lappend classes {"RGB queue" {func bist shift} {
+    {-to {pins u_pixel_path.g_slot[*].rgb[*]*/D u_pixel_path.rgb_last[*]*/D u_pixel_path.g_slot[*].u_slot_gate.u_cell/GATE}}
+    {-from {registers u_pixel_path.write_slot[*]* u_pixel_path.read_slot[*]* u_pixel_path.g_slot[*].rgb[*]*}}
   }}
 }
 
