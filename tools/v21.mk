@@ -12,6 +12,9 @@ V21_PATCHES = eco/2v1_bist_gates.patch eco/2v1_clear_gate.patch eco/2v1_rgb_buff
 V21_EXACT_PATCHES = eco/2v1_bist_gates.patch eco/2v1_clear_gate.patch
 V21_CPUS ?= 0-7
 CTS_ARGS_2V1 = $(CTS_ARGS_ROUTE) -sink_clustering_buffer sg13g2_buf_4 -load_ratio 1.0
+# only setup paths into a register's data pin ask the tree hook for a capture offset: the layout constraints
+# time the scan ports and the reset release against the core clock, and in release 2.1's first tree
+# the reset's buffer chain from scan_mode asked for offsets on 995 registers (1,570 buffers)
 
 # each patch in order on a copy of release 1.3's RTL; each must apply and change its files
 v21_patch = rm -rf $(2).new && mkdir -p $(2).new && cp $(COMMIT_ECO_RTL_FILES) $(2).new/ && \
@@ -36,7 +39,7 @@ V21_TARGETS ?= grade-eco
 v21_make = $(MAKE) --no-print-directory GRADE=$(V21) GRADE_ABS=$(CURDIR)/$(V21) GRADE_RTL_FILES="$(V21_RTL_FILES)" \
 	GRADE_SOURCE_DESIGN=$(V21_SOURCE_DESIGN) GRADE_CONFIG=$(V21_CONFIG) GRADE_SIGNOFF_DIR=build/signoff/bauxite_ltm_2v1 \
 	GRADE_REPORTS=runs/2v1 GRADE_TARGET_PREFIX=v21 GRADE_VIEWS=views/2v1 GRADE_CPUS=$(V21_CPUS) \
-	CTS_ARGS_ROUTE="$(CTS_ARGS_2V1)"
+	CTS_ARGS_ROUTE="$(CTS_ARGS_2V1)" GRADE_OFFSET_PINS=D DIGEST_TEXT_grade_cts="$(CTS_ARGS_2V1) GRADE_OFFSET_PINS=D"
 .PHONY: v21
 v21: v21-rtl
 	$(v21_make) $(V21_TARGETS)
@@ -60,3 +63,39 @@ v21-exact-equivalence: $(COMMIT_ECO_RTL_FILES) $(V21_EXACT_PATCHES) build/grade/
 	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'"'"'$(lib)'"'"',)|; s|,\]|]|' \
 		-e 's|^threads: .*|threads: $(FINAL_EQCHECK_THREADS)|' tools/eqcheck.yaml > $(V21_EXACT)/eqcheck/job.yaml
 	cd $(V21_EXACT)/eqcheck && taskset -c $(V21_CPUS) $(EQCHECK) --config job.yaml
+
+# The same proof must fail on a copy whose collar gate ignores the collar's select bit, and on one whose
+# clear gate ignores clear_start, or it proves nothing about the gates' enables. Both spoils show within a
+# few cycles of a BIST start or a reset; one that shows only after a whole clear or a March run
+# (bist_clear, clear_done) was still undecided after five minutes.
+v21_spoiled_proof = mkdir -p $(1) && \
+	$(call v21_patch,$(V21_EXACT_PATCHES),$(1)/rtl) && \
+	sed -i $(2) $(1)/rtl/$(3) && ! cmp -s $(1)/rtl/$(3) $(V21_EXACT)/rtl/$(3) && \
+	rm -rf $(1)/synth $(1)/eqcheck && mkdir -p $(1)/synth $(1)/eqcheck/in && \
+	(taskset -c $(V21_CPUS) $(GATESYN) tools/synth.tcl $(1)/synth build/grade/sdc/flow.sdc $(LANES) \
+		$(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))) > $(1)/synth/synth.log 2>&1 || (tail -20 $(1)/synth/synth.log; false)) && \
+	python3 scripts/drop_ports.py $(1)/synth/bauxite_ltm.v $(1)/eqcheck/in/net.v scan_out && \
+	$(GATESYN) ref --top bauxite_ltm $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$(LANES) --remove-port scan_out \
+		--findings $(1)/eqcheck/in/ref.found -o $(1)/eqcheck/in/ref.v $(COMMIT_ECO_RTL_FILES) && \
+	cp -r $(1)/synth/stages $(1)/eqcheck/in/stages && \
+	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'"'"'$(lib)'"'"',)|; s|,\]|]|' \
+		-e 's|^threads: .*|threads: $(FINAL_EQCHECK_THREADS)|' tools/eqcheck.yaml > $(1)/eqcheck/job.yaml && \
+	! (cd $(1)/eqcheck && taskset -c $(V21_CPUS) $(EQCHECK) --config job.yaml > run.log 2>&1) && \
+	grep "Verdict\|Found difference" $(1)/eqcheck/eqcheck.log && grep -q "Verdict: NOT-EQUIVALENT" $(1)/eqcheck/eqcheck.log
+.PHONY: v21-exact-equivalence-bad
+v21-exact-equivalence-bad: $(COMMIT_ECO_RTL_FILES) $(V21_EXACT_PATCHES) build/grade/sdc/flow.sdc v21-exact-equivalence
+	$(call v21_spoiled_proof,$(V21_EXACT)_bad_collar,'s/assign lines_idle = !bist_sel \&\& /assign lines_idle = /',ltm_bist_collar.sv)
+	$(call v21_spoiled_proof,$(V21_EXACT)_bad_clear,'s/(clear_start | clear_active | clear_done)/(clear_active | clear_done)/',ltm_bank_xbar.sv)
+	@echo "the spoiled gate enables fail the proof as expected"
+
+# release 2.1 without the power plan's tree settings (L1), in a folder and configuration of its own, for
+# the comparison that decides L1
+V21_L0 = build/v21_l0
+$(V21_L0)/config.toml: $(V21_CONFIG)
+	mkdir -p $(@D)
+	sed -e 's|build/v21/|$(V21_L0)/|g' $< > $@
+	! grep -q 'build/v21/' $@
+.PHONY: v21-l0
+v21-l0: $(V21_L0)/config.toml
+	$(MAKE) --no-print-directory v21 V21=$(V21_L0) V21_CONFIG=$(V21_L0)/config.toml CTS_ARGS_2V1="$(CTS_ARGS_ROUTE)" \
+		V21_TARGETS="$(V21_TARGETS)"
