@@ -6,14 +6,15 @@ FRAME_TIMEOUT_BUILD = build/frame_timeout
 FRAME_TIMEOUT_PERIOD_NS = 7.407
 FRAME_TIMEOUT_APB_PERIOD_NS = 20.0
 FRAME_TIMEOUT_BENCH = tests/frame_timeout/frame_timeout_tb.sv
+FRAME_TIMEOUT_RTL = $(COMMIT_ECO_RTL_FILES)
 FRAME_TIMEOUT_CASES = reset_value programmed
 FRAME_TIMEOUT_SIM = $(POPPY) sim --threads 1 --build-threads 1 --top frame_timeout_tb --timescale 1ns/1ps -nospecify \
 	-v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v $(BENCH_MODELS) $(FRAME_TIMEOUT_BENCH) \
-	$(COMMIT_ECO_RTL_FILES) +period_ns=$(FRAME_TIMEOUT_PERIOD_NS) +apb_period_ns=$(FRAME_TIMEOUT_APB_PERIOD_NS)
+	$(FRAME_TIMEOUT_RTL) +period_ns=$(FRAME_TIMEOUT_PERIOD_NS) +apb_period_ns=$(FRAME_TIMEOUT_APB_PERIOD_NS)
 
 .PHONY: frame-timeout frame-timeout-bad
 
-frame-timeout: $(COMMIT_ECO_RTL_FILES) $(FRAME_TIMEOUT_BENCH) $(BENCH_MODELS)
+frame-timeout: $(FRAME_TIMEOUT_RTL) $(FRAME_TIMEOUT_BENCH) $(BENCH_MODELS)
 	mkdir -p $(FRAME_TIMEOUT_BUILD)
 	for name in $(FRAME_TIMEOUT_CASES); do \
 		log=$(FRAME_TIMEOUT_BUILD)/$$name.log; \
@@ -24,7 +25,7 @@ frame-timeout: $(COMMIT_ECO_RTL_FILES) $(FRAME_TIMEOUT_BENCH) $(BENCH_MODELS)
 
 # The programmed case without its FRAME_TIMEOUT write must fail: px_in_ready falls 2,048 idle cycles after
 # line 0, irq rises, FRAME_TIMEOUT is set, and only line 0 comes out.
-frame-timeout-bad: $(COMMIT_ECO_RTL_FILES) $(FRAME_TIMEOUT_BENCH) $(BENCH_MODELS)
+frame-timeout-bad: $(FRAME_TIMEOUT_RTL) $(FRAME_TIMEOUT_BENCH) $(BENCH_MODELS)
 	mkdir -p $(FRAME_TIMEOUT_BUILD)
 	! $(FRAME_TIMEOUT_SIM) +test=programmed +reset_timeout > $(FRAME_TIMEOUT_BUILD)/bad.log 2>&1
 	! grep -q "PASS" $(FRAME_TIMEOUT_BUILD)/bad.log

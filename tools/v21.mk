@@ -99,3 +99,9 @@ $(V21_L0)/config.toml: $(V21_CONFIG)
 v21-l0: $(V21_L0)/config.toml
 	$(MAKE) --no-print-directory v21 V21=$(V21_L0) V21_CONFIG=$(V21_L0)/config.toml CTS_ARGS_2V1="$(CTS_ARGS_ROUTE)" \
 		V21_TARGETS="$(V21_TARGETS)"
+
+# the frame time-out bench of finding G1 on release 2.1's RTL, whose input register changed (R5)
+.PHONY: v21-frame-timeout
+v21-frame-timeout: v21-rtl
+	$(MAKE) --no-print-directory frame-timeout frame-timeout-bad FRAME_TIMEOUT_RTL="$(V21_RTL_FILES)" \
+		FRAME_TIMEOUT_BUILD=$(V21)/frame_timeout
