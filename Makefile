@@ -122,6 +122,11 @@ signoff:
 signoff-grade:
 	scripts/signoff_grade.sh
 
+# the same for release 2.1, with releases 1.0 to 2.0 rebuilt and checked first
+.PHONY: signoff-2v1
+signoff-2v1:
+	scripts/signoff_2v1.sh
+
 # The streaming window on the release's layout at the power corner, in a power and IR run of its own. Its
 # configuration is a copy of the release's with the SRAM additions of [power] taken out, because those are
 # the refresh window's; make macro-power gives the streaming window's count, which is added afterwards.
