@@ -177,8 +177,11 @@ proc grade_capture_offsets {aim keep limit step_cell report} {
       estimate_parasitics -placement
       set achieved [expr {[grade_arrival $sta_pin] - $before}]
     }
-    # a last buffer that takes more than the paths out can give comes off again
-    if {$buffers > 0 && $achieved > min($outgoing - $keep, $limit)} {
+    # a last buffer that takes more than the paths out can give (or, with GRADE_OFFSET_STRICT, more than
+    # the limit) comes off again
+    set bound [expr {$outgoing - $keep}]
+    if {[info exists ::env(GRADE_OFFSET_STRICT)] && $::env(GRADE_OFFSET_STRICT)} { set bound [expr {min($bound, $limit)}] }
+    if {$buffers > 0 && $achieved > $bound} {
       set last [get_full_name $inserted]
       if {[$block findInst $last] eq "NULL"} { utl::error FLW 1041 "Offset buffer $last not found." }
       remove_buffers $last
