@@ -1,6 +1,6 @@
 # Release 2.1, the 135 MHz grade with the power plan's changes (specification: Bauxite-LTM 135 MHz grade
 # power plan): release 1.3's patched RTL with the patches of V21_PATCHES in order, laid out from synthesis
-# by the grade's rules in build/v21, with the tree settings of CTS_ARGS_2V1. Release 2.0 keeps build/grade.
+# by the grade's rules in build/v21, with release 2.0's tree settings. Release 2.0 keeps build/grade.
 V21 = build/v21
 V21_RTL = $(V21)/rtl
 V21_RTL_FILES = $(addprefix $(V21_RTL)/,$(notdir $(RTL_FILES)))
@@ -11,7 +11,10 @@ V21_PATCHES = eco/2v1_bist_gates.patch eco/2v1_clear_gate.patch eco/2v1_rgb_buff
 # the patches whose every register keeps its value, proven equal to release 1.3's RTL
 V21_EXACT_PATCHES = eco/2v1_bist_gates.patch eco/2v1_clear_gate.patch
 V21_CPUS ?= 0-7
-CTS_ARGS_2V1 = $(CTS_ARGS_ROUTE) -sink_clustering_buffer sg13g2_buf_4 -load_ratio 1.0
+CTS_ARGS_2V1 = $(CTS_ARGS_ROUTE)
+# the power plan's tree settings (L1), which the comparison in build/v21_l1 did not keep: with them the
+# idle window drew 0.20 mW more, and the refresh and streaming windows 0.19 and 0.14 mW less
+CTS_ARGS_L1 = $(CTS_ARGS_ROUTE) -sink_clustering_buffer sg13g2_buf_4 -load_ratio 1.0
 # only setup paths into a register's data pin ask the tree hook for a capture offset: the layout constraints
 # time the scan ports and the reset release against the core clock, and in release 2.1's first tree
 # the reset's buffer chain from scan_mode asked for offsets on 995 registers (1,570 buffers)
@@ -39,7 +42,8 @@ V21_TARGETS ?= grade-eco
 v21_make = $(MAKE) --no-print-directory GRADE=$(V21) GRADE_ABS=$(CURDIR)/$(V21) GRADE_RTL_FILES="$(V21_RTL_FILES)" \
 	GRADE_SOURCE_DESIGN=$(V21_SOURCE_DESIGN) GRADE_CONFIG=$(V21_CONFIG) GRADE_SIGNOFF_DIR=build/signoff/bauxite_ltm_2v1 \
 	GRADE_REPORTS=runs/2v1 GRADE_TARGET_PREFIX=v21 GRADE_VIEWS=views/2v1 GRADE_CPUS=$(V21_CPUS) \
-	CTS_ARGS_ROUTE="$(CTS_ARGS_2V1)" GRADE_OFFSET_PINS=D DIGEST_TEXT_grade_cts="$(CTS_ARGS_2V1) GRADE_OFFSET_PINS=D"
+	CTS_ARGS_ROUTE="$(CTS_ARGS_2V1)" GRADE_OFFSET_PINS=D GRADE_OFFSET_STRICT=1 \
+	DIGEST_TEXT_grade_cts="$(CTS_ARGS_2V1) GRADE_OFFSET_PINS=D GRADE_OFFSET_STRICT=1"
 .PHONY: v21
 v21: v21-rtl
 	$(v21_make) $(V21_TARGETS)
@@ -85,19 +89,19 @@ v21_spoiled_proof = mkdir -p $(1) && \
 .PHONY: v21-exact-equivalence-bad
 v21-exact-equivalence-bad: $(COMMIT_ECO_RTL_FILES) $(V21_EXACT_PATCHES) build/grade/sdc/flow.sdc v21-exact-equivalence
 	$(call v21_spoiled_proof,$(V21_EXACT)_bad_collar,'s/assign lines_idle = !bist_sel \&\& /assign lines_idle = /',ltm_bist_collar.sv)
-	$(call v21_spoiled_proof,$(V21_EXACT)_bad_clear,'s/(clear_start | clear_active | clear_done)/(clear_active | clear_done)/',ltm_bank_xbar.sv)
+	$(call v21_spoiled_proof,$(V21_EXACT)_bad_clear,'s/assign clear_enable = clear_start | clear_active | clear_done;/assign clear_enable = clear_active | clear_done;/',ltm_bank_xbar.sv)
 	@echo "the spoiled gate enables fail the proof as expected"
 
-# release 2.1 without the power plan's tree settings (L1), in a folder and configuration of its own, for
-# the comparison that decides L1
-V21_L0 = build/v21_l0
-$(V21_L0)/config.toml: $(V21_CONFIG)
+# release 2.1 with the power plan's tree settings (L1), in a folder and configuration of its own, for the
+# comparison that decided against L1
+V21_L1 = build/v21_l1
+$(V21_L1)/config.toml: $(V21_CONFIG)
 	mkdir -p $(@D)
-	sed -e 's|build/v21/|$(V21_L0)/|g' $< > $@
+	sed -e 's|build/v21/|$(V21_L1)/|g' $< > $@
 	! grep -q 'build/v21/' $@
-.PHONY: v21-l0
-v21-l0: $(V21_L0)/config.toml
-	$(MAKE) --no-print-directory v21 V21=$(V21_L0) V21_CONFIG=$(V21_L0)/config.toml CTS_ARGS_2V1="$(CTS_ARGS_ROUTE)" \
+.PHONY: v21-l1
+v21-l1: $(V21_L1)/config.toml
+	$(MAKE) --no-print-directory v21 V21=$(V21_L1) V21_CONFIG=$(V21_L1)/config.toml CTS_ARGS_2V1="$(CTS_ARGS_L1)" \
 		V21_TARGETS="$(V21_TARGETS)"
 
 # the frame time-out bench of finding G1 on release 2.1's RTL, whose input register changed (R5)
