@@ -62,7 +62,7 @@ rest each register's next value is its present one, so no register changes value
  
    // pin registers
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -68,10 +72,30 @@
+@@ -68,10 +72,33 @@
  
    assign start = enable_sample & start_sample & ~start_previous;
  
@@ -86,6 +86,9 @@ rest each register's next value is its present one, so no register changes value
 +                     | $past(enable_sample, 4)) |-> !run_enable)
 +    else $error("ltm_bist: run gate still open four cycles after bist_en fell");
 +
++  assert property (@(posedge clk) disable iff (!rst_n) !(bist_we && bist_re))
++    else $error("ltm_bist: a write and a read in one operation");
++
    // run control
    assign drain_end = (state == DRAIN) && (drain_count == LAST_DRAIN);
  
@@ -94,7 +97,7 @@ rest each register's next value is its present one, so no register changes value
      if (!rst_n) begin
        state <= IDLE;
        drain_count <= 3'd0;
-@@ -102,7 +126,7 @@
+@@ -102,7 +129,7 @@
    assign last_group = (group == LAST_GROUP);
    assign last_background = background;
  
@@ -103,7 +106,7 @@ rest each register's next value is its present one, so no register changes value
      if (!rst_n) begin
        group <= 2'd0;
        background <= 1'b0;
-@@ -151,7 +175,7 @@
+@@ -151,7 +178,7 @@
    end
  
    // operation registers
@@ -112,7 +115,7 @@ rest each register's next value is its present one, so no register changes value
      if (!rst_n) begin
        bist_sel <= 10'd0;
        bist_we <= 1'b0;
-@@ -175,7 +199,7 @@
+@@ -175,7 +202,7 @@
    assign bist_code = {background_value, code_value};
  
    // result
@@ -131,7 +134,7 @@ rest each register's next value is its present one, so no register changes value
    input  logic                  bist_mode,
    input  logic                  bist_sel,
    input  logic                  bist_we,
-@@ -30,9 +31,33 @@
+@@ -30,9 +31,36 @@
    logic        read_stage2;
    logic [63:0] expected;
    logic        mismatch;
@@ -159,6 +162,9 @@ rest each register's next value is its present one, so no register changes value
 +  assert property (@(posedge clk) disable iff (!rst_n)
 +                   lines_idle && $past(lines_idle, 1) && $past(lines_idle, 2) && $past(lines_idle, 3) |-> !collar_enable)
 +    else $error("ltm_bist_collar: gate still open three cycles after the BIST lines went idle");
++
++  assert property (@(posedge clk) disable iff (!rst_n) (bist_sel || bist_clear) |-> collar_enable)
++    else $error("ltm_bist_collar: gate closed with the collar selected or cleared");
  
    // operation registers at the macro
 -  always_ff @(posedge clk or negedge rst_n) begin
@@ -166,7 +172,7 @@ rest each register's next value is its present one, so no register changes value
      if (!rst_n) begin
        macro_men <= 1'b0;
        macro_wen <= 1'b0;
-@@ -55,7 +80,7 @@
+@@ -55,7 +83,7 @@
    assign macro_din = ({64{code[1]}} & CHECKERBOARD) ^ {64{code[0]}};
  
    // expected word, aligned with the wrapper's read data register
@@ -175,7 +181,7 @@ rest each register's next value is its present one, so no register changes value
      if (!rst_n) begin
        read_stage1 <= 1'b0;
        read_stage2 <= 1'b0;
-@@ -73,7 +98,7 @@
+@@ -73,7 +101,7 @@
    assign mismatch = read_stage2 & (read_data != expected);
  
    // sticky fail bit
