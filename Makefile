@@ -432,7 +432,9 @@ V21_GOAL_BAD = build/v21/goal_bad
 v21-power-goal-bad:
 	rm -rf $(V21_GOAL_BAD)
 	mkdir -p $(V21_GOAL_BAD)
-	sed -e 's|build/v21/|build/grade/|g' signoff/bauxite_ltm_2v1.toml > $(V21_GOAL_BAD)/on_2v0.toml
+	sed -e 's|build/v21/|build/grade/|g' -e 's|^variant = "eco_slew"$$|variant = "eco"|' signoff/bauxite_ltm_2v1.toml \
+		> $(V21_GOAL_BAD)/on_2v0.toml
+	grep -q '^variant = "eco"$$' $(V21_GOAL_BAD)/on_2v0.toml
 	! grep -q 'build/v21/' $(V21_GOAL_BAD)/on_2v0.toml
 	grep -q '^max = 65.5$$' $(V21_GOAL_BAD)/on_2v0.toml
 	! signoff run $(V21_GOAL_BAD)/on_2v0.toml --only power,goals -j $(POWER_CORES) --out $(V21_GOAL_BAD)/run \

@@ -16,7 +16,7 @@ make commit-eco-rtl grade-sdc > "$log/build_rtl.log" 2>&1 || { tail -20 "$log/bu
 make eco release-1.0-check supply-eco release-1.1-check slew-eco release-1.2-check commit-eco release-1.3-check \
   grade-eco release-2.0-check FLOW_CPUS=0-7 GRADE_CPUS=0-7 > "$log/build_releases.log" 2>&1 &
 releases=$!
-make v21 V21_TARGETS="grade-eco grade-views" V21_CPUS=8-14 > "$log/build_2v1.log" 2>&1
+make v21 V21_TARGETS="grade-slew grade-views" V21_CPUS=8-14 > "$log/build_2v1.log" 2>&1
 built=$?
 wait $releases
 rebuilt=$?

@@ -130,7 +130,7 @@ window_from = "refresh_start_ns"
 window_to = "refresh_end_ns"
 power_corner = "fast_1p32V_m40C"
 route = "build/v21/route"
-variant = "eco"
+variant = "eco_slew"
 stage = "6_final"
 
 # Release 2.1 is laid out afresh, so its cells and wires are its own. The chip takes it in release 1.3's
