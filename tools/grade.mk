@@ -154,6 +154,33 @@ $(GRADE_ECO_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_final.gds $(GRADE_DESIGN) $
 	$(GRADE_ROUTE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(GRADE_ROUTE_ORFS) FLOW_VARIANT=eco do-gds
 
+# A last slew repair on the ECO stage's layout with sign-off's extraction of it (eco/2v1_slew.tcl), as the
+# variant eco_slew; release 2.1 takes it as its final layout (GRADE_FINAL), release 2.0 does not build it.
+GRADE_SLEW_RESULTS = $(GRADE_ROUTE)/orfs/results/ihp-sg13g2/bauxite_ltm/eco_slew
+GRADE_SLEW_PARASITICS = $(GRADE_ROUTE)/eco_parasitics
+GRADE_SLEW_MARGIN = 10
+DIGEST_INPUTS_grade_slew = eco/2v1_slew.tcl eco/eco_procs.tcl constraints/slew.sdc
+DIGEST_TEXT_grade_slew = $(GRADE_SLEW_MARGIN)
+.PHONY: grade-slew
+grade-slew: $(GRADE_SLEW_RESULTS)/6_final.gds
+$(GRADE_SLEW_RESULTS)/6_final.gds: $(GRADE_ECO_RESULTS)/6_final.gds $(GRADE_DIGESTS)/grade_slew.sha256
+	rm -rf $(GRADE_SLEW_RESULTS) $(GRADE_ROUTE)/orfs/logs/ihp-sg13g2/bauxite_ltm/eco_slew $(GRADE_ROUTE)/orfs/reports/ihp-sg13g2/bauxite_ltm/eco_slew
+	mkdir -p $(GRADE_SLEW_RESULTS) $(GRADE_ROUTE)/orfs/logs/ihp-sg13g2/bauxite_ltm/eco_slew $(GRADE_ROUTE)/orfs/reports/ihp-sg13g2/bauxite_ltm/eco_slew
+	signoff run $(GRADE_CONFIG) --only parasitics -D variant=eco --out $(GRADE_SLEW_PARASITICS) \
+		> $(GRADE_SLEW_PARASITICS).log 2>&1 || (tail -20 $(GRADE_SLEW_PARASITICS).log; false)
+	grep -q "$$(sha256sum < $(GRADE_ECO_RESULTS)/6_final.def | cut -c 1-64)" $(GRADE_SLEW_PARASITICS)/report.json \
+		|| (echo "the extraction in $(GRADE_SLEW_PARASITICS) did not read $(GRADE_ECO_RESULTS)/6_final.def"; false)
+	test -s $(GRADE_SLEW_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	test -s $(GRADE_SLEW_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	cp $(GRADE_ECO_RESULTS)/5_route.sdc $(GRADE_SLEW_RESULTS)/5_route.sdc
+	cp $(GRADE_ECO_RESULTS)/6_final.sdc $(GRADE_SLEW_RESULTS)/6_1_fill.sdc
+	$(GRADE_ROUTE_ORFS) FLOW_VARIANT=eco_slew run RUN_SCRIPT=$(CURDIR)/eco/2v1_slew.tcl ECO_SOURCE=$(GRADE_ECO_RESULTS) \
+		ECO_PARASITICS=$(GRADE_SLEW_PARASITICS)/parasitics ECO_PROCS=$(CURDIR)/eco/eco_procs.tcl \
+		ECO_SLEW_SDC=$(CURDIR)/constraints/slew.sdc ECO_SLEW_MARGIN=$(GRADE_SLEW_MARGIN) RUN_LOG_NAME_STEM=6_0_eco_slew
+	test -f $(GRADE_SLEW_RESULTS)/6_1_fill.odb
+	$(GRADE_ROUTE_ORFS) FLOW_VARIANT=eco_slew do-6_final.sdc do-6_report
+	$(GRADE_ROUTE_ORFS) FLOW_VARIANT=eco_slew do-gds
+
 # The tree's rule on the macro clock pins and each macro's lead over its read data registers, read from
 # the tree stage's database; the lead must reach the plan's least lead at the slow corner with derates.
 GRADE_LEAST_LEAD_NS = 0.21

@@ -38,10 +38,11 @@ $(V21_SOURCE_DESIGN): $(COMMIT_ECO_DESIGN) $(V21_RTL_FILES)
 # grade-global-route, grade-route, grade-eco, grade-tree-check, grade-views(-commit), grade-own-checks,
 # grade-netlist-checks, grade-equivalence, grade-route-overflow, grade-path-classes(-placed, -tree),
 # grade-macro-power, grade-goal-bad, grade-idle-window, grade-power-breakdown, collar-distances(-bad)
-V21_TARGETS ?= grade-eco
+V21_TARGETS ?= grade-slew
 v21_make = $(MAKE) --no-print-directory GRADE=$(V21) GRADE_ABS=$(CURDIR)/$(V21) GRADE_RTL_FILES="$(V21_RTL_FILES)" \
 	GRADE_SOURCE_DESIGN=$(V21_SOURCE_DESIGN) GRADE_CONFIG=$(V21_CONFIG) GRADE_SIGNOFF_DIR=build/signoff/bauxite_ltm_2v1 \
 	GRADE_REPORTS=runs/2v1 GRADE_TARGET_PREFIX=v21 GRADE_VIEWS=views/2v1 GRADE_CPUS=$(V21_CPUS) \
+	GRADE_FINAL=$(CURDIR)/$(V21)/route/orfs/results/ihp-sg13g2/bauxite_ltm/eco_slew \
 	CTS_ARGS_ROUTE="$(CTS_ARGS_2V1)" GRADE_OFFSET_PINS=D GRADE_OFFSET_STRICT=1 \
 	DIGEST_TEXT_grade_cts="$(CTS_ARGS_2V1) GRADE_OFFSET_PINS=D GRADE_OFFSET_STRICT=1"
 .PHONY: v21
