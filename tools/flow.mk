@@ -15,13 +15,14 @@ SLOW_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # Each stage depends on a digest of its source files' content, which is rewritten only when that content
-# changes, so a fresh checkout's new file dates rebuild nothing that is still valid.
+# changes, so a fresh checkout's new file dates rebuild nothing that is still valid. Each make writes its
+# own temporary file, so that makes that run side by side on one build folder never meet on it.
 .PHONY: content-digest
 .PRECIOUS: %.sha256
 %.sha256: content-digest
 	@mkdir -p $(@D)
-	@{ sha256sum $(DIGEST_INPUTS_$(basename $(@F))); echo "$(DIGEST_TEXT_$(basename $(@F)))"; } > $@.new
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(DIGEST_INPUTS_$(basename $(@F))); echo "$(DIGEST_TEXT_$(basename $(@F)))"; } > $@.new.$$$$; \
+		if cmp -s $@ $@.new.$$$$; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 
 DIGESTS = $(FLOW_BUILD)/digests
 ROUTE_DIGESTS = $(ROUTE_BUILD)/digests
