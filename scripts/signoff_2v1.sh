@@ -1,9 +1,10 @@
 #!/bin/bash
 # Rebuilds releases 1.0 to 2.0 and shows that each is the released one, builds release 2.1 from synthesis
-# with its ECO stage and hand-off views, runs the whole sign-off of release 2.1's configuration and every
+# with its ECO stages and hand-off views, runs the whole sign-off of release 2.1's configuration and every
 # own check of the project on its layout. Releases 1.0 to 2.0 build on cores 0 to 7 and release 2.1 on
-# cores 8 to 14; the checks that do not read the sign-off run beside it. The build must succeed; after it
-# every step runs, and the script fails if any step failed.
+# cores 8 to 14; the sign-off then runs on cores 0 to 7 beside two groups of checks that do not read it,
+# and the checks on its runs follow. The build must succeed; after it every step runs, and the script
+# fails if any step failed.
 set -u
 cd "$(dirname "$0")/.."
 config=signoff/bauxite_ltm_2v1.toml
@@ -30,69 +31,87 @@ if [ $built -ne 0 ] || [ $rebuilt -ne 0 ]; then
 fi
 echo "PASS build ($((SECONDS - start)) s)"
 
-passed=0
-failed=()
+# each step appends its verdict line to the group's file; the output goes to the group's log
 step() {
-  local name=$1
-  shift
-  echo "== $name"
+  local group=$1 name=$2
+  shift 2
   local begin=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - begin)) s)"
+  echo "== $name" >> "$log/$group.log"
+  if "$@" >> "$log/$group.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - begin)) s)" | tee -a "$log/$group.log" >> "$log/verdicts.txt"
   else
-    failed+=("$name")
-    echo "FAIL $name ($((SECONDS - begin)) s)"
+    echo "FAIL $name ($((SECONDS - begin)) s)" | tee -a "$log/$group.log" >> "$log/verdicts.txt"
   fi
 }
+rm -f "$log/verdicts.txt"
 
 # the sign-off command's verdict line must be SIGNOFF PASS; SIGNOFF_ARGS may add --release
-signoff_verdict() {
-  wait "$signoff_job"
-  local status=$?
-  cat "$log/signoff.log"
-  [ "$status" -eq 0 ] && tail -n 1 "$log/signoff.log" | grep -q "^SIGNOFF PASS "
-}
 taskset -c 0-7 signoff run "$config" ${SIGNOFF_ARGS:-} > "$log/signoff.log" 2>&1 &
 signoff_job=$!
 
-# beside the sign-off, on cores 8 to 14
-export V21_CPUS=8-14
-step "macro clock pins, macro leads, capture offsets and gated branches of release 2.1's tree" \
-  make v21 V21_TARGETS=grade-tree-check
-step "equivalence of release 2.1's final netlist with its RTL" make v21 V21_TARGETS=grade-equivalence
-step "R1 and R2 proven equal to release 1.3's RTL, and the proof failing on spoiled gate enables" \
-  make v21-exact-equivalence v21-exact-equivalence-bad
-step "scan shift, four-state reset, memory BIST with injected faults and scan capture timing on release 2.1's netlist" \
-  make v21 V21_TARGETS=grade-netlist-checks
-step "each collar's cells beside its read data registers" make v21 V21_TARGETS=collar-distances
-step "global route overflow of release 2.1 routed afresh" make v21 V21_TARGETS=grade-route-overflow
-step "frame time-out with 1080p30 lines at 7.407 ns on release 2.1's RTL" make v21-frame-timeout
-step "each new gate enable held open fails the bench on its assertion" make v21-gate-assertions-bad
-step "own checks on spoiled inputs, the period goal at 8.474 ns and the power goal on release 2.0's layout" \
-  make v21 V21_TARGETS="grade-tree-bad collar-distances-bad grade-goal-bad v21-power-goal-bad"
+# beside the sign-off: two groups of checks that do not read it
+(
+  export V21_CPUS=8-11
+  step a "macro clock pins, macro leads, capture offsets and gated branches of release 2.1's tree" \
+    make v21 V21_TARGETS=grade-tree-check
+  step a "equivalence of release 2.1's final netlist with its RTL" make v21 V21_TARGETS=grade-equivalence
+  step a "R1 and R2 proven equal to release 1.3's RTL, and the proof failing on spoiled gate enables" \
+    make v21-exact-equivalence v21-exact-equivalence-bad
+  step a "frame time-out with 1080p30 lines at 7.407 ns on release 2.1's RTL" make v21-frame-timeout
+  step a "each new gate enable held open fails the bench on its assertion" make v21-gate-assertions-bad
+) &
+group_a=$!
+(
+  export V21_CPUS=12-14
+  step b "scan shift, four-state reset, memory BIST with injected faults and scan capture timing on release 2.1's netlist" \
+    make v21 V21_TARGETS=grade-netlist-checks
+  step b "each collar's cells beside its read data registers" make v21 V21_TARGETS=collar-distances
+  step b "global route overflow of release 2.1 routed afresh" make v21 V21_TARGETS=grade-route-overflow
+  step b "own checks on spoiled inputs, the period goal at 8.474 ns and the power goal on release 2.0's layout" \
+    make v21 V21_TARGETS="grade-tree-bad collar-distances-bad grade-goal-bad v21-power-goal-bad"
+) &
+group_b=$!
 
-step "sign-off of release 2.1" signoff_verdict
+wait $signoff_job
+status=$?
+cat "$log/signoff.log"
+if [ "$status" -eq 0 ] && tail -n 1 "$log/signoff.log" | grep -q "^SIGNOFF PASS "; then
+  echo "PASS sign-off of release 2.1" >> "$log/verdicts.txt"
+else
+  echo "FAIL sign-off of release 2.1" >> "$log/verdicts.txt"
+fi
 
-# on the sign-off's runs
-export V21_CPUS=0-7
-step "setup slack by path class and data slews on release 2.1's layout at 7.407 ns" make v21 V21_TARGETS=grade-path-classes
-step "supply current, taps, clock trunk, macro power, utilization, floorplan, abstract and hand-off checks of release 2.1" \
-  make v21 V21_TARGETS=grade-own-checks \
-  GRADE_TARGETS="grid-em tap-currents clock-trunk macro-power utilization check-floorplan-routed check-abstract check-handoff-sdc check-handoff-netlists"
-step "release 2.1's [power] macro additions against its macros' power at 135 MHz" make v21 V21_TARGETS=grade-macro-power
-step "streaming and idle windows at the power corner against their bounds, and the breakdown of the three windows" \
-  make v21 V21_TARGETS="grade-own-checks GRADE_TARGETS=stream-window grade-idle-window power-bounds power-bounds-bad grade-power-breakdown"
-step "the release's own checks on spoiled inputs, on release 2.1" make v21 V21_TARGETS=grade-own-checks \
-  GRADE_TARGETS="own-checks-bad check-abstract-bad check-gds-macros-bad check-handoff-sdc-bad check-handoff-netlists-bad"
-step "the release's netlist checks on spoiled inputs, on release 2.1" make v21 V21_TARGETS=grade-netlist-checks \
-  GRADE_NETLIST_TARGETS="bist-routed-bad capture-timing-bad reset-x-bad"
+# on the sign-off's runs: the power windows in one group, the rest in another
+(
+  export V21_CPUS=0-7
+  step c "release 2.1's [power] macro additions against its macros' power at 135 MHz" make v21 V21_TARGETS=grade-macro-power
+  step c "streaming and idle windows at the power corner against their bounds, and the breakdown of the three windows" \
+    make v21 V21_TARGETS="grade-own-checks GRADE_TARGETS=stream-window grade-idle-window power-bounds power-bounds-bad grade-power-breakdown"
+) &
+group_c=$!
+wait $group_a $group_b
+(
+  export V21_CPUS=8-14
+  step d "setup slack by path class and data slews on release 2.1's layout at 7.407 ns" make v21 V21_TARGETS=grade-path-classes
+  step d "supply current, taps, clock trunk, macro power, utilization, floorplan, abstract and hand-off checks of release 2.1" \
+    make v21 V21_TARGETS=grade-own-checks \
+    GRADE_TARGETS="grid-em tap-currents clock-trunk macro-power utilization check-floorplan-routed check-abstract check-handoff-sdc check-handoff-netlists"
+  step d "the release's own checks on spoiled inputs, on release 2.1" make v21 V21_TARGETS=grade-own-checks \
+    GRADE_TARGETS="own-checks-bad check-abstract-bad check-gds-macros-bad check-handoff-sdc-bad check-handoff-netlists-bad"
+  step d "the release's netlist checks on spoiled inputs, on release 2.1" make v21 V21_TARGETS=grade-netlist-checks \
+    GRADE_NETLIST_TARGETS="bist-routed-bad capture-timing-bad reset-x-bad"
+)
+wait $group_c
 
-echo "$passed passed, ${#failed[@]} failed in $((SECONDS - start)) s"
-for name in "${failed[@]}"; do
-  echo "failed: $name"
+for group in a b c d; do
+  echo "== group $group"
+  grep "^== \|^PASS \|^FAIL " "$log/$group.log"
 done
-if [ ${#failed[@]} -eq 0 ]; then
+passed=$(grep -c "^PASS " "$log/verdicts.txt")
+failed=$(grep -c "^FAIL " "$log/verdicts.txt")
+echo "$passed passed, $failed failed in $((SECONDS - start)) s"
+grep "^FAIL " "$log/verdicts.txt" | sed 's/^FAIL /failed: /'
+if [ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]; then
   echo "SIGNOFF STEPS PASSED"
 else
   echo "SIGNOFF STEPS FAILED"
