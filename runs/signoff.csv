@@ -18,6 +18,25 @@ bauxite_ltm,setup_slack_ns,0.608474
 bauxite_ltm,synth_cells,33888
 bauxite_ltm,timed_endpoints,75223
 bauxite_ltm,wire_length_um,4.50932e+06
+bauxite_ltm_2v1,bench_refresh_cycles,11073
+bauxite_ltm_2v1,bench_refresh_end_ns,434505
+bauxite_ltm_2v1,bench_refresh_start_ns,352488
+bauxite_ltm_2v1,bench_stall_cycles,0
+bauxite_ltm_2v1,bench_stream_end_ns,351732
+bauxite_ltm_2v1,bench_stream_start_ns,10425
+bauxite_ltm_2v1,cell_area_um2,867018
+bauxite_ltm_2v1,core_area_um2,4.13154e+06
+bauxite_ltm_2v1,die_area_um2,4.24465e+06
+bauxite_ltm_2v1,excepted_endpoints,24778
+bauxite_ltm_2v1,exceptions,35
+bauxite_ltm_2v1,hold_slack_ns,0.07483
+bauxite_ltm_2v1,max_delays_ns,8
+bauxite_ltm_2v1,period_ns,7.407
+bauxite_ltm_2v1,power_mw,64.1477
+bauxite_ltm_2v1,setup_slack_ns,0.392489
+bauxite_ltm_2v1,synth_cells,34892
+bauxite_ltm_2v1,timed_endpoints,75583
+bauxite_ltm_2v1,wire_length_um,4.47787e+06
 bauxite_ltm_commit_eco,bench_refresh_cycles,11073
 bauxite_ltm_commit_eco,bench_refresh_end_ns,496284
 bauxite_ltm_commit_eco,bench_refresh_start_ns,402451
