@@ -178,3 +178,45 @@ The plan behind each step is the Bauxite-LTM 135 MHz speed grade plan.
      - the programmed case without its FRAME_TIMEOUT write, which must fail: ``px_in_ready`` falls 2,048 idle cycles after line 0, ``irq`` rises, FRAME_TIMEOUT is set in IRQ_STATUS, and only line 0 comes out
    * - ``signoff run signoff/bauxite_ltm_grade.toml``
      - the whole sign-off of release 2.0, after ``make grade-eco grade-views-commit``, into ``build/signoff/bauxite_ltm_grade/``. It includes the locked limits unchanged, bounds the core period by a goal (``period_ns`` at most 7.407), and holds the ports, pins, pin order, outline and the grid's top layers (TopMetal1, TopVia1, TopMetal2, TopVia2) against release 1.3's layout, which ``make commit-eco`` builds. CI runs its lock, design and bench checks alone (``--only lock,design,bench``) into ``build/signoff/bauxite_ltm_grade_bench/``
+
+Release 2.1
+-----------
+
+Release 2.1 is built by the grade's rules in ``build/v21`` (``tools/v21.mk``):
+``make v21 V21_TARGETS="..."`` runs any grade target above on it, with its
+RTL (release 1.3's with ``eco/2v1_*.patch``), configuration, records
+(``runs/2v1_*``) and views (``views/2v1/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make v21-rtl``
+     - release 1.3's patched RTL with the five patches of release 2.1 in order, into ``build/v21/rtl/``
+   * - ``make v21 V21_TARGETS=grade-slew``
+     - synthesis, layout and ECO stage of release 2.1 with release 2.0's settings and tree hooks (offsets asked only by setup paths into data pins, and within the 0.45 ns limit), then the slew repair on sign-off's extraction of the ECO stage's layout (variant ``eco_slew``), the layout that its sign-off reads
+   * - ``make v21-l1``
+     - release 2.1 with the power plan's tree settings L1, in ``build/v21_l1`` with a copy of its configuration, for the comparison that decided against them
+   * - ``make v21-exact-equivalence``
+     - release 1.3's RTL with R1 and R2 alone, synthesized, proven equal to release 1.3's patched RTL
+   * - ``make v21-exact-equivalence-bad``
+     - the same proof on a copy whose collar gate ignores its select bit, and on one whose clear gate ignores ``clear_start``; each must end NOT-EQUIVALENT
+   * - ``make v21-gate-assertions-bad``
+     - each of release 2.1's six new gate enables held open (the RGB slots written on bubbles too), each in an RTL copy of its own; the bench's RTL runs must fail on that gate's assertion
+   * - ``make v21-frame-timeout``
+     - ``make frame-timeout frame-timeout-bad`` on release 2.1's RTL
+   * - ``make v21 V21_TARGETS=grade-idle-window``
+     - the idle window (the workload's last 128 cycles but 20, after its last register access) in a power and IR run of its own, as ``make stream-window`` runs the streaming window
+   * - ``make v21 V21_TARGETS=grade-power-breakdown``
+     - the breakdown of the refresh, streaming and idle windows by group and by unit (``scripts/power_breakdown.py``), and the idle check failing on the streaming window
+   * - ``make v21 V21_TARGETS=power-bounds``, ``power-bounds-bad``
+     - the streaming and idle windows against 29.0 and 8.0 mW; release 2.0's windows must fail them
+   * - ``make v21-power-goal-bad``
+     - release 2.1's configuration on release 2.0's layout, which must fail the goal on ``power_mw``
+   * - ``make power-tables``
+     - the breakdown's tables for a run record, before and after, and each clock gate's duty in each window
+   * - ``make signoff-2v1``
+     - releases 1.0 to 2.0 rebuilt with their checksums beside release 2.1's build, the whole ``signoff run`` of release 2.1's configuration beside the checks that do not read it, and the checks on its runs (``scripts/signoff_2v1.sh``); fails if any of its 16 steps fails (``SIGNOFF_ARGS=--release`` adds the release bars). It is release 2.1's release run
+   * - ``signoff run signoff/bauxite_ltm_2v1.toml``
+     - the whole sign-off of release 2.1, after ``make v21 V21_TARGETS="grade-slew grade-views-commit"``, into ``build/signoff/bauxite_ltm_2v1/``; CI runs its lock, design and bench checks alone
