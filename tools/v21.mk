@@ -110,3 +110,9 @@ v21-l1: $(V21_L1)/config.toml
 v21-frame-timeout: v21-rtl
 	$(MAKE) --no-print-directory frame-timeout frame-timeout-bad FRAME_TIMEOUT_RTL="$(V21_RTL_FILES)" \
 		FRAME_TIMEOUT_BUILD=$(V21)/frame_timeout
+
+# release 2.1's DEF and netlist against the checksums of its release record
+.PHONY: release-2.1-check
+release-2.1-check:
+	$(MAKE) --no-print-directory v21 V21_TARGETS=grade-slew
+	cd $(V21)/route/orfs/results/ihp-sg13g2/bauxite_ltm/eco_slew && sha256sum --check --strict $(CURDIR)/eco/release_2v1.sha256
