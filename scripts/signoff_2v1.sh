@@ -49,7 +49,7 @@ rm -f "$log/verdicts.txt"
 taskset -c 0-7 signoff run "$config" ${SIGNOFF_ARGS:-} > "$log/signoff.log" 2>&1 &
 signoff_job=$!
 
-# beside the sign-off: two groups of checks that do not read it
+# beside the sign-off: two groups of checks that do not read it (scan capture timing reads its extraction)
 (
   export V21_CPUS=8-11
   step a "macro clock pins, macro leads, capture offsets and gated branches of release 2.1's tree" \
@@ -63,8 +63,6 @@ signoff_job=$!
 group_a=$!
 (
   export V21_CPUS=12-14
-  step b "scan shift, four-state reset, memory BIST with injected faults and scan capture timing on release 2.1's netlist" \
-    make v21 V21_TARGETS=grade-netlist-checks
   step b "each collar's cells beside its read data registers" make v21 V21_TARGETS=collar-distances
   step b "global route overflow of release 2.1 routed afresh" make v21 V21_TARGETS=grade-route-overflow
   step b "own checks on spoiled inputs, the period goal at 8.474 ns and the power goal on release 2.0's layout" \
@@ -92,6 +90,8 @@ group_c=$!
 wait $group_a $group_b
 (
   export V21_CPUS=8-14
+  step d "scan shift, four-state reset, memory BIST with injected faults and scan capture timing on release 2.1's netlist" \
+    make v21 V21_TARGETS=grade-netlist-checks
   step d "setup slack by path class and data slews on release 2.1's layout at 7.407 ns" make v21 V21_TARGETS=grade-path-classes
   step d "supply current, taps, clock trunk, macro power, utilization, floorplan, abstract and hand-off checks of release 2.1" \
     make v21 V21_TARGETS=grade-own-checks \
