@@ -403,7 +403,8 @@ grade-goal-bad:
 	@echo "the goal on the core period fails at 8.474 ns as expected"
 
 # The streaming and idle windows' power against the power plan's bounds, from the sign-off power runs of
-# a layout's stream-window runs (STREAM_FRAME=gained and idle); release 2.0's runs must fail them.
+# a layout's stream-window runs (STREAM_FRAME=gained and idle); copies of those runs' logs with release
+# 2.0's figures must fail them.
 STREAM_BOUND_MW = 29.0
 IDLE_BOUND_MW = 8.0
 POWER_BOUNDS_STREAM ?= $(GRADE)/stream
@@ -418,12 +419,14 @@ power-bounds:
 	$(call power_bound,$(POWER_BOUNDS_IDLE),$(IDLE_BOUND_MW),idle)
 
 power-bounds-bad:
-	mkdir -p build/grade
-	! $(call power_bound,build/grade/stream,$(STREAM_BOUND_MW),streaming) > build/grade/bounds_bad.log
-	! $(call power_bound,build/grade/idle,$(IDLE_BOUND_MW),idle) >> build/grade/bounds_bad.log
-	cat build/grade/bounds_bad.log
-	test $$(grep -c "^\(streaming\|idle\) window: .*: FAIL$$" build/grade/bounds_bad.log) -eq 2
-	@echo "release 2.0's streaming and idle windows fail the bounds as expected"
+	mkdir -p $(GRADE)/bounds_bad/stream $(GRADE)/bounds_bad/idle
+	sed -e 's/power_mw=[0-9.]*/power_mw=33.538/' $(POWER_BOUNDS_STREAM)/run.log > $(GRADE)/bounds_bad/stream/run.log
+	sed -e 's/power_mw=[0-9.]*/power_mw=10.453/' $(POWER_BOUNDS_IDLE)/run.log > $(GRADE)/bounds_bad/idle/run.log
+	! $(call power_bound,$(GRADE)/bounds_bad/stream,$(STREAM_BOUND_MW),streaming) > $(GRADE)/bounds_bad/bounds.log
+	! $(call power_bound,$(GRADE)/bounds_bad/idle,$(IDLE_BOUND_MW),idle) >> $(GRADE)/bounds_bad/bounds.log
+	cat $(GRADE)/bounds_bad/bounds.log
+	test $$(grep -c "^\(streaming\|idle\) window: .*: FAIL$$" $(GRADE)/bounds_bad/bounds.log) -eq 2
+	@echo "the windows' runs with release 2.0's figures (33.538 and 10.453 mW) fail the bounds as expected"
 
 # Release 2.1's goal on the refresh window's power must fail on release 2.0's layout: a copy of its
 # configuration with release 2.0's design description, constraints, netlist and layout.
