@@ -201,7 +201,7 @@ RTL (release 1.3's with ``eco/2v1_*.patch``), configuration, records
    * - ``make v21-exact-equivalence``
      - release 1.3's RTL with R1 and R2 alone, synthesized, proven equal to release 1.3's patched RTL
    * - ``make v21-exact-equivalence-bad``
-     - the same proof on a copy whose collar gate ignores its select bit, and on one whose clear gate ignores ``clear_start``; each must end NOT-EQUIVALENT
+     - the same proof on a copy whose collar gate ignores its select bit, and on one whose clear gate ignores ``clear_start``; the checker must find a difference in each
    * - ``make v21-gate-assertions-bad``
      - each of release 2.1's six new gate enables held open (the RGB slots written on bubbles too), each in an RTL copy of its own; the bench's RTL runs must fail on that gate's assertion
    * - ``make v21-frame-timeout``

@@ -859,6 +859,58 @@ to the taps of the worse rail must stay under 1.13% (14.9 mV) at 63.4 mA a
 rail. The figures rest on the kit's -55 C SRAM view and on the macros'
 access counts, as release 1.3's do.
 
+Release 2.1
+-----------
+
+Release 2.1 is the 135 MHz grade with lower power (Bauxite-LTM 135 MHz
+grade power plan, release 2.1; run record "Release 2.1"). Its hand-off views
+are in ``views/2v1`` and ``build/v21/views``, under the same names. Nothing
+changes at the ports: outline, ports, pin positions and order, TopMetal1,
+TopVia1, TopMetal2 and TopVia2 are release 1.3's (sign-off's frozen check:
+8 of 8), the port budgets and the chip's SDC are release 2.0's, and the
+register map and the pixel path's latency are unchanged. FRAME_TIMEOUT for
+1080p30 at 135 MHz is programmed as for release 2.0.
+
+The block draws less supply current than release 2.0, but more than release
+1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (118 MHz)
+     - Release 2.0 (135 MHz)
+     - Release 2.1 (135 MHz)
+   * - power in the refresh window, macros counted (mW)
+     - 59.05
+     - 66.99
+     - 64.15
+   * - power while streaming and in line blanking (mW)
+     - 31.6 streaming
+     - 33.54, 10.45
+     - 25.45, 6.15
+   * - rail current at 1.25 times the refresh window's power (mA)
+     - 55.9
+     - 63.4
+     - 60.75
+   * - static drop at 1.25 times that power (%)
+     - 0.798
+     - 0.868
+     - 0.878
+   * - busiest tap at 1.25 times that power (mA)
+     - 12.9
+     - 14.9
+     - 14.1
+
+At 1080p30 and 135 MHz a line is 1,920 active and 2,080 blanking cycles, so
+over the active lines the block draws the streaming and idle windows'
+mean weighted by those counts: about 15.4 mW, against release 2.0's
+21.5 mW (vertical blanking and the refresh aside). The block's own drop at
+1.25 x is 0.01 points above release 2.0's, at another place, while its rail
+current is 4% lower; a chip whose drop to the taps is 1.13% at release 2.0's
+63.4 mA reaches about 1.08% at 60.75 mA, so its budget for release 2.0 holds
+for release 2.1.
+
 Left for chip sign-off
 ----------------------
 

@@ -177,6 +177,68 @@ are estimates in the same way as release 1.3's: the macros' share (44.6 mW
 as the power step sees them, with the additions) rests on the kit's -55 C
 SRAM view and the access counts.
 
+Release 2.1
+-----------
+
+Release 2.1 is the 135 MHz grade with the clock gates, the RGB queue and the
+input register change of the Bauxite-LTM 135 MHz grade power plan (release
+2.1), laid out afresh with release 2.0's grid, taps and wider Metal5 pieces
+beside the taps. Figures of its final layout at the fast corner over the
+refresh window, from the whole sign-off and ``make v21
+V21_TARGETS=grade-own-checks`` with ``grid-em tap-currents clock-trunk`` in
+its release run (run record "Release 2.1"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+     - Limit
+   * - refresh window power, macros counted
+     - 66.99 mW
+     - 64.15 mW (macros 3.26 and 0.02 mW added a macro, measured again on release 2.1's layout)
+     -
+   * - streaming and idle windows
+     - 33.54 mW, 10.45 mW
+     - 25.45 mW, 6.15 mW
+     -
+   * - static drop at 1.0 x, VDD and VSS
+     - 0.695%, 0.691%
+     - 0.636%, 0.702%
+     - 1.6%
+   * - static drop at 1.25 x
+     - 0.868%, 0.864%
+     - 0.795%, 0.878%
+     - 2%
+   * - worst supply element at 1.25 x
+     - 64.6% (a cell's Metal1 supply pin)
+     - 72.9% (a cell's Metal1 supply pin, VDD, an ``o21ai`` in the filter engine at x = 2,141 um); the grid's own wires and vias at most 49.5% (Metal5 and TopVia1)
+     - 100%, the grid keeps 70%
+   * - busiest tap at 1.25 x
+     - 14.93 mA, 62.2%
+     - 14.13 mA, 58.9%
+     - 100%
+   * - rail current at 1.0 x and 1.25 x
+     - 50.75 mA, 63.4 mA
+     - 48.60 mA, 60.75 mA
+     -
+   * - clock trunk current
+     - 0.051 mA
+     - 0.053 mA (``clknet_0`` of the trunk, 77.8% in hand)
+     - 0.24 mA
+
+The refresh window still draws the most, and its macros draw the same
+44.6 mW as in release 2.0, since the refresh makes the same accesses in the
+same cycles. Against release 1.3's 55.9 mA a rail, 0.798% and 12.9 mA at
+1.25 x, release 2.1 stays above, as the power plan foresaw. The worst drop
+lies elsewhere than release 2.0's (VSS, at a lane register of the filter
+engine), and is 0.01 points higher although the block draws less. One
+cell's own Metal1 supply pin, where the IR analysis injects the current of
+the cells beside it, reads 72.9% of its derated limit, over the 70% that the
+grid keeps in hand though under the limit; every element of the grid itself
+stays under 50%.
+
 Windows and corner
 ------------------
 

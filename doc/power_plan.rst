@@ -330,3 +330,15 @@ Checks for each change
   group and by unit; the goal on ``power_mw`` with release 2.1's
   configuration on release 2.0's layout, which must fail; the streaming and
   idle bounds as own checks, which must fail on release 2.0's runs.
+
+Outcome
+-------
+
+Release 2.1 was built as planned with R1 to R5, without L1, and with a last
+slew repair on the routed layout. At the power corner it draws 64.15 mW in
+the refresh window, 25.45 mW while streaming and 6.15 mW idle, against the
+targets of 65.5, 29.0 and 8.0 mW (run record "Release 2.1"). L1 lowered the
+refresh and streaming windows by 0.19 and 0.14 mW but raised the idle window
+by 0.20 mW, so it was left out. The main draw of mutants on release 2.1's
+RTL caught 25 of 30, under release 2.0's 26 and the specification's 85%, and
+stays open.

@@ -50,6 +50,29 @@ runs in the table of runs (run record "Runs").
      - +0.608
      - +0.051
 
+Release 2.1 (135 MHz, lower power)
+----------------------------------
+
+Release 2.1 is the 135 MHz grade with the changes of the Bauxite-LTM 135 MHz
+grade power plan: release 1.3's RTL with five patches (``eco/2v1_*.patch``),
+which add clock gates to the BIST controller and collars, the grid clear
+counter and the crossbar's read return, turn the pixel path's RGB delay
+line into a queue, and load the input register only with accepted pixels.
+It is laid out afresh from synthesis by the grade's rules in ``build/v21``
+(``make v21``), in release 1.3's outline, pins and top supply layers, with a
+last slew repair on the routed layout. At the power corner it draws 64.15 mW
+in the refresh window (release 2.0: 66.99), 25.45 mW while streaming
+(33.54) and 6.15 mW idle (10.45), with setup +0.392 ns and hold +0.0748 ns at
+7.407 ns (run record "Release 2.1"). The main draw of mutants on its RTL
+caught 25 of 30, under the specification's 85%, and stands open, so the
+release bars fail on it. The release run from a clean clone into an empty
+build folder (``make signoff-2v1 SIGNOFF_ARGS=--release``, commit c14363c)
+passed 13 of its 16 steps. The sign-off failed on the open mutants, and two
+steps failed on the order of the script (the netlist checks ran before the
+sign-off had extracted the layout, and the power bounds' spoiled case read
+release 2.0's runs); both steps passed alone in the same clone after the
+script was mended.
+
 Release 2.0 (135 MHz speed grade)
 ---------------------------------
 

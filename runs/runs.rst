@@ -481,7 +481,42 @@ Runs
      - 0
      - 869,722
      - Release 2.0
-
+   * - release 2.1 with the tree settings L1 (make v21-l1), power runs of the three windows
+     - routed, ECO stage
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - Release 2.1 (refresh 63.96, streaming 25.30, idle 6.35 mW)
+   * - release 2.1, first layout (make v21 V21_TARGETS=grade-eco), whole sign-off with --record, commit fde6267
+     - whole sign-off (SIGNOFF FAIL: mutants, electrical, rebuilt)
+     - 0.392
+     - 0
+     - 0.075
+     - not run
+     - 0
+     - 867,018
+     - Release 2.1
+   * - release 2.1, slew ECO (make v21 V21_TARGETS=grade-slew), --only parasitics, electrical, slack
+     - routed, slew ECO
+     - 0.392
+     - 0
+     - 0.075
+     - fresh route 2 edges over by 2 tracks, tightest 105%
+     - 0
+     - not read
+     - Release 2.1
+   * - make signoff-2v1 SIGNOFF_ARGS=--release, clean clone of commit c14363c, empty build folder
+     - releases 1.0 to 2.0 rebuilt and checked, release 2.1 from synthesis, whole sign-off with release bars (SIGNOFF FAIL: mutants) and own checks (13 of 16; two passed alone after 16b8336 and f35c7dc)
+     - 0.392
+     - 0
+     - 0.075
+     - fresh route 2 edges over by 2 tracks, tightest 105%
+     - 0
+     - not read
+     - Release 2.1
 Trial runs 1 to 4 are of the development top described in the record, not
 of the design. Slack is with ideal clocks up to placement and with the built
 tree after it, on placement parasitics, and "(flow)" marks the flow's own

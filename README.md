@@ -14,13 +14,19 @@ line of the RTL as an ECO patch (`eco/commit_eco.patch`). Release 2.0 (layout an
 configuration of commit 31d6f6a, checksums in `eco/release_2v0.sha256`) lays
 out release 1.3's RTL afresh from synthesis with the core clock at 7.407 ns,
 within the same outline, pins, taps and top supply layers; its grid's Metal5
-straps are wider beside the taps.
+straps are wider beside the taps. Release 2.1 is the 135 MHz grade with lower
+power: release 1.3's RTL with five further patches (`eco/2v1_*.patch`: clock
+gates for the BIST controller and collars, the grid clear counter and the
+crossbar's read return, the pixel path's RGB delay line as a queue, and an
+input register that loads only accepted pixels), laid out afresh in the same
+place, with a last slew repair (checksums in `eco/release_2v1.sha256`).
 
-![Routed layout: grid macros along the long edges, line SRAMs at the west end, logic and wires in the middle band](runs/grade_route.png)
+![Routed layout: grid macros along the long edges, line SRAMs at the west end, logic and wires in the middle band](runs/2v1_route.png)
 
-The routed layout of release 2.0, the 135 MHz grade, 4,063.20 x 1,016.82 um
-core, north up (`make grade-own-checks GRADE_TARGETS="route-picture
-ROUTE_PICTURE=runs/grade_route.png"`); release 1.3's is `runs/route_final.png`.
+The routed layout of release 2.1, 4,063.20 x 1,016.82 um core, north up
+(`make route-picture` on its final layout, run record "Release 2.1");
+release 2.0's is `runs/grade_route.png` and release 1.3's
+`runs/route_final.png`.
 
 The design is described in the [Bauxite-LTM specification](doc/specification.rst),
 its ports and registers in the [Bauxite-LTM interface specification](doc/interface.rst),
@@ -28,7 +34,8 @@ its layout in [Bauxite-LTM physical design](doc/physical.rst), its supply in the
 [Bauxite-LTM power integrity](doc/power_integrity.rst) report, its hand-off in the
 [Bauxite-LTM integration notes](doc/integration.rst), and the reviews of the plan in the
 [Bauxite-LTM design review](doc/design_review.rst). The 135 MHz grade is planned in the
-[Bauxite-LTM 135 MHz speed grade plan](doc/speed_grade.rst). The
+[Bauxite-LTM 135 MHz speed grade plan](doc/speed_grade.rst), and release 2.1's power
+recovery in the [Bauxite-LTM 135 MHz grade power plan](doc/power_plan.rst). The
 [Bauxite-LTM release history](doc/releases.rst) describes each release, and
 [Bauxite-LTM build and check commands](doc/commands.rst) lists every command. The
 [table of runs](runs/runs.rst) lists the run records.
@@ -39,56 +46,63 @@ Figures are the measured ones. Timing, power and drop are sign-off's, on
 parasitics that it extracts from the routed layout, in each mode at the slow,
 typical and fast corners; power, drop and current are at the fast corner,
 which draws the most supply current, in the refresh window, with the macros'
-power counted from their accesses. Release 1.3's figures come from the whole
-`signoff run` with `--record` of commit a93082e ("a93082e" below) and its
-own checks from the release run of commit 3cd5d1a (run record "Release
-1.3"). Release 2.0's come from the whole `signoff run` with `--record` of
-commit 31d6f6a's files on the grade's layout ("31d6f6a" below), its own
-checks on that layout (run records "Release 2.0" and "Layout of the 135 MHz
-grade"), and the release run of that commit (run record "Release 2.0").
-Figures of releases 1.0 to 1.2 stay in their run records.
+power counted from their accesses. Release 2.0's figures come from the whole
+`signoff run` with `--record` of commit 31d6f6a's files ("31d6f6a" below),
+its own checks on that layout and its release run (run records "Release 2.0"
+and "Layout of the 135 MHz grade"). Release 2.1's come from the release run
+of commit c14363c ("c14363c" below, run record "Release 2.1"). Figures of
+releases 1.0 to 1.3 stay in their run records and in the release history.
 
-| Target (specification) | Release 1.3, 118 MHz | Release 2.0, 135 MHz | Runs |
+| Target (specification) | Release 2.0, 135 MHz | Release 2.1, 135 MHz | Runs |
 |---|---|---|---|
-| core clock in func and bist, setup at slow_1p08V_125C | 8.474 ns: WNS +0.886 ns, TNS 0 | 7.407 ns: WNS +0.209 ns (func; bist +0.461), TNS 0; the period goal of 7.407 ns passes, and fails at 8.474 ns | a93082e; 31d6f6a; `make grade-goal-bad` |
-| setup of each path class, +0.15 ns after the tree at 7.407 ns | +0.886 ns worst at 8.474 ns (`runs/path_classes.rpt`) | every class at least +0.15 ns: placed (ideal clocks) macro read -0.121, lane control +0.153, pixel input +0.168, the rest over +0.36; after the tree +0.216 worst (lane control); at sign-off +0.209 worst (pixel input); `runs/grade_path_classes_placed.rpt`, `_tree.rpt`, `runs/grade_path_classes.rpt` | 3cd5d1a, Release 1.3; `make grade-path-classes-placed grade-path-classes-tree grade-path-classes` |
-| APB 50 MHz and crossings within 8.0 ns; scan shift 20 MHz | slack and constrained pass | slack and constrained pass | a93082e; 31d6f6a |
-| hold at fast_1p32V_m40C in every mode, 0.05 ns uncertainty | WNS +0.061 ns | WNS +0.054 ns, with the macro and capture offsets in place; scan capture +0.045 ns hold, +0.550 ns setup (own analysis) | a93082e; 31d6f6a; `make grade-netlist-checks` (capture-timing) |
-| port budgets and port register skew (0.5 ns with macros) | pass; port skew 0.153 ns | pass with the same budgets in ns; port skew 0.316 ns | a93082e; 31d6f6a |
-| clock offsets of the grade's tree (own check) | | no macro clock pin behind a clock gate (20 of 20); macro leads 0.433 to 0.521 ns (at least 0.21); 33 capture offsets of 0.12 to 0.53 ns, each within its register's outgoing slack less 0.15 ns; gated branches within 0.060 ns of the mean (bound 0.148); a spoiled tree and spoiled reports fail | `make grade-tree-check grade-tree-bad`, Layout of the 135 MHz grade |
-| data slew at most 1.0 ns (`max_slew_ns`), capacitance, fanout, port buffers | electrical passes | electrical passes; 1.0 ns from synthesis on | a93082e; 31d6f6a |
-| size: about 31,000 cells, bar 62,000 | 31,924 (synthesis, buffers and ties aside); synth_cells 34,031 | 32,206 (synthesis), 32,196 in sign-off's size check; synth_cells 34,082 | First synthesis and the lane count; 31d6f6a |
-| die area, outline, pins and grid held for the chip | die 4,083.36 x 1,039.50 um within the locked goal; utilization 54.33% | the same die; frozen 8 of 8 against release 1.3 (ports, pins, pin order, outline, TopMetal1, TopVia1, TopMetal2, TopVia2); utilization 54.63% | a93082e; 31d6f6a; `make grade-own-checks` (utilization) |
-| full-grid refresh at most 14,000 cycles, no input stall | 11,073 cycles, 0 stall | 11,073 cycles, 0 stall (at 7.407 ns) | a93082e; 31d6f6a |
-| testbench: twelve runs on RTL and both netlists | 12 of 12; gatesim 24 of 24 | 12 of 12 at 7.407 ns, held fixed; gatesim 24 of 24 at 7.407 ns | a93082e; 31d6f6a |
-| coverage: 90% of lines and branches | 99.727%, 99.323% | 99.454%, 99.154% (the released RTL and bench, at 7.407 ns) | a93082e; 31d6f6a |
-| mutants: 85% of the main draw, 70% of the control draw | 26 of 30, 18 of 20 | 26 of 30, 18 of 20, the same survivors (3, 14, 17, 25; 105, 107), each with its argument in run record "Mutants" | a93082e; 31d6f6a |
-| equivalence of the synthesized and routed netlists with the RTL | equiv and rtl pass; the ECO's netlist proven equal to the patched RTL | equiv and rtl pass; the final netlist proven equal to the patched RTL | a93082e; 31d6f6a; `make grade-equivalence` |
-| clock domain crossings and netlist structure | pass | pass | a93082e; 31d6f6a |
-| memory BIST on the final netlist, injected faults | 25,607 cycles, all pass; GRID5 and LINE0 faults each reported alone | the same at 135 MHz | 3cd5d1a, Release 1.3; `make grade-netlist-checks` |
-| scan shift through every chain; four-state reset | 8 chains shift their lengths; no control output unknown (1,458 edges) | 8 chains (1,083 to 158 flops) shift their lengths; no control output unknown (1,408 edges at 7.407 ns) | 3cd5d1a; `make grade-netlist-checks` |
-| each collar's compare beside its read data registers (own check) | | median 29.7 um, farthest 76.4 um from the registers' centre, none over 300 um | `make collar-distances collar-distances-bad` |
-| power, refresh window | 59.1 mW (streaming 31.6 mW) | 66.99 mW; macro additions 3.26 and 0.02 mW measured on the grade's layout; streaming window 33.5 mW as the power step sees it (its macros' accesses count 1.55 mW at the fast view) | a93082e; 31d6f6a; `make grade-macro-power`, `make grade-own-checks` (stream-window) |
-| static IR drop at most 1.6% (1.0 x), 2% at 1.25 x | 0.638% (VSS) | 0.695% (VDD), 0.868% at 1.25 x | a93082e; 31d6f6a |
-| supply wires and vias under 60% of the LEF's limit at 1.25 x; grid margin 70% of that | worst 63.6% (Metal5 at the tap at x = 3,460 um) | worst 64.6% (a cell pin on Metal1); Metal5 53.1% with the wider strap pieces beside the taps; TopVia1 52.2%, TopMetal1 41.5% | 3cd5d1a; `make grade-own-checks` (grid-em) |
-| taps, TopVia2 under 60% of the LEF's limit at 1.25 x; clock trunk | busiest tap 12.9 mA (53.6%); trunk 0.039 mA | busiest tap 14.9 mA (62.2%); rail 63.4 mA at 1.25 x; trunk 0.051 mA of 0.24 | 3cd5d1a; `make grade-own-checks` (tap-currents, clock-trunk) |
-| routing: Metal1 to Metal5, 0 DRC and antenna; fresh global route with no edge over capacity | routing and antenna pass; fresh route 0 over, tightest 107% | routing and antenna pass, 4.51 m of wire; fresh route 0 over, tightest 107%, the same as release 1.3, not below it (open) | a93082e; 31d6f6a; `make grade-route-overflow` |
-| DRC and LVS | pass (main decks) | pass (main decks) | a93082e; 31d6f6a |
-| frame time-out at 1080p30 line timing (finding G1, own bench) | | reset value: every frame ends 2,048 idle cycles after line 0; 2,704: the whole frame passes; a spoiled case fails | `make frame-timeout frame-timeout-bad` |
-| hand-off views | in `views/`, equal to the rebuilt ones | in `views/grade/`, equal to the rebuilt ones; abstract, netlists and SDCs checked against the layout, the SDCs within 12.4 ps of sign-off's slack | a93082e; 31d6f6a; `make grade-own-checks` |
-| release run from a clean checkout with the release bars | SIGNOFF PASS (31), 23 of 24 steps | `make signoff-grade SIGNOFF_ARGS=--release` from a clean clone of 31d6f6a into an empty build folder, 99 min 45 s: releases 1.0 to 1.3 rebuilt with their checksums, the grade's DEF and netlist equal to the record run's byte for byte; SIGNOFF PASS with the release bars (31 passed: frozen 8 of 8, goals 5 of 5, record 21 of 21); 13 of 14 steps, the failed one (the macro power check's own test read `design.json`'s period) passing alone after commit 198887f | 3cd5d1a; Release 2.0 |
-| CI in a clean clone with an empty HOME | 9 of 9 in 7 min 10 s | 12 of 12 in 7 min 59 s (also 12 of 12 at 59fbe02, 10 min 39 s on 7 cores beside the release run), with the grade's design description through the held-fixed bench at 7.407 ns | 58b5ec5; 6946cae |
+| core clock in func and bist, setup at slow_1p08V_125C | 7.407 ns: WNS +0.209 ns (func; bist +0.461), TNS 0; period goal of 7.407 ns, which fails at 8.474 ns | 7.407 ns: WNS +0.392 (func and bist; shift +1.167) ns, TNS 0; the same goal, and its failure at 8.474 ns | 31d6f6a; c14363c; `make grade-goal-bad` |
+| setup of each path class, +0.15 ns after the tree at 7.407 ns | after the tree +0.216 ns worst (lane control); at sign-off +0.209 (pixel input) | after the tree +0.363 ns worst (lane control); at sign-off +0.393 ns worst (other core logic); pixel input +0.586 | `runs/grade_path_classes*.rpt`, `runs/2v1_path_classes*.rpt` |
+| APB 50 MHz and crossings within 8.0 ns; scan shift 20 MHz | pass | pass | 31d6f6a; c14363c |
+| hold at fast_1p32V_m40C in every mode, 0.05 ns uncertainty | WNS +0.054 ns | WNS +0.0748 ns | 31d6f6a; c14363c |
+| port budgets and port register skew (0.5 ns with macros) | pass; 0.316 ns | pass; 0.258 ns | 31d6f6a; c14363c |
+| clock offsets of the grade's tree (own check) | macro leads 0.433 to 0.521 ns; 33 capture offsets of 0.12 to 0.53 ns | macro leads 0.410 to 0.530 ns; 8 capture offsets of 0.115 to 0.216 ns; 184 gated branches within 0.148 ns | `make grade-tree-check`, `make v21 V21_TARGETS=grade-tree-check` |
+| data slew at most 1.0 ns, capacitance, fanout, port buffers | pass | pass after the slew ECO (five pins at 1.046 ns before it) | 31d6f6a; c14363c |
+| size: about 31,000 cells, bar 62,000 | 32,206 (synthesis) | 32,834 (synthesis); synth_cells 34,892 | 31d6f6a; c14363c |
+| die area, outline, pins and grid held for the chip | frozen 8 of 8 against release 1.3; utilization 54.63% | frozen 8 of 8 against release 1.3; utilization 54.56% | 31d6f6a; c14363c |
+| full-grid refresh at most 14,000 cycles, no input stall | 11,073 cycles, 0 stall | 11,073 cycles, 0 stall | 31d6f6a; c14363c |
+| testbench: twelve runs on RTL and both netlists | 12 of 12; gatesim 24 of 24 | 12 of 12; gatesim passes on both netlists from three random starts and all ones | 31d6f6a; c14363c |
+| coverage: 90% of lines and branches | 99.454%, 99.154% | 99.462%, 99.160% | 31d6f6a; c14363c |
+| mutants: 85% of the main draw, 70% of the control draw | 26 of 30, 18 of 20 | 25 of 30 (open: under 85% and under release 2.0's), 17 of 20; a new draw, see below | 31d6f6a; Release 2.1 |
+| equivalence of the synthesized and routed netlists with the RTL | pass; final netlist proven equal to the RTL | pass; final netlist proven equal to its RTL; R1 and R2 proven equal to release 1.3's RTL, and the proof fails on spoiled enables | 31d6f6a; c14363c |
+| clock domain crossings and netlist structure | pass | pass | 31d6f6a; c14363c |
+| memory BIST on the final netlist, injected faults | all pass at 135 MHz; GRID5 and LINE0 faults reported alone | 25,607 cycles, all pass at 135 MHz; GRID5 and LINE0 faults reported alone | `make grade-netlist-checks`; c14363c |
+| scan shift through every chain; four-state reset | 8 chains shift; no control output unknown | 8 chains (1,087 to 158 flops) shift their lengths; no control output unknown (1,408 edges) | `make grade-netlist-checks`; c14363c |
+| each collar's compare beside its read data registers (own check) | farthest 76.4 um | median 27.0 um, farthest 87.1 um | `make collar-distances` |
+| power: refresh window (goal at most 65.5 mW in 2.1), streaming window (at most 30.19 mW), idle window | 66.99 mW; streaming 33.54 mW; idle 10.45 mW | 64.15 mW; streaming 25.45 mW (-24.1%); idle 6.15 mW (-41.1%); the goal fails on release 2.0's layout | 31d6f6a; c14363c; `make v21-power-goal-bad power-bounds-bad` |
+| static IR drop at most 1.6% (1.0 x), 2% at 1.25 x | 0.695% (VDD), 0.868% at 1.25 x | 0.702% (VSS), 0.878% at 1.25 x; rail 48.6 mA, 60.75 mA at 1.25 x | 31d6f6a; c14363c |
+| supply wires and vias under 60% of the LEF's limit at 1.25 x; grid margin 70% | worst 64.6% (a cell pin on Metal1) | grid at most 49.5% (Metal5, TopVia1); a cell's Metal1 supply pin 72.9%, over the 70% margin (open) | `make grade-own-checks` (grid-em) |
+| taps and clock trunk at 1.25 x | busiest tap 14.9 mA (62.2%); rail 63.4 mA; trunk 0.051 mA | busiest tap 14.1 mA (58.9%); trunk 0.053 mA | `make grade-own-checks` (tap-currents, clock-trunk) |
+| routing: 0 DRC and antenna; fresh global route with no edge over capacity | pass; 0 over, tightest 107% | pass; fresh route 2 gcell edges on Metal3 over the adjusted capacity by 2 tracks, tracks still free (open), tightest 105% | 31d6f6a; c14363c |
+| DRC and LVS | pass (main decks) | pass (main decks) | 31d6f6a; c14363c |
+| frame time-out at 1080p30 line timing (own bench) | reset value ends each frame after line 0; 2,704 passes | the same on release 2.1's RTL | `make frame-timeout`, `make v21-frame-timeout` |
+| hand-off views | `views/grade/`, equal to the rebuilt ones | `views/2v1/`, equal to the rebuilt ones | 31d6f6a; c14363c |
+| release run from a clean checkout with the release bars | SIGNOFF PASS (31); 13 of 14 steps | SIGNOFF FAIL (30 passed; mutants open); 13 of 16 steps, the netlist checks and the power windows passing alone after fixes | Release 2.0; Release 2.1 |
+| CI in a clean clone with an empty HOME | 12 of 12 in 7 min 59 s | not yet run on release 2.1 | 6946cae |
 
 ## Open
 
-Routed afresh, both layouts have no gcell edge over capacity, but their
-tightest area, at GRID5's north-east corner, stands at 107%; the grade's is
-not below release 1.3's. Finding P9's priority is exercised by no run, since
-no legal frame makes the two parts meet. Four mutants of the main draw and two
-of the control draw survive, each with its argument in the run record
-"Mutants". Releases 1.0 to 1.2 fail the commit run's new check, which is
-their fault, listed in `signoff/pending`. The kit's extra DRC decks and the
-density rules are not run.
+Release 2.1's main draw of mutants caught 25 of 30, under the
+specification's 85% and release 2.0's 26: the draw on its RTL holds
+`bist_we` stuck at 1, which no BIST run of the locked bench can see, and the
+release keeps the bench as locked (`signoff/pending`, run record "Release
+2.1"). Its release run with the release bars therefore fails on that open
+item. Its control draw caught 17 of 20, under release 2.0's 18. Routed
+afresh, release 2.1 has two gcell edges on Metal3 over the adjusted capacity
+by two tracks (tracks still free), against none in releases 1.3 and 2.0,
+whose tightest area stands at 107% (release 2.1: 105%). One cell's Metal1
+supply pin in release 2.1 reads 72.9% of its derated limit at 1.25 times the
+power, over the 70% that the grid keeps in hand; the grid's own elements
+stay under 50%.
+Finding P9's priority is exercised by no run. Release 2.0's tree has 13
+capture offsets above its hook's own 0.45 ns limit (up to 0.527 ns), each
+within its register's paths out. Releases 1.0 to 1.2 fail the commit run's
+new check, which is their fault, listed in `signoff/pending`. The kit's extra
+DRC decks and the density rules are not run.
 
 ## Building and testing
 
@@ -107,6 +121,9 @@ machine's `signoff` command, which is the project's sign-off.
 | `make grade-eco` | the grade's last repair stage (port buffers, setup by sizing, hold delay cells) on sign-off's extraction of its routed layout, with its own final reports and GDS, the layout that its sign-off reads |
 | `signoff run signoff/bauxite_ltm_commit_eco.toml` | the whole sign-off of release 1.3, after `make commit-eco views`, into `build/signoff/bauxite_ltm_commit_eco/`; with `--record` it writes its rows of `runs/signoff.csv` |
 | `signoff run signoff/bauxite_ltm_grade.toml` | the whole sign-off of release 2.0, after `make grade-eco grade-views-commit`, into `build/signoff/bauxite_ltm_grade/`, with the outline, pins and the grid's top layers held against release 1.3's layout and the core period bounded at 7.407 ns |
+| `make v21 V21_TARGETS=grade-slew` | release 2.1 from release 1.3's RTL with `eco/2v1_*.patch` through synthesis, layout, ECO stage and slew repair, in `build/v21` (any grade target runs on it the same way) |
+| `signoff run signoff/bauxite_ltm_2v1.toml` | the whole sign-off of release 2.1 into `build/signoff/bauxite_ltm_2v1/` |
+| `make signoff-2v1 SIGNOFF_ARGS=--release` | release 2.1's release run: releases 1.0 to 2.0 rebuilt with their checksums, release 2.1 built, its whole sign-off and every own check |
 
 The other commands, among them the releases' own checks, the earlier
 releases' configurations and the 135 MHz grade's steps and checks, are listed
