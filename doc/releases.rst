@@ -66,7 +66,9 @@ in the refresh window (release 2.0: 66.99), 25.45 mW while streaming
 7.407 ns (run record "Release 2.1"). The main draw of mutants on its RTL
 caught 25 of 30, under the specification's 85%, and stands open, so the
 release bars fail on it. The release run from a clean clone into an empty
-build folder (``make signoff-2v1 SIGNOFF_ARGS=--release``, commit c14363c)
+build folder (``make signoff-2v1 SIGNOFF_ARGS=--release``) of commit 49ffcb8
+passed 15 of its 16 steps, and failed only in the sign-off, on the open
+mutants. An earlier release run, of commit c14363c,
 passed 13 of its 16 steps. The sign-off failed on the open mutants, and two
 steps failed on the order of the script (the netlist checks ran before the
 sign-off had extracted the layout, and the power bounds' spoiled case read

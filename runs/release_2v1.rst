@@ -812,9 +812,16 @@ runs (no BIST operation both writes and reads; a collar gate open while its
 collar is selected or cleared); the bench's RTL runs pass with them, but
 sign-off runs its mutants on a netlist without assertions, and the draw and
 its verdicts came out the same (``signoff run ... --only
-design,bench,coverage,mutants``). A third, an own BIST bench beside the
-locked one with two runs around a fault and a watch on the macro pins, was
-not made. The main draw stands as an open item (``signoff/pending``), so
+design,bench,coverage,mutants``). A third attempt, an own bench beside the
+locked one, was not made. By reasoning, no bench that sees only the top's
+ports can catch 22 or 111 with the macro models as locked: a BIST read that
+also writes the word it expects leaves a healthy macro and a stuck bit
+reading the same, and the models' only fault is chosen for a whole run, so
+no run can clear a fault between two BIST runs. A watch on the macro pins
+would reach inside the design, which a bench must not do. Survivors 2 and
+26 are lost resets that a core reset in mid-operation, followed by a frame
+with no new commit, could show; such a bench counts for the mutants only
+outside the release bars, which take the locked bench alone. The main draw stands as an open item (``signoff/pending``), so
 release 2.1 cannot pass the release bars: the release bars fail an open
 item.
 
@@ -924,3 +931,16 @@ copies of the layout's own window logs (f35c7dc). The third failure is the
 sign-off itself, on the open mutants. This run therefore does not meet the
 rule that every step passes in one run.
 
+A second release run, of commit 49ffcb8 with both steps mended, ran from a
+clean clone into an empty build folder on this machine. The build (1,182 s)
+again checked releases 1.0 to 2.0 against their checksums (every DEF and
+netlist OK) and rebuilt release 2.1's DEF and netlist byte for byte. Every
+own step passed (15 of 16, the power windows step in 884 s); the sign-off
+with the release bars gave the same figures as before (setup +0.392 ns, hold
++0.0748 ns, 64.148 mW) and failed only on the open mutants::
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL bauxite_ltm_2v1 (not signed off): 30 passed; failed: mutants; not applicable: lock, levels, faults
+
+Release 2.1 therefore does not pass the release bars, and the rule that
+every step of one release run passes is missed on that item alone.

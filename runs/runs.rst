@@ -517,6 +517,15 @@ Runs
      - 0
      - not read
      - Release 2.1
+   * - make signoff-2v1 SIGNOFF_ARGS=--release, clean clone of commit 49ffcb8, empty build folder
+     - releases 1.0 to 2.0 rebuilt and checked, release 2.1 from synthesis, whole sign-off with release bars (SIGNOFF FAIL: mutants) and own checks (15 of 16)
+     - 0.392
+     - 0
+     - 0.075
+     - fresh route 2 edges over by 2 tracks, tightest 105%
+     - 0
+     - not read
+     - Release 2.1
 Trial runs 1 to 4 are of the development top described in the record, not
 of the design. Slack is with ideal clocks up to placement and with the built
 tree after it, on placement parasitics, and "(flow)" marks the flow's own
