@@ -818,10 +818,16 @@ ports can catch 22 or 111 with the macro models as locked: a BIST read that
 also writes the word it expects leaves a healthy macro and a stuck bit
 reading the same, and the models' only fault is chosen for a whole run, so
 no run can clear a fault between two BIST runs. A watch on the macro pins
-would reach inside the design, which a bench must not do. Survivors 2 and
-26 are lost resets that a core reset in mid-operation, followed by a frame
-with no new commit, could show; such a bench counts for the mutants only
-outside the release bars, which take the locked bench alone. The main draw stands as an open item (``signoff/pending``), so
+would reach inside the design, which a bench must not do. Survivor 2 heals
+at every normal core reset, because the active tables' gate is open in reset
+and reloads the shadow's reset value; it keeps a stale value only through a
+reset pulse in scan mode that spans no clock edge, after which only a whole
+1080p frame with no commit shows it, beyond the bench's time budget.
+Survivor 26 only adds a read of one grid word that no output uses. An own
+bench along these lines was drafted, failed on the unmodified RTL through
+its own faults, and is not part of the project. Such a bench would count
+for the mutants only outside the release bars, which take the locked bench
+alone. The main draw stands as an open item (``signoff/pending``), so
 release 2.1 cannot pass the release bars: the release bars fail an open
 item.
 
