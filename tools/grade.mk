@@ -274,6 +274,24 @@ grade-route-overflow: $(GRADE_FINAL)/6_final.gds
 		|| (echo "no overflow table in $(GRADE_ROUTE)/route_overflow.log"; false)
 	grep "GRT-9010\|GRT-9011" $(GRADE_ROUTE)/route_overflow.log || true
 
+# a placement trial on the grade's finished layout against a fresh global route (flow/route_trial.tcl),
+# with TRIAL_MOVES and TRIAL_COLUMN as that script reads them; nothing is written back to the layout
+TRIAL_NAME ?= trial
+TRIAL_MOVES ?=
+TRIAL_COLUMN ?= 0 0 0 0 0
+.PHONY: grade-route-trial
+grade-route-trial: $(GRADE_FINAL)/6_final.gds
+	$(GRADE_ROUTE_ORFS) FLOW_VARIANT=$(notdir $(GRADE_FINAL)) run RUN_SCRIPT=$(CURDIR)/flow/route_trial.tcl \
+		TRIAL_LAYOUT=$(GRADE_FINAL)/6_final.odb TRIAL_REPORT=$(GRADE_ROUTE)/route_$(TRIAL_NAME).rpt \
+		TRIAL_MOVES="$(TRIAL_MOVES)" TRIAL_COLUMN="$(TRIAL_COLUMN)" \
+		RUN_LOG_NAME_STEM=route_$(TRIAL_NAME) > $(GRADE_ROUTE)/route_$(TRIAL_NAME).log 2>&1 \
+		|| (tail -20 $(GRADE_ROUTE)/route_$(TRIAL_NAME).log; false)
+	grep "FLW-0996" $(GRADE_ROUTE)/route_$(TRIAL_NAME).log
+	grep -A12 "^\[INFO GRT-0096\]" $(GRADE_ROUTE)/route_$(TRIAL_NAME).log | grep "^Total" \
+		|| (echo "no overflow table in $(GRADE_ROUTE)/route_$(TRIAL_NAME).log"; false)
+	grep "GRT-9010\|GRT-9011" $(GRADE_ROUTE)/route_$(TRIAL_NAME).log || true
+	grep "bbox" $(GRADE_ROUTE)/route_$(TRIAL_NAME).rpt || true
+
 # the grade's final netlist against the released RTL (release 1.3's patched copy), with the stage hints
 # of the grade's synthesis; the checker refuses paths through links, so it works in the real folder
 GRADE_EQCHECK = $(realpath build)/$(notdir $(GRADE))/eqcheck

@@ -116,3 +116,18 @@ v21-frame-timeout: v21-rtl
 release-2.1-check:
 	$(MAKE) --no-print-directory v21 V21_TARGETS=grade-slew
 	cd $(V21)/route/orfs/results/ihp-sg13g2/bauxite_ltm/eco_slew && sha256sum --check --strict $(CURDIR)/eco/release_2v1.sha256
+
+# Three placement trials against the two Metal3 edges of the fresh global route in the strap column at
+# x = 1,353.6 to 1,360.8 um above GRID5: the repeaters at both ends of eight long nets across it moved
+# 30 um north, the column's cells pushed 10 um sideways, and both together.
+V21_TRIAL_REPEATERS = rebuffer12738 rebuffer12725 rebuffer5725 rebuffer5045 rebuffer2190 rebuffer3517 \
+	rebuffer2888 rebuffer3131 rebuffer5702 rebuffer12724 rebuffer5726 rebuffer14786 rebuffer2189 \
+	rebuffer3516 rebuffer2884 rebuffer3130
+V21_TRIAL_NORTH = $(addsuffix :30,$(V21_TRIAL_REPEATERS))
+V21_TRIAL_COLUMN = 1352 1362 203 300 10
+.PHONY: v21-route-trials
+v21-route-trials:
+	$(MAKE) --no-print-directory v21 V21_TARGETS=grade-route-trial TRIAL_NAME=trial_north TRIAL_MOVES="$(V21_TRIAL_NORTH)"
+	$(MAKE) --no-print-directory v21 V21_TARGETS=grade-route-trial TRIAL_NAME=trial_column TRIAL_COLUMN="$(V21_TRIAL_COLUMN)"
+	$(MAKE) --no-print-directory v21 V21_TARGETS=grade-route-trial TRIAL_NAME=trial_both TRIAL_MOVES="$(V21_TRIAL_NORTH)" \
+		TRIAL_COLUMN="$(V21_TRIAL_COLUMN)"
