@@ -18,6 +18,7 @@ include tools/assertions.mk
 include tools/grade.mk
 include tools/v21.mk
 include tools/frame_timeout.mk
+include tools/weight_reset.mk
 
 synth: $(FLOW_BUILD)/synth/bauxite_ltm.v
 place: $(PLACED_DEF)

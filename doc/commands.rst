@@ -168,6 +168,8 @@ The plan behind each step is the Bauxite-LTM 135 MHz speed grade plan.
      - equivalence of the grade's final netlist with release 1.3's patched RTL, with the stage hints of the grade's synthesis
    * - ``make grade-route-overflow``
      - a fresh global route of the grade's finished layout, as ``make route-overflow`` does for release 1.3, with its overflow table and tightest area
+   * - ``make grade-route-trial``
+     - a placement trial on the grade's finished layout against a fresh global route: the cells that ``TRIAL_COLUMN`` (x0 x1 y0 y1 shift, in um) holds move sideways out of it, those of ``TRIAL_MOVES`` (name:dy) north or south, only they are legalized, and the layout is not written back
    * - ``make collar-distances``
      - the distance of each BIST collar's placed cells (compare cone, stage registers and fail bit) from the centre of its 64 read data registers on the grade's final DEF; fails if a cell lies over 300 um away or if the DEF does not hold the ten collar groups
    * - ``make collar-distances-bad``
@@ -206,6 +208,12 @@ RTL (release 1.3's with ``eco/2v1_*.patch``), configuration, records
      - each of release 2.1's six new gate enables held open (the RGB slots written on bubbles too), each in an RTL copy of its own; the bench's RTL runs must fail on that gate's assertion
    * - ``make v21-frame-timeout``
      - ``make frame-timeout frame-timeout-bad`` on release 2.1's RTL
+   * - ``make v21-route-trials``
+     - release 2.1's three placement trials against the two Metal3 edges of its fresh global route (repeaters of eight nets 30 um north, the strap column at x = 1,352 to 1,362 um cleared by 10 um, and both)
+   * - ``make weight-reset``
+     - the weight table's reset on release 2.1's RTL (``tests/weight_reset``): WEIGHT[5] committed as 0, an ``rst_n`` pulse with ``scan_mode`` high and no ``clk`` edge inside it, then a whole 1920 x 1080 frame with a gamma table committed during it and 16 scaled lines, which must show weight 5 back at its reset value of 45; about 2.1 million cycles, 60 to 80 s
+   * - ``make weight-reset-bad``
+     - the same run on a copy whose active value of weight entry 5 has no reset (the main draw's survivor 2 on release 2.1's RTL, made by ``tests/cases/weight_reset_bad/ltm_regs.sed``), which must fail on the scaled lines
    * - ``make v21 V21_TARGETS=grade-idle-window``
      - the idle window (the workload's last 128 cycles but 20, after its last register access) in a power and IR run of its own, as ``make stream-window`` runs the streaming window
    * - ``make v21 V21_TARGETS=grade-power-breakdown``
