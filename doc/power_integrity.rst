@@ -234,10 +234,18 @@ same cycles. Against release 1.3's 55.9 mA a rail, 0.798% and 12.9 mA at
 1.25 x, release 2.1 stays above, as the power plan foresaw. The worst drop
 lies elsewhere than release 2.0's (VSS, at a lane register of the filter
 engine), and is 0.01 points higher although the block draws less. One
-cell's own Metal1 supply pin, where the IR analysis injects the current of
-the cells beside it, reads 72.9% of its derated limit, over the 70% that the
-grid keeps in hand though under the limit; every element of the grid itself
-stays under 50%.
+cell's own Metal1 supply pin reads 72.9% of its derated limit, over the 70%
+that the grid keeps in hand though under the limit; every element of the
+grid itself stays under 50%. The figure is the IR analysis' model rather
+than a current that the pin carries. The analysis injects 91.0 uA at one
+node on the 0.26 um finger of the VDD pin of ``u_filter_engine._7990_`` (an
+``o21ai_1`` at x = 2,140 um, y = 196.6 um), but the power step gives that
+cell 0.21 uW, about 0.16 uA. The 27 cells placed within 20 um of it draw
+103 uW (78 uA) together, so the node takes the current of its neighbours.
+In the silicon each of them draws through its own pin, and the rail beside
+the node carries 45.9 uA at 1.0 x. The check still reports the model's
+figure, and the item stays open (run record "Release 2.1", section Supply
+at 1.25 x).
 
 Windows and corner
 ------------------

@@ -812,24 +812,51 @@ runs (no BIST operation both writes and reads; a collar gate open while its
 collar is selected or cleared); the bench's RTL runs pass with them, but
 sign-off runs its mutants on a netlist without assertions, and the draw and
 its verdicts came out the same (``signoff run ... --only
-design,bench,coverage,mutants``). A third attempt, an own bench beside the
-locked one, was not made. By reasoning, no bench that sees only the top's
-ports can catch 22 or 111 with the macro models as locked: a BIST read that
-also writes the word it expects leaves a healthy macro and a stuck bit
-reading the same, and the models' only fault is chosen for a whole run, so
-no run can clear a fault between two BIST runs. A watch on the macro pins
-would reach inside the design, which a bench must not do. Survivor 2 heals
-at every normal core reset, because the active tables' gate is open in reset
-and reloads the shadow's reset value; it keeps a stale value only through a
-reset pulse in scan mode that spans no clock edge, after which only a whole
-1080p frame with no commit shows it, beyond the bench's time budget.
-Survivor 26 only adds a read of one grid word that no output uses. An own
-bench along these lines was drafted, failed on the unmodified RTL through
-its own faults, and is not part of the project. Such a bench would count
-for the mutants only outside the release bars, which take the locked bench
-alone. The main draw stands as an open item (``signoff/pending``), so
-release 2.1 cannot pass the release bars: the release bars fail an open
-item.
+design,bench,coverage,mutants``).
+
+The third attempt is a better test for survivor 2, the weight table's reset
+bench (``tests/weight_reset``, ``make weight-reset``), which the
+configuration names as an extra bench. The active tables' gate is open in
+reset, so every reset with ``clk`` edges reloads the shadow's reset value.
+The bench commits WEIGHT[5] as 0, pulses ``rst_n`` inside one high phase of
+``clk`` with ``scan_mode`` high (scan mode bypasses the reset synchronizer),
+and keeps ``scan_mode`` high through the grid clear. It then sends a whole
+1920 x 1080 frame and 16 scaled lines. The reasoning of run record
+"Mutants", that a frame with no COMMIT would show the stale weight, has a
+gap: after the pulse the gamma and detail tables are at their reset, whose
+gain is 64 everywhere, so a scaled frame leaves as it came whatever the grid
+holds. The bench therefore commits a gamma table with a gain of 1.5 from
+illumination 640 up during the building frame, which the copy after that
+frame's refresh applies while the weights stay as they are. Its image makes
+every link of the lighter cells take weight 5 (45 at reset), and with the
+mutant those cells keep luma 640 and their centre pixels leave at 240 in
+place of 160. ``make weight-reset`` passes on release 2.1's RTL in 2,117,865
+cycles, and ``make weight-reset-bad`` fails the run on a copy with the
+mutant made by hand, first at pixel (88, 0) of the scaled lines. The run
+takes 60 to 80 s, over the 40 s that sign-off asks of all bench runs
+together, because only a whole frame makes the grid valid.
+
+With the extra bench, ``signoff run`` of the configuration with ``--only
+design,bench,coverage,mutants`` caught 26 of 30 in the main draw (survivor
+2 caught; 14, 17, 22 and 26 survive) and 17 of 20 in the control draw, and
+passed both items (86.667% and 85%). Coverage stayed at 99.462% of lines
+and 99.160% of branches.
+Sign-off notes that the design's own bench alone catches 83.3% of the main
+draw, which is what binds at a release, where extra benches do not count::
+
+   PASS  mutants      2 of 2 items passed, 949 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+
+By reasoning, no bench that sees only the top's ports can catch 22 or 111
+with the macro models as locked: a BIST read that also writes the word it
+expects leaves a healthy macro and a stuck bit reading the same, and the
+models' only fault is chosen for a whole run, so no run can clear a fault
+between two BIST runs. A watch on the macro pins would reach inside the
+design, which a bench must not do. Survivor 26 only adds a read of one grid
+word that no output uses. Under the release bars the main draw therefore
+stays at 25 of 30 by the locked bench, and the control draw at 17 of 20
+under release 2.0's 18. Both stand as open items of the release
+(``signoff/pending``), so release 2.1 cannot pass the release bars.
 
 Supply at 1.25 x
 ----------------
@@ -878,25 +905,95 @@ The worst drop moved to a lane register of the filter engine (VSS,
 x = 2,496 um) and is 0.01 points above release 2.0's at 1.25 x, although the
 rail current is 4% lower. One cell's own Metal1 supply pin (an ``o21ai`` in
 the filter engine at x = 2,141 um) reads 72.9% of its derated limit at
-1.25 x: under the limit, but over the 70% that the grid keeps in hand. The
-IR analysis injects a row's current at the cells' pins, so the figure is of
-the rail segment at that pin; every element of the grid stays under 50%.
-This is left open.
+1.25 x: under the limit, but over the 70% that the grid keeps in hand. Every
+element of the grid stays under 50%.
+
+The pin's figure was traced on this machine's rebuild of the layout (DEF and
+netlist equal to ``eco/release_2v1.sha256``), with ``signoff run
+signoff/bauxite_ltm_2v1.toml --only parasitics,power,ir`` (64.148 mW, as in
+the release run) and ``scripts/grid_em.py`` on its currents::
+
+   Metal1  worst VDD (2140.74, 196.56)-(2140.82, 197.01) u_filter_engine._7990_ VDD:
+           0.1138 mA on 0.26 um, 0.4376 mA/um against 0.6, share 72.9%, 0 over
+
+The element is the 0.45 um step from the rail onto the cell's pin finger.
+The analysis' current file sinks 91.0 uA at 1.0 x at the finger's node, fed
+by 45.9 uA along the rail from the west and 45.2 uA down the via stack of
+the TopMetal1 strap at x = 2,140.08 um. The power step gives the cell
+itself 0.21 uW (about 0.16 uA), and the 27 cells placed within 20 um of it
+(x = 2,120 to 2,160 um, y = 185 to 210 um) 103 uW together (78 uA), so the
+node takes its neighbours' current. In the silicon each cell draws through
+its own pin. The figure is therefore the model's, not a current that the
+pin carries. No layout change was tried for it, because moving cells would
+move the node where the analysis gathers the current and would tune the
+layout to the model, and the check is kept as it reads. The item stays open
+at 72.9%.
 
 Fresh global route
 ------------------
 
 ``make v21 V21_TARGETS=grade-route-overflow`` in the release run routed the
 final layout afresh: 21.32% of the resources used, an overflow of 2 on
-Metal3 (1 horizontal), two gcell edges over the adjusted capacity by two
-tracks each with tracks still free, and the tightest area at (1,324.8,
-288.0)-(1,353.6, 316.8) um at 105% of what detailed routing can fill, with
-0.2% of the die above 100%. The tightest area is lower than release 2.0's 107%, but two gcell edges on
-Metal3, at x = 1,325 to 1,354 um above the south grid macros, exceed the
-capacity that the route keeps after its layer adjustments, by two tracks,
-with tracks still free. The target of a fresh route with no edge over
-capacity is missed by these two edges, and left open; the detailed route of
-the layout itself has no violation.
+Metal3 (1 horizontal), and the tightest area at (1,324.8, 288.0)-(1,353.6,
+316.8) um at 105% of what detailed routing can fill, with 0.2% of the die
+above 100%. The tightest area is lower than release 2.0's 107%, but two
+gcell edges exceed the capacity that the route keeps after its layer
+adjustments, by one track each (two in all, as the router's summary counts
+them), with tracks still free. The rebuild of this session on another
+machine gave the same figures, and its congestion report places the two
+edges (25 tracks used against 24). The target of a fresh route with no edge
+over capacity is missed by these two edges; the detailed route of the
+layout itself has no violation. Earlier versions of this record placed the
+edges at the tightest area, x = 1,325 to 1,354 um; they lie east of it.
+
+Both edges lie in the gcell column x = 1,353.6 to 1,360.8 um, at y = 208.8
+to 216.0 and 237.6 to 244.8 um, 6 to 42 um above GRID5's pin edge, each at
+25 tracks against 24. The column holds the TopMetal1 strap at x = 1,360.08
+um, whose via stacks land on every rail with a 4 um Metal5 pad and a
+Metal3 to Metal4 via, and so take horizontal tracks in every row of the
+column. The band above GRID5 carries long east-west nets there. Each edge's
+gcell holds 25 nets: GRID5's read data nets, and two-pin nets between
+repeaters 500 to 800 um apart (x = 900 to 1,900 um) in the first rows above
+the macro.
+
+Three placement trials on the finished layout, each against a fresh global
+route with the flow's layer settings (``make v21-route-trials``, script
+``flow/route_trial.tcl``; only the moved cells are legalized, and nothing is
+written back), were made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells moved
+     - Edges over capacity
+     - Tightest area
+   * - none (the layout)
+     - 0
+     - 2 (Metal3)
+     - 105%
+   * - the repeaters at both ends of eight nets across the edges, 30 um north
+     - 16
+     - 2, in the same column 7 um higher
+     - 106%
+   * - the column's cells between y = 203 and 300 um, 10 um east or west
+     - 49
+     - 2, in the same column
+     - 106%
+   * - both
+     - 65
+     - 1, at y = 208.8 to 216.0 um
+     - 107%
+
+Scratch trials with the repeaters 45 or 60 um north, with the column cleared
+12 um to each side up to y = 320 um, and with the far repeaters alone moved,
+came out alike: one to three edges, all in the same column, and a tightest
+area of 105 to 110%. Moving nets between the rows of the band moves the
+overflow within the column, because the strap's via stacks take tracks in
+every row. No trial removes the overflow, and the best one raises the
+tightest area from 105% to 107%, so none was taken into the layout. The
+target stays open (``signoff/pending``). Removing it needs the repeater
+chains placed away from the band over GRID5, in a new placement.
 
 Release run
 -----------

@@ -504,7 +504,7 @@ Runs
      - 0.392
      - 0
      - 0.075
-     - fresh route 2 edges over by 2 tracks, tightest 105%
+     - fresh route 2 edges over by one track each, tightest 105%
      - 0
      - not read
      - Release 2.1
@@ -513,7 +513,7 @@ Runs
      - 0.392
      - 0
      - 0.075
-     - fresh route 2 edges over by 2 tracks, tightest 105%
+     - fresh route 2 edges over by one track each, tightest 105%
      - 0
      - not read
      - Release 2.1
@@ -522,7 +522,7 @@ Runs
      - 0.392
      - 0
      - 0.075
-     - fresh route 2 edges over by 2 tracks, tightest 105%
+     - fresh route 2 edges over by one track each, tightest 105%
      - 0
      - not read
      - Release 2.1

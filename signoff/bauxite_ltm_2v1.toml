@@ -28,6 +28,14 @@ role = "typical"
 name = "fast_1p32V_m40C"
 role = "fast"
 
+# the weight table's reset through an rst_n pulse in scan mode, which the main draw's survivor 2 (active
+# weight entry 5 never reset) needs; one run of about 2.1 million cycles, 60 to 80 s, over the 40 s that
+# sign-off asks of all bench runs together, because only a whole 1920 x 1080 frame makes the grid valid
+[[extra_bench]]
+top = "weight_reset_tb"
+files = ["tests/weight_reset/weight_reset_tb.sv"]
+plusargs = ["+apb_period_ns=20.0"]
+
 # the testbench's macro models take a stuck bit through a plusarg and otherwise act as the kit's
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -67,7 +67,7 @@ releases 1.0 to 1.3 stay in their run records and in the release history.
 | full-grid refresh at most 14,000 cycles, no input stall | 11,073 cycles, 0 stall | 11,073 cycles, 0 stall | 31d6f6a; c14363c |
 | testbench: twelve runs on RTL and both netlists | 12 of 12; gatesim 24 of 24 | 12 of 12; gatesim passes on both netlists from three random starts and all ones | 31d6f6a; c14363c |
 | coverage: 90% of lines and branches | 99.454%, 99.154% | 99.462%, 99.160% | 31d6f6a; c14363c |
-| mutants: 85% of the main draw, 70% of the control draw | 26 of 30, 18 of 20 | 25 of 30 (open: under 85% and under release 2.0's), 17 of 20; a new draw, see below | 31d6f6a; Release 2.1 |
+| mutants: 85% of the main draw, 70% of the control draw | 26 of 30, 18 of 20 | 26 of 30 with the weight table's reset bench, 17 of 20; at a release, where only the locked bench counts, 25 of 30 (open) | 31d6f6a; Release 2.1 |
 | equivalence of the synthesized and routed netlists with the RTL | pass; final netlist proven equal to the RTL | pass; final netlist proven equal to its RTL; R1 and R2 proven equal to release 1.3's RTL, and the proof fails on spoiled enables | 31d6f6a; c14363c |
 | clock domain crossings and netlist structure | pass | pass | 31d6f6a; c14363c |
 | memory BIST on the final netlist, injected faults | all pass at 135 MHz; GRID5 and LINE0 faults reported alone | 25,607 cycles, all pass at 135 MHz; GRID5 and LINE0 faults reported alone | `make grade-netlist-checks`; c14363c |
@@ -75,9 +75,9 @@ releases 1.0 to 1.3 stay in their run records and in the release history.
 | each collar's compare beside its read data registers (own check) | farthest 76.4 um | median 27.0 um, farthest 87.1 um | `make collar-distances` |
 | power: refresh window (goal at most 65.5 mW in 2.1), streaming window (at most 30.19 mW), idle window | 66.99 mW; streaming 33.54 mW; idle 10.45 mW | 64.15 mW; streaming 25.45 mW (-24.1%); idle 6.15 mW (-41.1%); the goal fails on release 2.0's layout | 31d6f6a; c14363c; `make v21-power-goal-bad power-bounds-bad` |
 | static IR drop at most 1.6% (1.0 x), 2% at 1.25 x | 0.695% (VDD), 0.868% at 1.25 x | 0.702% (VSS), 0.878% at 1.25 x; rail 48.6 mA, 60.75 mA at 1.25 x | 31d6f6a; c14363c |
-| supply wires and vias under 60% of the LEF's limit at 1.25 x; grid margin 70% | worst 64.6% (a cell pin on Metal1) | grid at most 49.5% (Metal5, TopVia1); a cell's Metal1 supply pin 72.9%, over the 70% margin (open) | `make grade-own-checks` (grid-em) |
+| supply wires and vias under 60% of the LEF's limit at 1.25 x; grid margin 70% | worst 64.6% (a cell pin on Metal1) | grid at most 49.5% (Metal5, TopVia1); a cell's Metal1 supply pin 72.9%, over the 70% margin (open; the analysis gathers its neighbours' current there) | `make grade-own-checks` (grid-em) |
 | taps and clock trunk at 1.25 x | busiest tap 14.9 mA (62.2%); rail 63.4 mA; trunk 0.051 mA | busiest tap 14.1 mA (58.9%); trunk 0.053 mA | `make grade-own-checks` (tap-currents, clock-trunk) |
-| routing: 0 DRC and antenna; fresh global route with no edge over capacity | pass; 0 over, tightest 107% | pass; fresh route 2 gcell edges on Metal3 over the adjusted capacity by 2 tracks, tracks still free (open), tightest 105% | 31d6f6a; c14363c |
+| routing: 0 DRC and antenna; fresh global route with no edge over capacity | pass; 0 over, tightest 107% | pass; fresh route 2 gcell edges on Metal3 over the adjusted capacity by one track each, tracks still free (open), tightest 105% | 31d6f6a; c14363c |
 | DRC and LVS | pass (main decks) | pass (main decks) | 31d6f6a; c14363c |
 | frame time-out at 1080p30 line timing (own bench) | reset value ends each frame after line 0; 2,704 passes | the same on release 2.1's RTL | `make frame-timeout`, `make v21-frame-timeout` |
 | hand-off views | `views/grade/`, equal to the rebuilt ones | `views/2v1/`, equal to the rebuilt ones | 31d6f6a; c14363c |
@@ -86,18 +86,20 @@ releases 1.0 to 1.3 stay in their run records and in the release history.
 
 ## Open
 
-Release 2.1's main draw of mutants caught 25 of 30, under the
-specification's 85% and release 2.0's 26: the draw on its RTL holds
-`bist_we` stuck at 1, which no BIST run of the locked bench can see, and the
-release keeps the bench as locked (`signoff/pending`, run record "Release
-2.1"). Its release run with the release bars therefore fails on that open
-item. Its control draw caught 17 of 20, under release 2.0's 18. Routed
-afresh, release 2.1 has two gcell edges on Metal3 over the adjusted capacity
-by two tracks (tracks still free), against none in releases 1.3 and 2.0,
-whose tightest area stands at 107% (release 2.1: 105%). One cell's Metal1
-supply pin in release 2.1 reads 72.9% of its derated limit at 1.25 times the
-power, over the 70% that the grid keeps in hand; the grid's own elements
-stay under 50%.
+Release 2.1's main draw of mutants catches 26 of 30 with the weight table's
+reset bench, which answers survivor 2, but only 25 of 30 under the release
+bars, where the locked bench alone counts: `bist_we` stuck at 1 and a collar
+gate that ignores `bist_clear` cannot be caught from the ports with the
+macro models as locked. Its release run therefore fails on that item. Its
+control draw catches 17 of 20, under release 2.0's 18. Routed afresh,
+release 2.1 has two gcell edges on Metal3 over the adjusted capacity by one
+track each, in the column of a TopMetal1 strap's via stacks above GRID5,
+against none in releases 1.3 and 2.0; three placement trials left one edge
+at best. One cell's Metal1 supply pin in release 2.1 reads 72.9% of its
+derated limit at 1.25 times the power, over the 70% that the grid keeps in
+hand, where the IR analysis gathers the current of 27 neighbouring cells;
+the grid's own elements stay under 50%. These three are listed in
+`signoff/pending` and in run record "Release 2.1".
 Finding P9's priority is exercised by no run. Release 2.0's tree has 13
 capture offsets above its hook's own 0.45 ns limit (up to 0.527 ns), each
 within its register's paths out. Releases 1.0 to 1.2 fail the commit run's
@@ -113,7 +115,7 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: release 1.3's patched RTL copy, sign-off of the lock, the design description, the testbench, coverage and mutants (release 1.3's configuration), the 135 MHz grade's design description and constraints and sign-off of its lock, design description and testbench at 7.407 ns, the frame time-out runs and their spoiled case, release 2.1's RTL, design description and constraints with sign-off of its lock, design description and testbench, its frame time-out runs and the proof of its changes R1 and R2 against release 1.3's RTL, the review assertions on spoiled RTL, the flow through placement with its checks, equivalence, early sign-off and the floorplan target check; installs the Debian packages it calls when they are missing |
+| `bash .ci/run` | the test command: release 1.3's patched RTL copy, sign-off of the lock, the design description, the testbench, coverage and mutants (release 1.3's configuration), the 135 MHz grade's design description and constraints and sign-off of its lock, design description and testbench at 7.407 ns, the frame time-out runs and their spoiled case, release 2.1's RTL, design description and constraints with sign-off of its lock, design description and testbench, its frame time-out runs, the weight table's reset run and its spoiled case, and the proof of its changes R1 and R2 against release 1.3's RTL, the review assertions on spoiled RTL, the flow through placement with its checks, equivalence, early sign-off and the floorplan target check; installs the Debian packages it calls when they are missing |
 | `make signoff` | release 1.0 from synthesis to its eco stage and the check of its checksums, the ECOs of releases 1.1 and 1.2 and the checks of their checksums, the ECO of release 1.3, the hand-off views, the whole `signoff run` of release 1.3's configuration, and every own check on its layout and on spoiled inputs; fails if any fails (`SIGNOFF_ARGS=--release` adds the release bars) |
 | `make place` | synthesis, floorplan, scan, placement and placement timing repair, into `build/flow/` |
 | `make final` | clock trees, global and detailed routing, fill, final reports and GDS, into `build/route/` |
