@@ -58,6 +58,8 @@ signoff_job=$!
   step a "R1 and R2 proven equal to release 1.3's RTL, and the proof failing on spoiled gate enables" \
     make v21-exact-equivalence v21-exact-equivalence-bad
   step a "frame time-out with 1080p30 lines at 7.407 ns on release 2.1's RTL" make v21-frame-timeout
+  step a "weight table reset through an rst_n pulse in scan mode on release 2.1's RTL, and its spoiled case" \
+    make weight-reset weight-reset-bad
   step a "each new gate enable held open fails the bench on its assertion" make v21-gate-assertions-bad
 ) &
 group_a=$!
@@ -111,7 +113,7 @@ passed=$(grep -c "^PASS " "$log/verdicts.txt")
 failed=$(grep -c "^FAIL " "$log/verdicts.txt")
 echo "$passed passed, $failed failed in $((SECONDS - start)) s"
 grep "^FAIL " "$log/verdicts.txt" | sed 's/^FAIL /failed: /'
-if [ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]; then
+if [ "$failed" -eq 0 ] && [ "$passed" -eq 17 ]; then
   echo "SIGNOFF STEPS PASSED"
 else
   echo "SIGNOFF STEPS FAILED"
