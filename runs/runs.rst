@@ -526,6 +526,25 @@ Runs
      - 0
      - not read
      - Release 2.1
+   * - make v21-route-trials on release 2.1's final layout (rebuilt, DEF and netlist equal to its checksums): three placement trials against a fresh global route, nothing written back
+     - global route
+     - not run
+     - not run
+     - not run
+     - 2, 2 and 1 edges over by one track, tightest 106%, 106% and 107%
+     - not run
+     - not read
+     - Release 2.1
+   * - signoff run of release 2.1's configuration with the weight table reset bench, --only design,bench,coverage,mutants
+     - RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - Release 2.1
+
 Trial runs 1 to 4 are of the development top described in the record, not
 of the design. Slack is with ideal clocks up to placement and with the built
 tree after it, on placement parasitics, and "(flow)" marks the flow's own

@@ -82,7 +82,7 @@ releases 1.0 to 1.3 stay in their run records and in the release history.
 | frame time-out at 1080p30 line timing (own bench) | reset value ends each frame after line 0; 2,704 passes | the same on release 2.1's RTL | `make frame-timeout`, `make v21-frame-timeout` |
 | hand-off views | `views/grade/`, equal to the rebuilt ones | `views/2v1/`, equal to the rebuilt ones | 31d6f6a; c14363c |
 | release run from a clean checkout with the release bars | SIGNOFF PASS (31); 13 of 14 steps | SIGNOFF FAIL (30 passed; mutants open); 15 of 16 steps, every own check passing (49ffcb8) | Release 2.0; 49ffcb8, Release 2.1 |
-| CI in a clean clone with an empty HOME | 12 of 12 in 7 min 59 s | 16 of 16 in 9 min 15 s (clean clone, empty HOME) | 6946cae; 1d68657 |
+| CI in a clean clone with an empty HOME | 12 of 12 in 7 min 59 s | 17 of 17 in 19 min 28 s (clean clone, empty HOME) | 6946cae; d32f045 |
 
 ## Open
 
