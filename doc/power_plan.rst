@@ -340,5 +340,7 @@ the refresh window, 25.45 mW while streaming and 6.15 mW idle, against the
 targets of 65.5, 29.0 and 8.0 mW (run record "Release 2.1"). L1 lowered the
 refresh and streaming windows by 0.19 and 0.14 mW but raised the idle window
 by 0.20 mW, so it was left out. The main draw of mutants on release 2.1's
-RTL caught 25 of 30, under release 2.0's 26 and the specification's 85%, and
-stays open.
+RTL caught 25 of 30 with the locked bench, under release 2.0's 26 and the
+specification's 85%. The weight table's reset bench, an extra bench, raises
+it to 26 of 30 outside the release bars, but a release counts the locked
+bench alone, so the item stays open there.
