@@ -64,11 +64,16 @@ last slew repair on the routed layout. At the power corner it draws 64.15 mW
 in the refresh window (release 2.0: 66.99), 25.45 mW while streaming
 (33.54) and 6.15 mW idle (10.45), with setup +0.392 ns and hold +0.0748 ns at
 7.407 ns (run record "Release 2.1"). The main draw of mutants on its RTL
-caught 25 of 30, under the specification's 85%, and stands open, so the
-release bars fail on it. The release run from a clean clone into an empty
-build folder (``make signoff-2v1 SIGNOFF_ARGS=--release``) of commit 49ffcb8
-passed 15 of its 16 steps, and failed only in the sign-off, on the open
-mutants. An earlier release run, of commit c14363c,
+caught 25 of 30 with the locked bench, under the specification's 85%. The
+weight table's reset bench answers survivor 2 as an extra bench, and with it
+the whole sign-off of commit 10e8851 gives SIGNOFF PASS. A release counts
+the locked bench alone, so the release bars fail on the main draw. The
+release run from a clean clone into an empty build folder (``make
+signoff-2v1 SIGNOFF_ARGS=--release``) of commit 10e8851 passed 16 of its 17
+steps, and failed only in the sign-off, on that draw; the run of commit
+49ffcb8 before it passed 15 of 16 in the same way. Two gcell edges of a
+fresh global route and one cell's supply pin figure stay open, with their
+causes in the run record. An earlier release run, of commit c14363c,
 passed 13 of its 16 steps. The sign-off failed on the open mutants, and two
 steps failed on the order of the script (the netlist checks ran before the
 sign-off had extracted the layout, and the power bounds' spoiled case read

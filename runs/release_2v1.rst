@@ -1047,3 +1047,29 @@ with the release bars gave the same figures as before (setup +0.392 ns, hold
 
 Release 2.1 therefore does not pass the release bars, and the rule that
 every step of one release run passes is missed on that item alone.
+
+A third release run, of commit 10e8851, ran from a clean clone into an empty
+build folder on another machine, with the weight table's reset bench as an
+extra bench of the configuration and as a step of its own (17 steps). The
+build (2,334 s) checked releases 1.0 to 2.0 against their checksums (every
+DEF and netlist OK) and rebuilt release 2.1's DEF and netlist byte for byte
+(8e9011eb..., 336240b0...). Every own step passed (16 of 17 in 6,019 s,
+streaming 25.447 mW). The sign-off with the release bars gave the same
+figures as before (setup +0.39249 ns, hold +0.07483 ns, 64.148 mW) and
+failed only on the main draw, where a release counts the locked bench
+alone::
+
+   FAIL  mutants      1 of 2 items passed, 1511 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL bauxite_ltm_2v1 (not signed off): 30 passed; failed: mutants; not applicable: lock, levels, faults
+
+The rule that every step of one release run passes is missed on that item
+alone, as in the two runs before.
+
+Without the release bars, the whole sign-off of the same configuration in
+the same clone, on the layout that the release run built, counts the extra
+bench and signs release 2.1 off (``runs/2v1_signoff_10e8851.txt``)::
+
+   PASS  mutants      2 of 2 items passed, 2262 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS bauxite_ltm_2v1: 31 passed; not applicable: lock, levels, faults

@@ -544,6 +544,24 @@ Runs
      - not run
      - not read
      - Release 2.1
+   * - make signoff-2v1 SIGNOFF_ARGS=--release, clean clone of commit 10e8851, empty build folder
+     - releases 1.0 to 2.0 rebuilt and checked, release 2.1 from synthesis, whole sign-off with release bars (SIGNOFF FAIL: mutants, 25 of 30 by the locked bench) and own checks (16 of 17)
+     - 0.392
+     - 0
+     - 0.075
+     - fresh route 2 edges over by one track each, tightest 105%
+     - 0
+     - not read
+     - Release 2.1
+   * - signoff run signoff/bauxite_ltm_2v1.toml, whole, in the same clone
+     - routed, slew ECO (SIGNOFF PASS, 31 passed)
+     - 0.392
+     - 0
+     - 0.075
+     - not run
+     - 0
+     - not read
+     - Release 2.1
 
 Trial runs 1 to 4 are of the development top described in the record, not
 of the design. Slack is with ideal clocks up to placement and with the built

@@ -50,7 +50,8 @@ power counted from their accesses. Release 2.0's figures come from the whole
 `signoff run` with `--record` of commit 31d6f6a's files ("31d6f6a" below),
 its own checks on that layout and its release run (run records "Release 2.0"
 and "Layout of the 135 MHz grade"). Release 2.1's come from the release run
-of commit c14363c ("c14363c" below, run record "Release 2.1"). Figures of
+of commit c14363c ("c14363c" below, run record "Release 2.1"), which the
+release run of commit 10e8851 repeated. Figures of
 releases 1.0 to 1.3 stay in their run records and in the release history.
 
 | Target (specification) | Release 2.0, 135 MHz | Release 2.1, 135 MHz | Runs |
@@ -81,7 +82,8 @@ releases 1.0 to 1.3 stay in their run records and in the release history.
 | DRC and LVS | pass (main decks) | pass (main decks) | 31d6f6a; c14363c |
 | frame time-out at 1080p30 line timing (own bench) | reset value ends each frame after line 0; 2,704 passes | the same on release 2.1's RTL | `make frame-timeout`, `make v21-frame-timeout` |
 | hand-off views | `views/grade/`, equal to the rebuilt ones | `views/2v1/`, equal to the rebuilt ones | 31d6f6a; c14363c |
-| release run from a clean checkout with the release bars | SIGNOFF PASS (31); 13 of 14 steps | SIGNOFF FAIL (30 passed; mutants open); 15 of 16 steps, every own check passing (49ffcb8) | Release 2.0; 49ffcb8, Release 2.1 |
+| whole sign-off without the release bars | SIGNOFF PASS (31) | SIGNOFF PASS (31), the weight table's reset bench counted | 31d6f6a; 10e8851, `runs/2v1_signoff_10e8851.txt` |
+| release run from a clean checkout with the release bars | SIGNOFF PASS (31); 13 of 14 steps | SIGNOFF FAIL (30 passed; mutants, where only the locked bench counts); 16 of 17 steps, every own check passing; byte-identical rebuild | Release 2.0; 10e8851, Release 2.1 |
 | CI in a clean clone with an empty HOME | 12 of 12 in 7 min 59 s | 17 of 17 in 19 min 28 s (clean clone, empty HOME) | 6946cae; d32f045 |
 
 ## Open
