@@ -225,6 +225,6 @@ RTL (release 1.3's with ``eco/2v1_*.patch``), configuration, records
    * - ``make power-tables``
      - the breakdown's tables for a run record, before and after, and each clock gate's duty in each window
    * - ``make signoff-2v1``
-     - releases 1.0 to 2.0 rebuilt with their checksums beside release 2.1's build, the whole ``signoff run`` of release 2.1's configuration beside the checks that do not read it, and the checks on its runs (``scripts/signoff_2v1.sh``); fails if any of its 16 steps fails (``SIGNOFF_ARGS=--release`` adds the release bars). It is release 2.1's release run
+     - releases 1.0 to 2.0 rebuilt with their checksums beside release 2.1's build, the whole ``signoff run`` of release 2.1's configuration beside the checks that do not read it, and the checks on its runs (``scripts/signoff_2v1.sh``); fails if any of its 17 steps fails (``SIGNOFF_ARGS=--release`` adds the release bars). It is release 2.1's release run
    * - ``signoff run signoff/bauxite_ltm_2v1.toml``
      - the whole sign-off of release 2.1, after ``make v21 V21_TARGETS="grade-slew grade-views-commit"``, into ``build/signoff/bauxite_ltm_2v1/``; CI runs its lock, design and bench checks alone

@@ -25,6 +25,18 @@ runs in the table of runs (run record "Runs").
      - Release run
      - Setup WNS (ns)
      - Hold WNS (ns)
+   * - 2.1
+     - 10e8851
+     - power recovery at 135 MHz, layout from synthesis
+     - SIGNOFF FAIL (30 passed; the main draw by the locked bench), 16 of 17 steps; SIGNOFF PASS (31 passed) without the release bars
+     - +0.392
+     - +0.075
+   * - 2.0
+     - 31d6f6a
+     - 135 MHz grade, layout from synthesis
+     - SIGNOFF PASS (31 passed), 13 of 14 steps
+     - +0.209
+     - +0.054
    * - 1.3
      - 3cd5d1a
      - functional ECO on release 1.2
