@@ -707,8 +707,8 @@ then on a checkerboard background, as the Bauxite-LTM specification gives it
 #. Raise ``bist_start``. Its rising edge starts a run and clears the fail
    bits.
 #. After 25,607 ``clk`` cycles (217 us at 118 MHz) ``bist_done`` rises. It
-   holds until the next start or until ``bist_en`` falls, and ``bist_fail``,
-   the OR of the ten fail bits, is valid with it.
+   holds as the Bauxite-LTM interface specification states (section Ports),
+   and ``bist_fail``, the OR of the ten fail bits, is valid with it.
 #. Read BIST_RESULT (0x020) for the failing macros: bits 0 to 7 are GRID0 to
    GRID7, bit 8 LINE0 and bit 9 LINE1. STATUS bits 5 and 6 mirror
    ``bist_done`` and ``bist_fail``.

@@ -135,7 +135,7 @@ Ports
      - out
      - 1
      - clk
-     - the run has ended, held until the next start or until bist_en falls (low from the second clk edge after)
+     - the run has ended, held until the next start, until bist_en falls (low from the second clk edge after) or until rst_n is asserted
    * - bist_fail
      - out
      - 1
@@ -318,10 +318,10 @@ Fields
      - GRID_VALID
    * - STATUS
      - 2
-     - REFRESH_BUSY (the frame has ended and px_in_ready is held low)
+     - REFRESH_BUSY (the frame controller is in DRAIN)
    * - STATUS
      - 3
-     - FRAME_ACTIVE (a frame is being accepted)
+     - FRAME_ACTIVE (the frame controller is in STREAM)
    * - STATUS
      - 4
      - CLEAR_BUSY (the grid clear runs after a core reset or BIST)
@@ -333,7 +333,7 @@ Fields
      - BIST_FAIL
    * - STATUS
      - 8
-     - CORE_IN_RESET (core registers answer with an error)
+     - CORE_IN_RESET (core registers answer with an error), set from the second apb_pclk edge after rst_n falls
    * - IRQ_STATUS
      - 0
      - EARLY_END
@@ -387,9 +387,9 @@ Unused bits read 0 and ignore writes. STATUS bits 0 to 6 follow the core
 through a synchronizer and lag it by up to four ``apb_pclk`` cycles, so
 software that writes COMMIT and then polls COMMIT_PENDING must allow for that
 lag. An event sets its IRQ_STATUS bit at most eight ``clk`` cycles and four
-``apb_pclk`` cycles after the transfer or time-out that causes it, or after
-``px_in_ready`` rises at the end of the refresh (REFRESH_DONE). ``irq`` is
-high while any IRQ_STATUS bit is set with its enable, from the next
+``apb_pclk`` cycles after the transfer, time-out or refresh end that causes
+it. The refresh ends no later than the cycle in which ``px_in_ready`` rises.
+``irq`` is high while any IRQ_STATUS bit is set with its enable, from the next
 ``apb_pclk`` edge. Writing 1 to an IRQ_STATUS bit clears it; an event in the
 same cycle sets it again.
 
@@ -398,10 +398,13 @@ Transfers
 
 Each access has a setup cycle (``apb_psel`` high, ``apb_penable`` low) and
 one or more access cycles (both high) ending with ``apb_pready``. A bus
-register ends its access in the first access cycle. A core register raises
-the request in the setup cycle, or once the acknowledge of the access before
-it has been seen low, and ends when the core's acknowledge has been
-synchronized, typically four to six ``apb_pclk`` cycles later. A core access
+register ends its access in the first access cycle, or in the second when its
+setup cycle is the first ``apb_pclk`` cycle after ``apb_presetn`` rises,
+because the bus logic is then still held by its reset synchronizer. The errors
+in the table below end alike. A core register raises the request in the setup
+cycle, or once the acknowledge of the access before it has been seen low, and
+ends when the core's acknowledge has been synchronized, typically four to six
+``apb_pclk`` cycles later. A core access
 that no core reset ends has at most twelve wait states.
 
 .. list-table::
@@ -441,13 +444,13 @@ Where requests meet
    * - COMMIT during a frame
      - pending until the end of that frame's refresh and an empty pixel path, so every pixel of a frame uses one set of tables
    * - COMMIT between frames
-     - px_in_ready is low from before the COMMIT write ends on the bus until the copy, which happens once the pixel path is empty; this holds also for a COMMIT written during the grid clear after a core reset or after bist_en falls, so px_in_ready first rises after the copy. A frame whose px_in_sof pixel is accepted after the COMMIT write has ended on the bus uses the size and tables of the copy, one accepted before the write begins uses the previous ones, one accepted while the write is on the bus may use either, and every pixel of a frame uses the same set
+     - px_in_ready is low from before the COMMIT write ends on the bus until the copy, which happens once the pixel path is empty; this holds also for a COMMIT written during the grid clear after a core reset or after bist_en falls, so px_in_ready first rises after the copy. A frame whose px_in_sof pixel is accepted after the COMMIT write has ended on the bus uses the size and tables of the copy, one accepted before the write begins uses the previous ones unless an early end holds it, one accepted while the write is on the bus may use either, and every pixel of a frame uses the same set. A px_in_sof pixel held by an early end enters after the copy of a COMMIT that is pending when the refresh ends, so its frame uses the new size and tables, and a later COMMIT waits for the end of that frame
    * - a frame size change
      - takes effect at the COMMIT copy, marks the grid invalid, and the next frame is taken at the new size with unity gain
    * - any access while the core is in reset
      - core registers end with apb_pslverr and no effect; bus registers work; an access that the core has already acknowledged when its reset begins completes normally
    * - rst_n alone
-     - the core enters reset at once: pixels in flight are lost, px_in_ready and px_out_valid go low, the tables return to their reset values, a pending COMMIT is dropped and the grid is invalid; after release the grid clear runs (1,020 cycles) before px_in_ready rises; the register bus keeps working, and a core access in progress ends with apb_pslverr and no effect
+     - the core enters reset at once: pixels in flight are lost, px_in_ready and px_out_valid go low, the tables return to their reset values, a pending COMMIT is dropped and the grid is invalid; after release the grid clear runs (1,020 cycles) before px_in_ready rises; the register bus keeps working, and a core access in progress ends with apb_pslverr and no effect; an event whose IRQ_STATUS bit is not yet set when rst_n falls may be lost
    * - apb_presetn alone
      - bus registers (IRQ_STATUS, IRQ_ENABLE) return to their reset values and apb_pready, apb_pslverr and irq go low at once; streaming goes on with the active tables; a core write in flight is done completely or not at all
    * - bist_en high

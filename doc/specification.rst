@@ -180,7 +180,7 @@ rounds half up unless it says floor.
    * - reflectance R
      - min(16383, floor(64 Y / max(I, 1)))
    * - piecewise-linear gain P(v)
-     - k = largest segment with edge_k <= v, else 0; dv = max(v - edge_k, 0); P = clamp(offset_k + floor(slope_k dv / 1024), 0, 16383), slope_k signed
+     - k = the largest index with edge_k <= v, else 0; dv = max(v - edge_k, 0); P = clamp(offset_k + floor(slope_k dv / 1024), 0, 16383), slope_k signed
    * - gamma gain Gg
      - P(I) with the 16 gamma segments
    * - detail gain Gd
@@ -477,8 +477,9 @@ the core reset ends when that output falls, and an access in the first
 ``apb_pclk`` cycle after it completes normally.
 
 Status, error and BIST results reach ``apb_pclk`` through synchronizers. Error
-events are toggles in the core domain, so a one-cycle event is never lost, and
-the register bus domain turns each toggle into a sticky bit. A toggle moves
+events are toggles in the core domain, so a one-cycle event is lost only to a
+reset, and the register bus domain turns each toggle into a sticky bit. A
+toggle moves
 at most once every six ``clk`` cycles (51 ns) and events in between merge into
 one, because two flips within two ``apb_pclk`` periods could cancel before the
 synchronizer has settled on the first. For four
