@@ -10,7 +10,6 @@ from check_floorplan import def_statements
 from current_limits import DERATING, TECH_LEF, read_def_vias, read_technology
 
 RULE = "clock_trunk"
-PERIOD_NS = 8.474
 POWER_FACTOR = 1.25
 LIBERTY = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lib")
 MACROS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
@@ -22,7 +21,7 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read_trunk(path):
+def read_layout(path):
     dbu = None
     with open(path) as stream:
         for line in stream:
@@ -39,13 +38,57 @@ def read_trunk(path):
         masters[plain(words[1])] = words[2]
     nets = {}
     for text in def_statements(path, "NETS"):
-        if f"+ NONDEFAULTRULE {RULE}" not in text:
-            continue
         head, _, routing = text.partition("+ ROUTED")
         pins = [(plain(instance), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head.split("+")[0])]
-        segments = [segment.split() for segment in routing.rstrip(" ;").split(" NEW ") if segment.split()]
-        nets[plain(text.split()[1])] = {"pins": pins, "segments": segments}
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
+        nets[plain(text.split()[1])] = {"pins": pins, "rule": rule.group(1) if rule else None, "routing": routing}
     return dbu, widths, nets, masters
+
+
+def read_cell_pins(path):
+    """Input pins, and output pins with their functions, of each cell of a Liberty file."""
+    cells = {}
+    cell = pin = None
+    with open(path) as liberty:
+        for line in liberty:
+            group = re.match(r"\s*(cell|pin)\s*\(\s*\"?([^\")\s]+)\"?\s*\)", line)
+            direction = re.match(r"\s*direction\s*:\s*\"?(\w+)", line)
+            function = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+            if group and group.group(1) == "cell":
+                cell, pin = group.group(2), None
+                cells[cell] = {"inputs": set(), "outputs": {}}
+            elif group:
+                pin = group.group(2)
+            elif direction and cell and pin:
+                if direction.group(1) == "input":
+                    cells[cell]["inputs"].add(pin)
+                elif direction.group(1) == "output":
+                    cells[cell]["outputs"].setdefault(pin, None)
+            elif function and cell and pin in cells[cell]["outputs"]:
+                cells[cell]["outputs"][pin] = function.group(1).replace(" ", "")
+    return cells
+
+
+def trace_trunk(port, nets, masters, cells):
+    """Nets from a clock port down the single-load buffers and inverters to the first net that fans out."""
+    by_pin = {pin: name for name, net in nets.items() for pin in net["pins"]}
+    name = by_pin.get(("PIN", port))
+    if name is None:
+        raise ValueError(f"no net on port {port}")
+    trunk = []
+    while True:
+        trunk.append(name)
+        loads = [(instance, pin) for instance, pin in nets[name]["pins"]
+                 if instance != "PIN" and pin in cells.get(masters[instance], {}).get("inputs", ())]
+        if len(loads) != 1:
+            return trunk
+        instance, pin = loads[0]
+        outputs = cells[masters[instance]]["outputs"]
+        if len(outputs) != 1 or list(outputs.values())[0] not in (pin, f"!{pin}", f"({pin})", f"(!{pin})"):
+            return trunk
+        name = by_pin.get((instance, list(outputs)[0]))
+        if name is None or name in trunk:
+            return trunk
 
 
 def routed_sizes(segments, widths, dbu, layers, vias):
@@ -154,7 +197,8 @@ def main():
     parser.add_argument("spef_file")
     parser.add_argument("--supply", type=float, required=True, help="the corner's supply in volts")
     parser.add_argument("--corner", required=True, help="the corner's name, such as typ_1p20V_25C")
-    parser.add_argument("--period", type=float, default=PERIOD_NS, help=f"clk period in ns (default {PERIOD_NS})")
+    parser.add_argument("--clock", action="append", required=True, metavar="PORT=PERIOD",
+                        help="a clock's port and its period in ns, once for each clock")
     parser.add_argument("--lef", default=TECH_LEF)
     parser.add_argument("--liberty", action="append", default=[])
     arguments = parser.parse_args()
@@ -166,11 +210,23 @@ def main():
         if abs(nominal - arguments.supply) > 1e-3:
             raise ValueError(f"the supply is {arguments.supply} V, but {liberty_files[0]}"
                              f" is characterized at {nominal} V")
+        clocks = {}
+        for text in arguments.clock:
+            port, _, period = text.partition("=")
+            if not port or not period:
+                raise ValueError(f"--clock {text} is not PORT=PERIOD")
+            clocks[port] = float(period)
         layers, vias = read_technology(arguments.lef)
-        dbu, widths, nets, masters = read_trunk(arguments.def_file)
+        dbu, widths, layout_nets, masters = read_layout(arguments.def_file)
         vias.update(read_def_vias(arguments.def_file, layers))
-        if not widths or not nets:
-            raise ValueError(f"no rule {RULE}, or no net that carries it, in {arguments.def_file}")
+        cells = read_cell_pins(liberty_files[0])
+        trunks = {port: trace_trunk(port, layout_nets, masters, cells) for port in clocks}
+        periods = {name: clocks[port] for port, trunk in trunks.items() for name in trunk}
+        nets = {}
+        for name in periods:
+            head = layout_nets[name]
+            segments = [segment.split() for segment in head["routing"].rstrip(" ;").split(" NEW ") if segment.split()]
+            nets[name] = {"pins": head["pins"], "segments": segments, "rule": head["rule"]}
         instances = {instance for net in nets.values() for instance, _ in net["pins"]} - {"PIN"}
         totals, connections = read_spef(arguments.spef_file, set(nets), instances)
         for name, net in nets.items():
@@ -185,7 +241,10 @@ def main():
         loads = read_liberty(liberty_files, wanted)
         if wanted - set(loads):
             raise ValueError(f"no Liberty capacitance for {sorted(wanted - set(loads))}")
-        sizes = {name: routed_sizes(net["segments"], widths, dbu, layers, vias) for name, net in nets.items()}
+        if any(net["rule"] == RULE for net in nets.values()) and not widths:
+            raise ValueError(f"trunk nets carry the rule {RULE}, but {arguments.def_file} does not define it")
+        sizes = {name: routed_sizes(net["segments"], widths, dbu, layers, vias)
+                 for name, net in nets.items() if net["rule"] == RULE}
         unrouted = [name for name, size in sizes.items() if not size]
         if unrouted:
             raise ValueError(f"no routing read for {', '.join(unrouted)}")
@@ -193,12 +252,19 @@ def main():
         print(f"FAIL: can't read the inputs: {error}")
         return 2
 
-    # current against the weakest element
+    # each trunk net carries the rule, and its current stays under the weakest element's limit
     over = 0
+    bare = 0
+    for port, trunk in trunks.items():
+        print(f"clock {port}, {clocks[port]:g} ns: {len(trunk)} trunk nets, {' -> '.join(trunk)}")
     for name, net in nets.items():
+        if net["rule"] != RULE:
+            bare += 1
+            print(f"{name}: trunk net without the rule {RULE} (rule {net['rule']})  NO RULE")
+            continue
         wire = totals[name]
         pins = sum(loads[(masters[instance], pin)] for instance, pin in net["pins"] if instance != "PIN")
-        current = POWER_FACTOR * (wire + pins) * arguments.supply / arguments.period
+        current = POWER_FACTOR * (wire + pins) * arguments.supply / periods[name]
         limits = {layer: layers[layer]["limit"] * min(size) for layer, size in sizes[name].items()}
         limit = min(limits.values())
         weakest = sorted(layer for layer, value in limits.items() if value == limit)
@@ -212,12 +278,12 @@ def main():
         cuts = [f"{layer} {min(size)}" for layer, size in sorted(sizes[name].items()) if layers[layer]["type"] == "CUT"]
         print(f"    widths {', '.join(metals)}; fewest cuts {', '.join(cuts)}")
 
-    print(f"{len(nets)} nets with rule {RULE}, {POWER_FACTOR} x C x {arguments.supply:g} V / {arguments.period:g} ns"
+    print(f"{len(nets)} trunk nets of {len(clocks)} clocks, {POWER_FACTOR} x C x {arguments.supply:g} V / period"
           f" at {arguments.corner}, limits {100 * DERATING:.0f}% of the LEF's DC figures, each element taken to carry"
           f" the whole net current")
     print(f"read {arguments.spef_file} and the pin capacitances of {', '.join(map(os.path.basename, liberty_files))}")
-    if over:
-        print(f"FAIL: {over} of {len(nets)} trunk nets over the limit")
+    if bare or over:
+        print(f"FAIL: {bare} of {len(nets)} trunk nets without the rule {RULE}, {over} over the limit")
         return 1
     print("PASS")
     return 0

@@ -3,6 +3,11 @@ set -u
 signoff_dir=$1
 routed_def=$2
 power_supply=$3
+trunk_clocks=${4:-clk=8.474 apb_pclk=20.0}
+clock_arguments=()
+for clock in $trunk_clocks; do
+  clock_arguments+=(--clock "$clock")
+done
 case_dir=tests/cases/own_checks_bad
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -64,8 +69,15 @@ spef=$(ls "$signoff_dir"/parasitics/*.spef | head -n 1)
 corner=$(basename "$spef" .spef)
 supply=$(echo "$corner" | sed -n 's/^[a-z]*_\([0-9]*\)p\([0-9]*\)V_.*/\1.\2/p')
 awk -f "$case_dir/clock_trunk.awk" "$spef" > "$work/$corner.spef"
-expect_failure clock-trunk 1 "^FAIL: [0-9]* of [0-9]* trunk nets over the limit" \
-  python3 scripts/clock_trunk.py "$routed_def" "$work/$corner.spef" --supply "$supply" --corner "$corner"
+expect_failure clock-trunk 1 "^FAIL: 0 of [0-9]* trunk nets without the rule clock_trunk, [1-9][0-9]* over the limit" \
+  python3 scripts/clock_trunk.py "$routed_def" "$work/$corner.spef" --supply "$supply" --corner "$corner" \
+  "${clock_arguments[@]}"
+
+# the apb_pclk trunk's first net without its rule
+awk -f "$case_dir/trunk_rule.awk" "$routed_def" > "$work/trunk_rule.def"
+expect_failure clock-trunk-rule 1 "^FAIL: 1 of [0-9]* trunk nets without the rule clock_trunk, 0 over the limit" \
+  python3 scripts/clock_trunk.py "$work/trunk_rule.def" "$spef" --supply "$supply" --corner "$corner" \
+  "${clock_arguments[@]}"
 
 # utilization
 sed -f "$case_dir/utilization.sed" "$routed_def" > "$work/routed.def"
