@@ -132,6 +132,39 @@ if {[llength $failures]} {
   exit 1
 }
 
+# In the modes that time the ports, every data port has a setup and a hold path at its budget. Clocks,
+# resets, the scan ports and the ports that the register map leaves without a function are exempt.
+set untimed_ports {clk apb_pclk rst_n apb_presetn scan_mode scan_en apb_penable apb_pwdata[30] apb_pwdata[31]
+  apb_prdata[31]}
+set untimed_patterns {scan_in* scan_out*}
+if {$mode in {func bist}} {
+  set timed_ports 0
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set exempt [expr {[lsearch -exact $untimed_ports $name] >= 0}]
+    foreach pattern $untimed_patterns {
+      if {[string match $pattern $name]} { set exempt 1 }
+    }
+    if {$exempt} continue
+    set direction [get_property $port direction]
+    foreach side {max min} check {setup hold} {
+      if {$direction eq "input"} {
+        set paths [find_timing_paths -from $port -path_delay $side]
+      } else {
+        set paths [find_timing_paths -to $port -path_delay $side]
+      }
+      if {![llength $paths]} {
+        refuse "$direction $name has no $check path"
+      }
+    }
+    incr timed_ports
+  }
+  puts "$timed_ports data ports with setup and hold paths in $mode at $corner"
+}
+if {[llength $failures]} {
+  exit 1
+}
+
 # worst setup and hold
 foreach side {max min} {
   set text ""

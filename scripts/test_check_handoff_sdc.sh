@@ -26,7 +26,7 @@ expect() {
 }
 
 cp "$sdc" "$work/good.sdc"
-for spoil in renamed sourced dropped unbudgeted; do
+for spoil in renamed sourced dropped unbudgeted bist_held; do
   sed -f "$case_dir/$spoil.sed" "$sdc" > "$work/$spoil.sdc"
   if cmp -s "$sdc" "$work/$spoil.sdc"; then
     echo "$spoil: the spoil changed nothing"
@@ -39,6 +39,7 @@ expect renamed 1 "^FAIL: .*an object matches nothing: .*px_in_vld"
 expect sourced 1 "^FAIL: .*line 2 names a path of this machine: source /opt/signoff/sdc.tcl"
 expect dropped 1 "^FAIL: .*unconstrained endpoint px_out_valid$"
 expect unbudgeted 1 "^FAIL: .*input px_in_sof has neither a budget nor a bound$"
+expect bist_held 1 "^FAIL: .*input bist_en has no setup path$"
 
 if [ $missed -ne 0 ]; then
   echo "$missed cases missed"
