@@ -17,8 +17,10 @@ include tools/capture.mk
 include tools/assertions.mk
 include tools/grade.mk
 include tools/v21.mk
+include tools/v22.mk
 include tools/frame_timeout.mk
 include tools/weight_reset.mk
+include tools/status_pair.mk
 
 synth: $(FLOW_BUILD)/synth/bauxite_ltm.v
 place: $(PLACED_DEF)
@@ -62,19 +64,27 @@ POWER_SUPPLY_V = $(subst p,.,$(patsubst %V,%,$(word 2,$(subst _, ,$(POWER_CORNER
 grid-em:
 	python3 scripts/grid_em.py $(SIGNOFF_DIR) --corner $(POWER_CORNER) --def $(ROUTED_DEF)
 
-CLOCK_TRUNK_PERIOD ?=
+# every clock's trunk, each at its own period
+CLOCK_TRUNK_PERIOD ?= 8.474
+CLOCK_TRUNK_CLOCKS ?= clk=$(CLOCK_TRUNK_PERIOD) apb_pclk=20.0
 clock-trunk:
 	python3 scripts/clock_trunk.py $(ROUTED_DEF) $(SIGNOFF_DIR)/parasitics/$(POWER_CORNER).spef \
-		--supply $(POWER_SUPPLY_V) --corner $(POWER_CORNER) $(if $(CLOCK_TRUNK_PERIOD),--period $(CLOCK_TRUNK_PERIOD))
+		--supply $(POWER_SUPPLY_V) --corner $(POWER_CORNER) $(addprefix --clock ,$(CLOCK_TRUNK_CLOCKS))
 
 utilization:
 	python3 scripts/utilization.py $(ROUTED_DEF)
+
+# every data port of the hand-off models of the modes that time the ports has its arcs to a clock
+PORT_ARC_MODELS = $(foreach mode,func bist,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/bauxite_ltm_$(mode)_$(corner).lib))
+.PHONY: check-port-arcs
+check-port-arcs: $(PORT_ARC_MODELS)
+	python3 scripts/check_port_arcs.py $^
 
 check-floorplan-routed:
 	python3 scripts/check_floorplan.py $(ROUTED_DEF)
 
 own-checks-bad:
-	scripts/test_own_checks.sh $(SIGNOFF_DIR) $(ROUTED_DEF) $(POWER_SUPPLY_V)
+	scripts/test_own_checks.sh $(SIGNOFF_DIR) $(ROUTED_DEF) $(POWER_SUPPLY_V) "$(CLOCK_TRUNK_CLOCKS)"
 
 # the current of each supply tap and the TopVia2 array that the chip lands on it
 .PHONY: tap-currents
@@ -127,6 +137,10 @@ signoff-grade:
 .PHONY: signoff-2v1
 signoff-2v1:
 	scripts/signoff_2v1.sh
+
+.PHONY: signoff-2v2
+signoff-2v2:
+	scripts/signoff_2v2.sh
 
 # The streaming window on the release's layout at the power corner, in a power and IR run of its own. Its
 # configuration is a copy of the release's with the SRAM additions of [power] taken out, because those are
@@ -197,7 +211,7 @@ grade-power: $(FINAL_RESULTS)/6_final.gds
 	python3 scripts/grid_em.py $(GRADE_BUILD)/refresh/run --corner $(POWER_CORNER) --def $(ROUTED_DEF)
 	python3 scripts/tap_currents.py $(GRADE_BUILD)/refresh/run --def $(ROUTED_DEF) --supply $(POWER_SUPPLY_V)
 	python3 scripts/clock_trunk.py $(ROUTED_DEF) $(GRADE_BUILD)/refresh/run/parasitics/$(POWER_CORNER).spef \
-		--supply $(POWER_SUPPLY_V) --corner $(POWER_CORNER) --period $(GRADE_PERIOD)
+		--supply $(POWER_SUPPLY_V) --corner $(POWER_CORNER) --clock clk=$(GRADE_PERIOD) --clock apb_pclk=20.0
 
 # Power of the refresh, streaming and idle windows broken down by group and by unit, on a layout's routed
 # netlist with the power runs of its sign-off configuration: the refresh window from the macro power
@@ -457,15 +471,22 @@ V21_GATE_SPOILS = \
 	ltm_bank_xbar.sv 's/assign return_enable = .*;/assign return_enable = 1'"'"'b1;/' "read return gate open" \
 	ltm_pixel_path.sv 's/assign slot_enable\[k\] = stage_enable\[0\] \& luma_valid \& write_slot\[k\];/assign slot_enable[k] = stage_enable[0] \& write_slot[k];/' "RGB slot gates" \
 	ltm_pixel_in.sv 's/assign input_load = px_in_valid \& px_in_ready;/assign input_load = px_in_ready;/' "input register loaded"
-.PHONY: v21-gate-assertions-bad
+GATES_BAD = $(V21_GATES_BAD)
+GATES_RTL = $(V21_RTL)
+GATES_DESIGN = $(V21)/design.json
+GATES_CONFIG = $(V21_CONFIG)
+.PHONY: v21-gate-assertions-bad gate-assertions-bad
 v21-gate-assertions-bad: v21-rtl
-	rm -rf $(V21_GATES_BAD)
+	$(MAKE) --no-print-directory gate-assertions-bad
+
+gate-assertions-bad:
+	rm -rf $(GATES_BAD)
 	set -- $(V21_GATE_SPOILS); spoil=0; while [ $$# -gt 0 ]; do \
-		spoil=$$((spoil + 1)); folder=$(V21_GATES_BAD)/$$spoil; mkdir -p $$folder; cp -r $(V21_RTL) $$folder/rtl; \
+		spoil=$$((spoil + 1)); folder=$(GATES_BAD)/$$spoil; mkdir -p $$folder; cp -r $(GATES_RTL) $$folder/rtl; \
 		sed -i "$$2" $$folder/rtl/$$1; \
-		test $$(diff $(V21_RTL)/$$1 $$folder/rtl/$$1 | grep -c '^>') -eq 1 || { echo "spoil $$spoil changed no line"; exit 1; }; \
-		sed -e "s|$(V21_RTL)/|$$folder/rtl/|g" $(V21)/design.json > $$folder/design.json; \
-		sed -e "s|^design = .*|design = \"$$folder/design.json\"|" $(V21_CONFIG) > $$folder/config.toml; \
+		test $$(diff $(GATES_RTL)/$$1 $$folder/rtl/$$1 | grep -c '^>') -eq 1 || { echo "spoil $$spoil changed no line"; exit 1; }; \
+		sed -e "s|$(GATES_RTL)/|$$folder/rtl/|g" $(GATES_DESIGN) > $$folder/design.json; \
+		sed -e "s|^design = .*|design = \"$$folder/design.json\"|" $(GATES_CONFIG) > $$folder/config.toml; \
 		! signoff run $$folder/config.toml --only design,bench -j $(POWER_CORES) --out $$folder/run > $$folder/run.log 2>&1 || exit 1; \
 		grep -l -m 1 "Assertion failed.*$$3" $$folder/run/bench/run.*.log > /dev/null \
 			|| { echo "spoil $$spoil: no run failed on '$$3'"; exit 1; }; \
