@@ -3,7 +3,9 @@ that register: the input stage's frame controller and grid flags, the output sta
 macro's A_BIST_EN through its collar. Before, those units read the pin itself, so a fall that reached
 some of their flops before a clk edge and others after it could leave the frame controller in CLEAR
 with phase IDLE, where no grid clear starts. The register has no reset, so that a core reset released
-while bist_en is high still enters BIST at the first edge.
+while bist_en is high still enters BIST at the first edge. An assertion in each SRAM wrapper holds the
+macro idle (no functional or BIST enable) at the edges on either side of an A_BIST_EN change, as the
+macros require.
 
 --- a/rtl/bauxite_ltm.sv
 +++ b/rtl/bauxite_ltm.sv
@@ -155,3 +157,31 @@ while bist_en is high still enters BIST at the first edge.
    assign write = write_enable & ~discard;
    assign load = (~px_out_valid | px_out_ready) & (fill != 4'd0) & ~discard;
    assign occupancy = fill - {3'd0, load};
+--- a/rtl/ltm_sram_256x64.sv
++++ b/rtl/ltm_sram_256x64.sv
+@@ -86,6 +86,11 @@
+   assign macro_enable = bist_mode ? macro_bist_men : req;
+   assign macro_read = bist_mode ? macro_bist_ren : read_enable;
+ 
++  // the macro wants an idle cycle on each side of an A_BIST_EN change
++  assert property (@(posedge clk) disable iff (!rst_n)
++                   $changed(macro_bist_en) |-> !req && !macro_bist_men && !$past(req) && !$past(macro_bist_men))
++    else $error("ltm_sram_256x64: an access next to an A_BIST_EN change");
++
+   // read data register at the macro pins, loaded only in the cycle after a read
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+--- a/rtl/ltm_sram_512x64.sv
++++ b/rtl/ltm_sram_512x64.sv
+@@ -86,6 +86,11 @@
+   assign macro_enable = bist_mode ? macro_bist_men : req;
+   assign macro_read = bist_mode ? macro_bist_ren : read_enable;
+ 
++  // the macro wants an idle cycle on each side of an A_BIST_EN change
++  assert property (@(posedge clk) disable iff (!rst_n)
++                   $changed(macro_bist_en) |-> !req && !macro_bist_men && !$past(req) && !$past(macro_bist_men))
++    else $error("ltm_sram_512x64: an access next to an A_BIST_EN change");
++
+   // read data register at the macro pins, loaded only in the cycle after a read
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
