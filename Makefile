@@ -471,26 +471,24 @@ V21_GATE_SPOILS = \
 	ltm_bank_xbar.sv 's/assign return_enable = .*;/assign return_enable = 1'"'"'b1;/' "read return gate open" \
 	ltm_pixel_path.sv 's/assign slot_enable\[k\] = stage_enable\[0\] \& luma_valid \& write_slot\[k\];/assign slot_enable[k] = stage_enable[0] \& write_slot[k];/' "RGB slot gates" \
 	ltm_pixel_in.sv 's/assign input_load = px_in_valid \& px_in_ready;/assign input_load = px_in_ready;/' "input register loaded"
-GATES_BAD = $(V21_GATES_BAD)
-GATES_RTL = $(V21_RTL)
-GATES_DESIGN = $(V21)/design.json
-GATES_CONFIG = $(V21_CONFIG)
-.PHONY: v21-gate-assertions-bad gate-assertions-bad
-v21-gate-assertions-bad: v21-rtl
-	$(MAKE) --no-print-directory gate-assertions-bad
-
-gate-assertions-bad:
-	rm -rf $(GATES_BAD)
-	set -- $(V21_GATE_SPOILS); spoil=0; while [ $$# -gt 0 ]; do \
-		spoil=$$((spoil + 1)); folder=$(GATES_BAD)/$$spoil; mkdir -p $$folder; cp -r $(GATES_RTL) $$folder/rtl; \
+# the spoils of $(5) (file, sed script, assertion message) in folder $(1), each on a copy of the RTL in $(2)
+# with design description $(3) and sign-off configuration $(4)
+define bench_spoils
+	rm -rf $(1)
+	set -- $(5); spoil=0; while [ $$# -gt 0 ]; do \
+		spoil=$$((spoil + 1)); folder=$(1)/$$spoil; mkdir -p $$folder; cp -r $(2) $$folder/rtl; \
 		sed -i "$$2" $$folder/rtl/$$1; \
-		test $$(diff $(GATES_RTL)/$$1 $$folder/rtl/$$1 | grep -c '^>') -eq 1 || { echo "spoil $$spoil changed no line"; exit 1; }; \
-		sed -e "s|$(GATES_RTL)/|$$folder/rtl/|g" $(GATES_DESIGN) > $$folder/design.json; \
-		sed -e "s|^design = .*|design = \"$$folder/design.json\"|" $(GATES_CONFIG) > $$folder/config.toml; \
+		test $$(diff $(2)/$$1 $$folder/rtl/$$1 | grep -c '^>') -eq 1 || { echo "spoil $$spoil changed no line"; exit 1; }; \
+		sed -e "s|$(2)/|$$folder/rtl/|g" $(3) > $$folder/design.json; \
+		sed -e "s|^design = .*|design = \"$$folder/design.json\"|" $(4) > $$folder/config.toml; \
 		! signoff run $$folder/config.toml --only design,bench -j $(POWER_CORES) --out $$folder/run > $$folder/run.log 2>&1 || exit 1; \
 		grep -l -m 1 "Assertion failed.*$$3" $$folder/run/bench/run.*.log > /dev/null \
 			|| { echo "spoil $$spoil: no run failed on '$$3'"; exit 1; }; \
 		echo "spoil $$spoil ($$1): the bench fails on '$$3'"; shift 3; done
+endef
+.PHONY: v21-gate-assertions-bad
+v21-gate-assertions-bad: v21-rtl
+	$(call bench_spoils,$(V21_GATES_BAD),$(V21_RTL),$(V21)/design.json,$(V21_CONFIG),$(V21_GATE_SPOILS))
 	@echo "each spoiled gate enable fails the bench on the RTL as expected"
 
 # Each BIST collar's placed cells against the centre of its read data registers, on the grade's layout;
