@@ -52,11 +52,15 @@ v22-weight-reset: v22-rtl
 	$(MAKE) --no-print-directory weight-reset weight-reset-bad WEIGHT_RESET_RTL="$(V22_RTL_FILES)" \
 		WEIGHT_RESET_BUILD=$(V22)/weight_reset
 
-# each clock gate of release 2.1 held open in a copy of release 2.2's RTL must fail the bench on its assertion
+# Each clock gate of release 2.1 held open, and A_BIST_EN four cycles behind the bist_en register, each in
+# a copy of release 2.2's RTL, must fail the bench on its assertion. Three cycles behind still pass, so the
+# first access after an A_BIST_EN change comes three edges later than the macros need.
+V22_SPOILS = $(V21_GATE_SPOILS) \
+	ltm_bist_collar.sv 's/assign macro_bist_en = bist_mode;/logic [3:0] late_mode; always_ff @(posedge clk) late_mode <= {late_mode, bist_mode}; assign macro_bist_en = late_mode[3];/' "an access next to an A_BIST_EN change"
 .PHONY: v22-gate-assertions-bad
 v22-gate-assertions-bad: v22-rtl
-	$(MAKE) --no-print-directory gate-assertions-bad GATES_BAD=$(V22)/gates_bad GATES_RTL=$(V22_RTL) \
-		GATES_DESIGN=$(V22)/design.json GATES_CONFIG=$(V22_CONFIG)
+	$(call bench_spoils,$(V22)/gates_bad,$(V22_RTL),$(V22)/design.json,$(V22_CONFIG),$(V22_SPOILS))
+	@echo "each spoiled gate enable and the late A_BIST_EN fail the bench on the RTL as expected"
 
 # Release 2.1's layout, whose apb_pclk trunk has no rule, must fail the trunk check, on sign-off's extraction
 # of that layout at the power corner.
