@@ -467,6 +467,73 @@ carries the fixes below; W1 to W12 are that reviewer's P1 to P12.
      - The plan names the OpenROAD option for the leaf drivers and leaves the tree builder's own slew setting to the flow's tool settings in the tools folder.
      - the plan
 
+Review of release 2.2's repairs
+-------------------------------
+
+Release 2.2 changes three things in the plan: the register bus shows
+BIST_DONE and BIST_FAIL as a consistent pair through a third synchronizer
+stage, every unit takes ``bist_en`` from one register, which the func and bist
+modes time as a ``clk`` input, and the trunk rule covers the trunk of
+``apb_pclk``. The changed specification and interface specification were
+reviewed after the RTL of the change was written, by a reviewer who had only
+the requirements and those two documents. The reviewer worked the pair's
+rising and falling sides, an asynchronous core reset and a bus reset with the
+8.0 ns bound against the 20 ns period, the stated lags, power-up, a core
+reset with and without ``clk`` running, scan mode, the grid clear's start,
+a BIST start in the cycle of ``bist_en``, the ``bist_en`` input path and the
+trunk current of ``apb_pclk``, and found those to hold. The findings are
+below; B1 to B8 are that reviewer's rows in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The source holds a px_in_sof pixel when ``bist_en`` rises after edge E0. With the register, the frame controller first sees BIST at E2, so a pixel can be accepted at E1 and at E2 and the row "bist_en high" gave no outcome for it. (The reviewer also read px_in_ready as falling only at E3; it decodes the controller's next state, which already follows the register, so it is low from E2, the documented second edge.)
+     - medium
+     - The interface specification's row says that a pixel accepted at the first or second edge is lost with the pipeline's contents. Mode pins change only while the block is idle, so no legal source sends then.
+     - the locked bench's check that px_in_ready and px_out_valid are low from the second edge after ``bist_en`` rises (every run); no run sends a pixel in those two cycles, so the stated loss rests on reading the RTL
+   * - B2
+     - Nothing times the register to A_BIST_EN (the macro models have no arc on it), and the idle cycle on each side of a change was shown by no check.
+     - low
+     - An assertion in each SRAM wrapper holds both macro enables low at the edges on either side of an A_BIST_EN change. The path needs no timing, because the macros take A_BIST_EN only when idle.
+     - every bench run on the RTL; a collar with A_BIST_EN four cycles late fails the bist and commit runs on it (``make v22-gate-assertions-bad``), three cycles late still pass
+   * - B3
+     - With the pin sampled by one register, the func and bist modes time the same paths.
+     - low
+     - The physical design says so (section Constraints); both modes stay, as the locked limits name them.
+     - sign-off's slack figures of release 2.2 (equal in func and bist)
+   * - B4
+     - The port budget table did not list ``bist_en``.
+     - low
+     - The integration notes' table has its row (3.8 ns, func and bist).
+     - sign-off's port budget check; the hand-off SDC check's port paths and ``make check-port-arcs``
+   * - B5
+     - The interface specification gave four ``apb_pclk`` cycles for bits 0 to 6 and then five for BIST_DONE.
+     - low
+     - The five-cycle lag is stated as the exception for BIST_DONE's rise and BIST_FAIL's fall.
+     - ``make status-pair`` (the five-cycle bound on BIST_DONE)
+   * - B6
+     - BIST_DONE is shown only after two captures, so a ``bist_done`` shorter than about 40 ns, ended by ``bist_en`` falling, may never be shown.
+     - low
+     - The interface specification states it, and the integration notes ask for ``bist_en`` to stay high three ``apb_pclk`` cycles after ``bist_done`` rises.
+     - the documents; not simulated
+   * - B7
+     - A core reset or a new start between the STATUS read and the BIST_RESULT read clears the fail bits.
+     - low
+     - The interface specification qualifies the rule with it.
+     - the documents
+   * - B8
+     - The trunk current was given at 118 MHz for ``clk``, while the grade runs at 135 MHz; the trunk of ``apb_pclk`` starts at the pin's own shape.
+     - low
+     - The specification takes ``clk`` at the release's period, as the check does (7.407 ns). The pin shapes are held for the chip (frozen against release 1.3), and at 0.2 um on Metal4 their limit equals that of a single via cut, which the check already takes as the narrowest element.
+     - ``make clock-trunk`` with both clocks
+
 Where the assertions act
 ------------------------
 

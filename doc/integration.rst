@@ -439,7 +439,7 @@ Clocks and resets
    * - ``apb_pclk``
      - 20.0 (50 MHz) in func and bist, 50.0 (20 MHz) in shift
      - asynchronous to ``clk``
-     - small tree of its own in the north channel
+     - small tree of its own in the north channel, its trunk from the pin to the first buffers with double width and spacing from release 2.2
 
 Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on both clocks in
 every mode. No port is timed against both clocks, and every crossing
@@ -473,10 +473,14 @@ given in the interface specification (section Where requests meet). While
 ``scan_mode`` is high every synchronizer passes its reset pin straight
 through, so that the tester controls every asynchronous reset.
 
-``scan_mode``, ``scan_en`` and ``bist_en`` are mode pins, held constant by
-case analysis in each mode. They change only while ``rst_n`` is asserted or
-the block is idle between frames, and ``bist_en`` stays high for a whole BIST
-run.
+``scan_mode``, ``scan_en`` and ``bist_en`` are mode pins. They change only
+while ``rst_n`` is asserted or the block is idle between frames, and
+``bist_en`` stays high for a whole BIST run. ``scan_mode`` and ``scan_en`` are
+held constant by case analysis in each mode. The chip changes ``bist_en`` with
+``clk`` running, so from release 2.2 it is sampled by one register and timed
+as a ``clk`` input in the func and bist modes, with its budget in section Port
+budgets; shift mode holds it low. Releases 1.0 to 2.1 hold it by case analysis
+in every mode, so their constraints and timing models time no path from it.
 
 Port budgets
 ------------
@@ -508,6 +512,11 @@ sign-off's port budget check.
      - 3.8
      - 0
      - func, bist, shift
+   * - ``bist_en`` (in)
+     - ``clk``
+     - 3.8
+     - 0
+     - func, bist (release 2.2)
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata`` (in), ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq`` (out)
      - ``apb_pclk``
      - 11.0
@@ -711,9 +720,19 @@ then on a checkerboard background, as the Bauxite-LTM specification gives it
    and ``bist_fail``, the OR of the ten fail bits, is valid with it.
 #. Read BIST_RESULT (0x020) for the failing macros: bits 0 to 7 are GRID0 to
    GRID7, bit 8 LINE0 and bit 9 LINE1. STATUS bits 5 and 6 mirror
-   ``bist_done`` and ``bist_fail``.
-#. Lower ``bist_en``. The grid clear then runs for 1,020 cycles and the grid
-   is invalid, so the next frame passes with unity gain.
+   ``bist_done`` and ``bist_fail``. Software that polls STATUS until BIST_DONE
+   reads 1 takes BIST_FAIL from the same read. From release 2.2 that read
+   always shows the run's BIST_FAIL (Bauxite-LTM interface specification,
+   section Fields); in releases 1.0 to 2.1 a read in the cycle after an
+   ``apb_pclk`` edge that fell between the two bits' arrivals could show
+   BIST_DONE 1 with BIST_FAIL 0, so software for those releases reads STATUS
+   once more after BIST_DONE is seen.
+#. Lower ``bist_en`` once the result has been read. STATUS shows BIST_DONE
+   only after ``bist_done`` has been high at two ``apb_pclk`` edges, so
+   ``bist_en`` must stay high for at least three ``apb_pclk`` cycles (60 ns)
+   after ``bist_done`` rises (Bauxite-LTM interface specification, section
+   Fields) for a poll to see it. The grid clear then runs for 1,020 cycles and the grid is invalid, so
+   the next frame passes with unity gain.
 
 .. list-table::
    :header-rows: 1

@@ -386,7 +386,13 @@ Fields
 Unused bits read 0 and ignore writes. STATUS bits 0 to 6 follow the core
 through a synchronizer and lag it by up to four ``apb_pclk`` cycles, so
 software that writes COMMIT and then polls COMMIT_PENDING must allow for that
-lag. An event sets its IRQ_STATUS bit at most eight ``clk`` cycles and four
+lag. The exceptions are BIST_DONE's rise and BIST_FAIL's fall, which lag by
+up to five cycles, so that every read that shows BIST_DONE 1 shows the run's
+BIST_FAIL, and a BIST_RESULT read after it shows the run's fail bits unless a
+core reset or a new start comes between the two reads. BIST_DONE is shown
+only once ``bist_done`` has been high at two ``apb_pclk`` edges, so a
+``bist_done`` that falls within 40 ns (six ``clk`` cycles at 135 MHz) may never
+be shown. An event sets its IRQ_STATUS bit at most eight ``clk`` cycles and four
 ``apb_pclk`` cycles after the transfer, time-out or refresh end that causes
 it. The refresh ends no later than the cycle in which ``px_in_ready`` rises.
 ``irq`` is high while any IRQ_STATUS bit is set with its enable, from the next
@@ -454,4 +460,4 @@ Where requests meet
    * - apb_presetn alone
      - bus registers (IRQ_STATUS, IRQ_ENABLE) return to their reset values and apb_pready, apb_pslverr and irq go low at once; streaming goes on with the active tables; a core write in flight is done completely or not at all
    * - bist_en high
-     - no pixel is accepted or presented, and px_in_ready and px_out_valid are low from the second clk edge after bist_en rises; after bist_en falls the grid clear runs and the grid is invalid
+     - no pixel is accepted or presented, and px_in_ready and px_out_valid are low from the second clk edge after bist_en rises; a pixel accepted at the first or second edge is lost with the pipeline's contents; after bist_en falls the grid clear runs and the grid is invalid

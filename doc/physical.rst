@@ -308,6 +308,11 @@ the SRAM inputs need at the fast corner. After the repair the nets from the
 ``clk`` port down to the first net that fans out get the rule
 ``clock_trunk``, twice the width and spacing of each layer. The rule is given
 after the repair because a repair can stop on nets that already carry one.
+From release 2.2 the tree's hook gives the rule to the trunk of every clock of
+the layout constraints (``flow/clock_trunks.tcl``, run by
+``flow/v22_cts.tcl``), so the port net of ``apb_pclk``, which drives the first
+two buffers of its tree, carries it as well. Releases 1.0 to 2.1 have it on
+the trunk of ``clk`` alone.
 
 In the 135 MHz grade (release 2.0) the root, branch buffers, tree bound and
 trunk rule are the same, with three differences set in the tree's own hooks
@@ -407,7 +412,7 @@ violation.
 Constraints
 -----------
 
-``constraints/func.sdc, ``shift.sdc`` and ``bist.sdc`` are the sign-off
+``constraints/func.sdc``, ``shift.sdc`` and ``bist.sdc`` are the sign-off
 modes. Each holds ``scan_mode``, ``scan_en`` and ``bist_en`` by case analysis,
 sets the port budgets against the mean clock arrival, bounds the crossings
 between clk and apb_pclk and both reset inputs at 8.0 ns, and drops hold
@@ -415,4 +420,8 @@ there. Outside shift the scan ports carry nothing, so they are bounded the
 same way and not given a budget. ``constraints/flow.sdc`` is the layout's
 constraint: the functional clocks with the scan and BIST controls left free,
 so that shift paths get hold repair, and the scan ports at 40% of the period,
-the share they have in shift.
+the share they have in shift. Release 2.2's func and bist constraints drop the
+case analysis of ``bist_en`` and give it the BIST ports' 3.8 ns budget with
+hold (``eco/2v2_func_sdc.patch``, ``eco/2v2_bist_sdc.patch``), because the chip
+changes it between frames with ``clk`` running. The pin reaches the logic
+through one register, so the two modes then time the same paths.

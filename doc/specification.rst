@@ -476,7 +476,13 @@ error. For register accesses
 the core reset ends when that output falls, and an access in the first
 ``apb_pclk`` cycle after it completes normally.
 
-Status, error and BIST results reach ``apb_pclk`` through synchronizers. Error
+Status, error and BIST results reach ``apb_pclk`` through synchronizers.
+``bist_done`` and ``bist_fail`` change at one ``clk`` edge, and their paths
+are bounded at 8.0 ns, less than one ``apb_pclk`` period, so each is caught at
+most one edge after the other. A third stage on both bits makes BIST_DONE
+read as set only while the second and third stages hold it and BIST_FAIL
+while either does, so every read that shows BIST_DONE shows the run's
+BIST_FAIL, and BIST_RESULT, read in a later transfer, has settled. Error
 events are toggles in the core domain, so a one-cycle event is lost only to a
 reset, and the register bus domain turns each toggle into a sticky bit. A
 toggle moves
@@ -503,10 +509,16 @@ starts a run and clears the fail bits. Each collar registers the address and a
 two-bit pattern code at its macro, compares the registered read data there and
 keeps a sticky fail bit. ``bist_done`` rises at the end of the run,
 ``bist_fail`` is the OR of the ten fail bits, and the fail bits are readable
-in BIST_RESULT. The macros use A_BIST_CLK on their own clock. A_BIST_EN
-comes from ``bist_en``, and the macros need an idle cycle on each side of its
-change, so ``bist_en`` changes only while no access runs, and the grid clear
-starts no earlier than the second cycle after ``bist_en`` falls.
+in BIST_RESULT. The macros use A_BIST_CLK on their own clock. ``bist_en`` is
+sampled by one register in the BIST controller, and every unit takes that
+register: the controller itself, the frame controller and grid flags of the
+input stage, the output stage's discard and each macro's A_BIST_EN. A late
+edge of the pin therefore cannot reach some flops of a unit a cycle before
+others. The register has no reset, so that a core reset released while
+``bist_en`` is high enters BIST at the first edge (the reset synchronizer's
+two edges load it first). The macros need an idle cycle on each side of an
+A_BIST_EN change, so ``bist_en`` changes only while no access runs, and the
+grid clear starts no earlier than the second cycle after the register falls.
 
 Scan and clock gating
 ---------------------
@@ -666,7 +678,8 @@ west along the middle band to the first buffer level, and the tree builder
 makes the rest. No clock gate is part of the trunk, and every gate hangs on
 the tree below it. Each macro's clock pin and its read-data registers hang on
 one local branch. ``apb_pclk`` has a small tree of its own in the north
-channel.
+channel, whose trunk, the net from the pin to the tree's first buffers,
+carries the same rule as the trunk of ``clk``.
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the skew of a port register adds to its path. Every register on a port path
@@ -761,9 +774,11 @@ Current Densities) gives the cut layers' figures per cut.
      - 15 mA/um
      - 9 mA/um
 
-The clock trunk's average current is 1.25 x C x V x f, with C the trunk's
-extracted capacitance, V the supply of the power corner and f = 118 MHz, and
-it must stay under 60% of the LEF's limit for the trunk's width.
+The average current of each clock's trunk is 1.25 x C x V x f, with C the
+trunk's extracted capacitance, V the supply of the power corner and f the
+clock's frequency (``clk``'s at the release's period, 118 or 135 MHz, and
+50 MHz for ``apb_pclk``), and it must stay under 60% of the LEF's limit for the
+trunk's width.
 
 Power corner
 ~~~~~~~~~~~~
