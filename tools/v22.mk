@@ -89,3 +89,9 @@ v22-port-arcs-bad:
 	cat $(V22)/port_arcs_bad/models.log
 	test $$(grep -c "^FAIL: .*: input bist_en has no setup_rising or hold_rising arc to a clock$$" $(V22)/port_arcs_bad/models.log) -eq 6
 	@echo "release 2.1's models fail the port arc check on bist_en as expected"
+
+# release 2.2's DEF and netlist against the checksums of its release record
+.PHONY: release-2.2-check
+release-2.2-check:
+	$(MAKE) --no-print-directory v22 V22_TARGETS=grade-slew
+	cd $(V22)/route/orfs/results/ihp-sg13g2/bauxite_ltm/eco_slew && sha256sum --check --strict $(CURDIR)/eco/release_2v2.sha256
