@@ -37,6 +37,25 @@ bauxite_ltm_2v1,setup_slack_ns,0.392489
 bauxite_ltm_2v1,synth_cells,34892
 bauxite_ltm_2v1,timed_endpoints,75583
 bauxite_ltm_2v1,wire_length_um,4.47787e+06
+bauxite_ltm_2v2,bench_refresh_cycles,11073
+bauxite_ltm_2v2,bench_refresh_end_ns,434505
+bauxite_ltm_2v2,bench_refresh_start_ns,352488
+bauxite_ltm_2v2,bench_stall_cycles,0
+bauxite_ltm_2v2,bench_stream_end_ns,351732
+bauxite_ltm_2v2,bench_stream_start_ns,10425
+bauxite_ltm_2v2,cell_area_um2,867436
+bauxite_ltm_2v2,core_area_um2,4.13154e+06
+bauxite_ltm_2v2,die_area_um2,4.24465e+06
+bauxite_ltm_2v2,excepted_endpoints,24784
+bauxite_ltm_2v2,exceptions,33
+bauxite_ltm_2v2,hold_slack_ns,0.07285
+bauxite_ltm_2v2,max_delays_ns,8
+bauxite_ltm_2v2,period_ns,7.407
+bauxite_ltm_2v2,power_mw,64.0575
+bauxite_ltm_2v2,setup_slack_ns,0.44621
+bauxite_ltm_2v2,synth_cells,34709
+bauxite_ltm_2v2,timed_endpoints,76953
+bauxite_ltm_2v2,wire_length_um,4.44718e+06
 bauxite_ltm_commit_eco,bench_refresh_cycles,11073
 bauxite_ltm_commit_eco,bench_refresh_end_ns,496284
 bauxite_ltm_commit_eco,bench_refresh_start_ns,402451
