@@ -562,6 +562,42 @@ Runs
      - 0
      - not read
      - Release 2.1
+   * - release 2.2 from synthesis (make v22 V22_TARGETS=grade-slew), --only slack, electrical, sdc, constrained, exceptions, crossings, clocks
+     - routed, slew ECO
+     - 0.446
+     - 0
+     - 0.073
+     - global route 0; fresh route 0, tightest 103%
+     - 0
+     - not read
+     - Release 2.2
+   * - make signoff-2v2 SIGNOFF_ARGS=--release, clean clone of commit ed9b9ff, empty build folder
+     - releases 1.0 to 2.1 rebuilt and checked, release 2.2 from synthesis, whole sign-off with release bars (SIGNOFF FAIL: mutants 25 of 30 by the locked bench, and no record row yet) and own checks (18 of 20)
+     - 0.446
+     - 0
+     - 0.073
+     - fresh route 0, tightest 103%
+     - 0
+     - not read
+     - Release 2.2
+   * - signoff run signoff/bauxite_ltm_2v2.toml --record, whole, files of commit 56d1b68
+     - routed, slew ECO (SIGNOFF PASS, 31 passed)
+     - 0.446
+     - 0
+     - 0.073
+     - not run
+     - 0
+     - not read
+     - Release 2.2
+   * - make signoff-2v2 SIGNOFF_ARGS=--release, clean clone of commit e44b887, empty build folder
+     - releases 1.0 to 2.1 rebuilt and checked, release 2.2 from synthesis byte for byte, whole sign-off with release bars (SIGNOFF FAIL: mutants, 25 of 30 by the locked bench) and own checks (19 of 20)
+     - 0.446
+     - 0
+     - 0.073
+     - fresh route 0, tightest 103%
+     - 0
+     - not read
+     - Release 2.2
 
 Trial runs 1 to 4 are of the development top described in the record, not
 of the design. Slack is with ideal clocks up to placement and with the built
