@@ -228,3 +228,55 @@ RTL (release 1.3's with ``eco/2v1_*.patch``), configuration, records
      - releases 1.0 to 2.0 rebuilt with their checksums beside release 2.1's build, the whole ``signoff run`` of release 2.1's configuration beside the checks that do not read it, and the checks on its runs (``scripts/signoff_2v1.sh``); fails if any of its 17 steps fails (``SIGNOFF_ARGS=--release`` adds the release bars). It is release 2.1's release run
    * - ``signoff run signoff/bauxite_ltm_2v1.toml``
      - the whole sign-off of release 2.1, after ``make v21 V21_TARGETS="grade-slew grade-views-commit"``, into ``build/signoff/bauxite_ltm_2v1/``; CI runs its lock, design and bench checks alone
+
+Release 2.2
+-----------
+
+Release 2.2 is built by the grade's rules in ``build/v22`` (``tools/v22.mk``):
+``make v22 V22_TARGETS="..."`` runs any grade target above on it, with its
+RTL (release 2.1's with ``eco/2v2_bist_status.patch`` and
+``eco/2v2_bist_mode.patch``), its func and bist constraints
+(``eco/2v2_func_sdc.patch``, ``eco/2v2_bist_sdc.patch``), its tree hook
+(``flow/v22_cts.tcl``), configuration, records (``runs/2v2_*``) and views
+(``views/2v2/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make v22-rtl``
+     - release 2.1's RTL with release 2.2's two patches, into ``build/v22/rtl/``
+   * - ``make v22 V22_TARGETS=grade-slew``
+     - synthesis, layout, ECO stage and slew repair of release 2.2, as for release 2.1, with the trunk rule on every clock's trunk after the tree
+   * - ``make release-2.2-check``
+     - release 2.2's final DEF and netlist against ``eco/release_2v2.sha256``
+   * - ``make status-pair``
+     - the register bus domain alone (``tests/status_pair``) with ``bist_done`` and ``bist_fail`` reaching its synchronizer on either side of an ``apb_pclk`` edge, over 324 arrival settings on the rising and the falling side; every STATUS read that shows BIST_DONE 1 must show the run's BIST_FAIL, within five ``apb_pclk`` cycles, and BIST_RESULT the run's bits
+   * - ``make status-pair-bad``
+     - the same bench on release 2.1's register bus logic, which must fail with a read of BIST_DONE 1 and BIST_FAIL 0
+   * - ``make check-port-arcs``
+     - a setup and a hold arc to a clock on every data input, and a clock-to-output arc on every data output, of the func and bist hand-off models (clocks, resets, scan ports and the register map's unused ports aside)
+   * - ``make v22-port-arcs-bad``
+     - the same check on release 2.1's committed models, which must fail on ``bist_en`` in all six
+   * - ``make v22-trunk-bad``
+     - the clock trunk check on release 2.1's layout and sign-off's extraction of it, which must fail on the trunk of ``apb_pclk`` without the rule
+   * - ``make v22-frame-timeout``, ``make v22-weight-reset``
+     - the frame time-out and weight table reset benches, with their spoiled cases, on release 2.2's RTL
+   * - ``make v22-gate-assertions-bad``
+     - release 2.1's six gate spoils on release 2.2's RTL, and a seventh whose A_BIST_EN follows the ``bist_en`` register four cycles late, which must fail on the idle cycle assertion
+   * - ``make signoff-2v2``
+     - releases 1.0 to 2.1 rebuilt with their checksums beside release 2.2's build, the whole ``signoff run`` of release 2.2's configuration beside the checks that do not read it, and the checks on its runs (``scripts/signoff_2v2.sh``); fails if any of its 20 steps fails (``SIGNOFF_ARGS=--release`` adds the release bars). It is release 2.2's release run
+   * - ``signoff run signoff/bauxite_ltm_2v2.toml``
+     - the whole sign-off of release 2.2, after ``make v22 V22_TARGETS="grade-slew grade-views-commit"``, into ``build/signoff/bauxite_ltm_2v2/``; CI runs its lock, design and bench checks alone
+
+The clock trunk check (``make clock-trunk``) traces the trunk of ``clk`` and
+``apb_pclk`` from their ports on every release's layout, at
+``CLOCK_TRUNK_CLOCKS`` (``clk`` at ``CLOCK_TRUNK_PERIOD``, ``apb_pclk`` at
+20.0 ns), and fails on a trunk net without the rule, so releases 1.0 to 2.1,
+which rule only the trunk of ``clk``, fail it. The hand-off constraints check (``make check-handoff-sdc``) also
+requires a setup and a hold path at every data port in the func and bist
+modes. Releases 1.0 to 2.1 hold ``bist_en`` by case analysis, as its spoiled
+case ``bist_held`` does, so their hand-off SDCs fail it on ``bist_en``; it was
+not run on their views. ``make v22-trunk-bad`` runs the trunk check on release
+2.1's layout alone.

@@ -24,7 +24,8 @@ run record "Release 1.2 slew ECO"); release 1.3's whole sign-off run of
 commit a93082e gave the same worst setup and hold slack, power and drop
 (run record "Release 1.3"). A rebuilt layout gives its own figures under the
 same names. Release 2.0, the block at 135 MHz, is described in section The
-135 MHz grade (release 2.0).
+135 MHz grade (release 2.0), and releases 2.1 and 2.2 in sections of their
+own.
 
 Outline and placement
 ---------------------
@@ -929,6 +930,57 @@ mean weighted by those counts: about 15.4 mW, against release 2.0's
 current is 4% lower; a chip whose drop to the taps is 1.13% at release 2.0's
 63.4 mA reaches about 1.08% at 60.75 mA, so its budget for release 2.0 holds
 for release 2.1.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with three faults mended (run record "Release
+2.2"). Its hand-off views are in ``views/2v2`` and ``build/v22/views``, under
+the same names. The outline, ports, pin positions and order, TopMetal1,
+TopVia1, TopMetal2 and TopVia2 are release 1.3's (sign-off's frozen check:
+8 of 8), and the register map and the pixel path's latency are unchanged.
+For the chip these change:
+
+- ``bist_en`` is timed as a ``clk`` input in the func and bist modes, with
+  the 3.8 ns budget of section Port budgets and hold, and its timing models
+  carry setup and hold arcs on it. The chip's SDC must time it so, and the
+  pin must stay a mode pin (section Clocks and resets).
+- STATUS shows BIST_DONE and BIST_FAIL as a consistent pair. BIST_DONE's rise
+  and BIST_FAIL's fall lag by up to five ``apb_pclk`` cycles, one more than
+  before, and ``bist_en`` must stay high for three ``apb_pclk`` cycles after
+  ``bist_done`` rises for a poll to see it (section Memory BIST).
+- The trunk of ``apb_pclk``, its port net, carries the trunk rule (double
+  width and spacing), as the three trunk nets of ``clk`` do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (135 MHz)
+     - Release 2.2 (135 MHz)
+   * - power in the refresh window, macros counted (mW)
+     - 64.15
+     - 64.06
+   * - power while streaming and in line blanking (mW)
+     - 25.45, 6.15
+     - 25.11, 6.43
+   * - rail current at 1.25 times the refresh window's power (mA)
+     - 60.75
+     - 60.7
+   * - static drop at 1.25 times that power (%)
+     - 0.878
+     - 0.895
+   * - busiest tap at 1.25 times that power (mA)
+     - 14.1
+     - 14.4
+   * - clock trunk current at 1.25 times, largest net (mA; limit 0.24)
+     - 0.053 (``clk``); ``apb_pclk`` not ruled or checked
+     - 0.035 (``clk``), 0.0035 (``apb_pclk``)
+
+The block's own drop at 1.25 x is 0.017 points above release 2.1's, at a
+clock buffer of the tree of ``clk`` at x = 2,640 um, with the same rail current, so a
+chip whose drop to the taps met its budget for release 2.1 keeps about the
+same margin.
 
 Left for chip sign-off
 ----------------------

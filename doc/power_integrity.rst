@@ -247,6 +247,69 @@ the node carries 45.9 uA at 1.0 x. The check still reports the model's
 figure, and the item stays open (run record "Release 2.1", section Supply
 at 1.25 x).
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the BIST status pair, the ``bist_en``
+register and the trunk rule on every clock, laid out afresh with the same
+grid and taps. Figures of its final layout at the fast corner over the
+refresh window, from the whole sign-off and ``make v22
+V22_TARGETS=grade-own-checks`` with ``grid-em tap-currents clock-trunk`` in
+its release run (run record "Release 2.2"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+     - Limit
+   * - refresh window power, macros counted
+     - 64.15 mW
+     - 64.06 mW (macros 3.26 and 0.02 mW added, measured again on release 2.2's layout)
+     -
+   * - streaming and idle windows
+     - 25.45 mW, 6.15 mW
+     - 25.11 mW, 6.43 mW
+     -
+   * - static drop at 1.0 x, VDD and VSS
+     - 0.636%, 0.702%
+     - 0.674%, 0.716%
+     - 1.6%
+   * - static drop at 1.25 x
+     - 0.795%, 0.878%
+     - 0.843%, 0.895%
+     - 2%
+   * - worst supply element at 1.25 x
+     - 72.9% (a cell's Metal1 supply pin); the grid's own at most 49.5%
+     - 61.4% (a cell's Metal1 supply pin, VDD, in the crossbar at x = 2,292 um); the grid's own at most 50.4% (TopVia1)
+     - 100%, the grid keeps 70%
+   * - busiest tap at 1.25 x
+     - 14.13 mA, 58.9%
+     - 14.41 mA, 60.1%
+     - 100%
+   * - rail current at 1.0 x and 1.25 x
+     - 48.60 mA, 60.75 mA
+     - 48.53 mA, 60.66 mA
+     -
+   * - clock trunk current, ``clk`` (three nets)
+     - 0.053 mA (``clknet_0`` of the trunk)
+     - 0.035 mA (``clknet_0`` of the trunk, 85.6% in hand)
+     - 0.24 mA
+   * - clock trunk current, ``apb_pclk`` (its port net)
+     - no rule, not checked
+     - 0.0035 mA at 20 ns (98.5% in hand)
+     - 0.24 mA
+
+Every supply element is under the grid's 70% margin again: the cell supply pin
+that read 72.9% in release 2.1 was a feature of that placement, and the worst
+pin of release 2.2 reads 61.4%. The worst drop lies at a clock buffer of the
+tree of ``clk`` (x = 2,640 um, y = 601 um) on both rails. The trunk check
+now traces each clock's trunk from its port and reads its width from the
+routed DEF; neither it nor sign-off's routing check, which holds nets with a
+non-default rule to the LEF's spacing, measures the trunk's double spacing,
+which the router is left to keep.
+
 Windows and corner
 ------------------
 

@@ -25,6 +25,12 @@ runs in the table of runs (run record "Runs").
      - Release run
      - Setup WNS (ns)
      - Hold WNS (ns)
+   * - 2.2
+     - e44b887
+     - release 2.1 with the BIST status pair, the ``bist_en`` register and the trunk rule on every clock, layout from synthesis
+     - SIGNOFF FAIL (30 passed; the main draw by the locked bench), 19 of 20 steps; SIGNOFF PASS (31 passed) without the release bars
+     - +0.446
+     - +0.073
    * - 2.1
      - 10e8851
      - power recovery at 135 MHz, layout from synthesis
@@ -61,6 +67,34 @@ runs in the table of runs (run record "Runs").
      - SIGNOFF PASS (30 passed), 16 of 16 steps
      - +0.608
      - +0.051
+
+Release 2.2 (135 MHz, repairs)
+------------------------------
+
+Release 2.2 is release 2.1 with three faults mended in one new layout run.
+STATUS could show BIST_DONE 1 with BIST_FAIL 0 after a failing run, because
+the two bits passed independent synchronizer flops; a third stage on both
+now keeps them a pair (``eco/2v2_bist_status.patch``). ``bist_en`` was read
+by several units directly and timed by no sign-off mode; every unit now
+takes one pin register (``eco/2v2_bist_mode.patch``), and the func and bist
+modes time the pin at 3.8 ns with hold (``eco/2v2_func_sdc.patch``,
+``eco/2v2_bist_sdc.patch``). The trunk of ``apb_pclk`` had neither the trunk
+rule nor a current check; the tree hook now rules every clock's trunk
+(``flow/clock_trunks.tcl``), and the check traces each from its port. Each
+fault has a check that fails on release 2.1 and passes on release 2.2 (run
+record "Release 2.2"). At the power corner the block draws 64.06 mW in the
+refresh window, 25.11 mW while streaming and 6.43 mW idle, with setup
++0.446 ns and hold +0.0729 ns at 7.407 ns. The fresh global route has no
+edge over capacity, and every supply element is under the grid's 70% margin.
+The main draw of mutants catches 25 of 30 with the locked bench and 26 of 30
+with the weight table's reset bench, so the whole sign-off without the
+release bars gives SIGNOFF PASS (31 passed) and the release bars fail on that draw alone.
+The release run from a clean clone into an empty build folder (``make
+signoff-2v2 SIGNOFF_ARGS=--release``) of commit e44b887 rebuilt releases 1.0
+to 2.1 against their checksums, built release 2.2 byte for byte, and passed
+19 of its 20 steps in 2,016 s; only the sign-off failed, on that draw. The run
+of commit ed9b9ff before it passed 18 of 20: its record had no row yet, and
+one spoiled input of the trunk check changed nothing.
 
 Release 2.1 (135 MHz, lower power)
 ----------------------------------
