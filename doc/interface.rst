@@ -392,7 +392,9 @@ BIST_FAIL, and a BIST_RESULT read after it shows the run's fail bits unless a
 core reset or a new start comes between the two reads. BIST_DONE is shown
 only once ``bist_done`` has been high at two ``apb_pclk`` edges, so a
 ``bist_done`` that falls within 40 ns (six ``clk`` cycles at 135 MHz) may never
-be shown. An event sets its IRQ_STATUS bit at most eight ``clk`` cycles and four
+be shown. Other bits that change at one ``clk`` edge are synchronized each on
+its own, so one read can show one of them changed and the other not yet (at
+the end of a frame, FRAME_ACTIVE and REFRESH_BUSY both 0 or both 1). An event sets its IRQ_STATUS bit at most eight ``clk`` cycles and four
 ``apb_pclk`` cycles after the transfer, time-out or refresh end that causes
 it. The refresh ends no later than the cycle in which ``px_in_ready`` rises.
 ``irq`` is high while any IRQ_STATUS bit is set with its enable, from the next
