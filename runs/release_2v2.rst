@@ -37,6 +37,16 @@ Faults and mends
      - ``make v22-trunk-bad`` on release 2.1's layout and sign-off's extraction of it: "apb_pclk: trunk net without the rule clock_trunk", FAIL 1 of 4 trunk nets
      - ``make clock-trunk`` with both clocks: 4 trunk nets with the rule, each under the limit (section Supply at 1.25 x)
 
+On the hand-off netlist, SPEF and func SDC, ``bist_en`` reaches one endpoint,
+the pin register, with +2.51 ns of setup slack at the slow corner and
++0.09 ns of hold slack at the fast corner (a session of the static timer on
+``build/v22/views``):
+
+::
+
+   u_bist.enable_sample$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.69    6.18    2.51 (MET)    slow, max
+   u_bist.enable_sample$_DFF_P_/D (sg13g2_sdfrbpq_1)    0.81    0.90    0.09 (MET)    fast, min
+
 The pin register keeps the idle cycle that the macros need on each side of an
 A_BIST_EN change: every unit sees the pin one ``clk`` cycle later than before,
 on both edges, so the spacing between A_BIST_EN and the first access does not
