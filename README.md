@@ -103,16 +103,18 @@ caught from the ports with the macro models as locked, and LINE1's write
 enable stuck high, an interpolator bit on a branch that only grids one cell
 wide take, and a crossbar request flop never reset change no output of any
 legal run (run record "Mutants"). Its release run therefore fails on that
-item, as release 2.1's did. Its control draw catches 18 of 20. The item is listed in `signoff/pending`
-and in run record "Release 2.2". Release 2.1's route overflow and its cell
+item, as release 2.1's did. Its control draw catches 18 of 20. The item is
+listed in `signoff/pending` and in run record "Release 2.2". Release 2.1's route overflow and its cell
 supply pin at 72.9% are gone in release 2.2's layout (0 edges over, worst
 element 61.4%), and stay listed for release 2.1. Release 2.1's placement
 trials against its overflow (`make v21-route-trials`, `flow/route_trial.tcl`)
 are not needed by release 2.2's layout; they stay in the tree, outside the
 build and CI, and run on release 2.1 at commit 1f3410d as recorded (run record
-"Release 2.1"). Releases 1.0 to 2.1 fail the
-trunk check on `apb_pclk`'s trunk and have no path or arc on `bist_en`, which
-release 2.2 mends. Finding P9's priority is exercised by no run. Release
+"Release 2.1"). Releases 1.0 to 2.1 rule only the trunk of `clk`, so they
+fail the trunk check (run on release 2.1), and time no path from `bist_en`;
+release 2.2 mends both. No check measures the trunks' double spacing: the
+trunk check reads their widths, and sign-off's routing check holds them to the
+LEF's spacing. Finding P9's priority is exercised by no run. Release
 2.0's tree has 13 capture offsets above its hook's own 0.45 ns limit (up to
 0.527 ns), each within its register's paths out. Releases 1.0 to 1.2 fail
 the commit run's new check, which is their fault, listed in
